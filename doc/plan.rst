@@ -1,0 +1,301 @@
+Lappet-PDAF specification
+=========================
+
+Lappet-PDAF is the phase-detect autofocus tracking engine of the camera
+processor. It takes phase-detect line pairs from the ISP front end, measures
+the defocus of every window of a 32 x 16 grid by a sum-of-absolute-differences
+(SAD) search, sums the defocus over a firmware zone weighted by confidence, and
+runs a position-velocity-acceleration Kalman filter that gives the lens target
+for the next exposure. It is built on ASAP7 at 1.0 GHz as two levels.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - top
+     - ``pdaf_top``
+     - one; its own logic is called the spine
+   * - partition
+     - ``pdaf_part``
+     - ``u_part_nw`` (R0), ``u_part_ne`` (MY), ``u_part_sw`` (MX),
+       ``u_part_se`` (R180)
+
+Partition index ``p`` is 0 (NW), 1 (NE), 2 (SW) and 3 (SE). It reaches the
+partition on ``cfg_part_id``, tied at the top, because one netlist serves all
+four copies. Ports and registers are given in the interface specification
+(doc/interface.rst).
+
+Frame format
+------------
+
+A frame is 128 line pairs. A line pair is 1,024 pairs of 16-bit unsigned
+samples, left and right, and arrives as 256 stream words of four pairs. Pair
+``k`` of a word is ``tdata[32k+15:32k]`` (left) and ``tdata[32k+31:32k+16]``
+(right), pair 0 first on the line. ``L[y][x]`` and ``R[y][x]`` denote the left
+and right sample of pair ``x`` (0 to 1,023) of line ``y`` (0 to 127).
+
+The frame is tiled as 32 window columns ``c`` by 16 window rows ``r``. Window
+``(r, c)`` covers pairs ``32c`` to ``32c+31`` of lines ``8r`` to ``8r+7``. Its
+point index is ``g = 32r + c`` (0 to 511).
+
+Measurement of one window
+-------------------------
+
+All arithmetic below is integer and bit-exact. ``>>>`` is an arithmetic
+(floor) right shift, ``/`` truncates toward zero, and ``clamp(v, a, b)`` limits
+``v`` to ``[a, b]``.
+
+SAD curve
+   For shift ``d`` from -16 to 15 (curve index ``s = d + 16``)::
+
+      SAD[s] = sum over y in 8r..8r+7, x in 32c..32c+31 of
+               | L[y][x] - R[y][clamp(x + d, 0, 1023)] |
+
+   Every sum fits in 24 bits unsigned. The clamp is the edge rule: beyond the
+   frame's left and right edges the edge sample is repeated.
+
+Minimum
+   ``m`` is the lowest ``s`` at which ``SAD[s]`` is smallest.
+
+Subpixel offset
+   For ``m`` from 1 to 30, with ``a = SAD[m-1]``, ``b = SAD[m]`` and
+   ``c = SAD[m+1]``, ``den = a - 2b + c`` (never negative) and
+   ``num = a - c``. The offset is ``q = sign(num) * ((|num| * 128) / den)``,
+   in 1/256 of a pair, so ``|q| <= 128``. It is 0 when ``den`` is 0 and when
+   ``m`` is 0 or 31.
+
+Defocus
+   ``defocus = (m - 16) * 256 + q``, a signed 16-bit value in 1/256 of a pair.
+
+Confidence
+   ``avg = (sum of the 32 SAD values) >> 5`` and
+   ``conf = min(65535, (avg - SAD[m]) >> 4)``, unsigned 16 bits. A flat curve
+   gives 0.
+
+Result
+   The result of a window is the 32-bit word ``{conf, defocus}``.
+
+Zone sum
+--------
+
+The zone is the set of points whose bit is set in the active zone mask. Every
+masked point counts. Firmware is expected to mask at most 64 points, but the
+sums are wide enough for all 512. For each frame::
+
+   N = sum over the zone of conf * defocus      (signed, 41 bits)
+   D = sum over the zone of conf                (unsigned, 25 bits)
+
+If ``D`` is 0 the frame has no measurement. Otherwise the zone defocus is
+``M = N / D``, which fits signed 16 bits.
+
+Kalman filter
+-------------
+
+The filter tracks the subject's in-focus lens position in lens units, as
+signed 32-bit values with 16 fractional bits (Q16.16). ``mul(a, b)`` is
+``(a * b) >>> 16`` of the 64-bit product, and ``div(a, b)`` is
+``(a * 65536) / b``. Every sum, difference, ``mul`` and ``div`` saturates to
+the signed 32-bit range. The settings are ``KF_GAIN``, ``KF_Q0``, ``KF_Q1``,
+``KF_Q2``, ``KF_R`` and ``KF_P0``, all Q16.16, taken from the copy of the
+frame being filtered.
+
+State
+   ``x0`` (position), ``x1`` (velocity per frame), ``x2`` (acceleration per
+   frame squared), the symmetric covariance ``p00, p01, p02, p11, p12, p22``,
+   the flag ``init`` and the last target ``t``. Core reset clears all of them
+   to 0.
+
+Measurement
+   ``z = t + mul(KF_GAIN, M << 8)``. The lens is taken to have reached the
+   last target, and ``M << 8`` is the zone defocus in Q16.16 pairs.
+
+First measurement (``init`` is 0)
+   ``x = (z, 0, 0)``, ``p00 = p11 = p22 = KF_P0``, the other entries 0,
+   ``init = 1``, and the target is ``z``.
+
+Prediction (``init`` is 1), in this order::
+
+   a00 = p00 + p01 + (p02 >>> 1)
+   a01 = p01 + p11 + (p12 >>> 1)
+   a02 = p02 + p12 + (p22 >>> 1)
+   a11 = p11 + p12
+   a12 = p12 + p22
+   p00' = a00 + a01 + (a02 >>> 1) + KF_Q0
+   p01' = a01 + a02
+   p02' = a02
+   p11' = a11 + a12 + KF_Q1
+   p12' = a12
+   p22' = p22 + KF_Q2
+   x0' = x0 + x1 + (x2 >>> 1)
+   x1' = x1 + x2
+   x2' = x2
+
+   Sums of three terms saturate after each addition, left to right.
+
+Update (``init`` is 1 and the frame has a measurement)::
+
+   S  = p00' + KF_R
+   k0 = div(p00', S), k1 = div(p01', S), k2 = div(p02', S)
+   e  = z - x0'
+   xi = xi' + mul(ki, e)                       for i = 0, 1, 2
+   pij = pij' - mul(ki, p0j')                  for ij = 00, 01, 02, 11, 12, 22
+
+   If ``S`` is 0 or negative the update is skipped and the frame counts as
+   having no measurement.
+
+Without a measurement the prediction alone is kept (``x = x'``, ``P = P'``)
+and the status bit ``NO_MEAS`` is set. With ``init`` still 0 and no
+measurement, nothing changes and the target is ``t``.
+
+Target
+   ``t = x0 + x1 + (x2 >>> 1)`` from the state after the update (or the
+   prediction), which is the position predicted for the next exposure. It is
+   sent on ``lens_target`` once for every frame that is not abandoned, with or
+   without a measurement.
+
+Data placement and schedule
+---------------------------
+
+Strip banks
+   The partitions hold 16 strip banks of 256 words. Local banks 0 and 1 of
+   every partition form set 0, and local banks 2 and 3 form set 1, so each set
+   has eight set banks ``b`` (0 to 7), with set bank ``b`` in partition
+   ``b/2`` at local bank ``2s + (b mod 2)``. A window row (eight lines) fills
+   one set. Word ``w`` (0 to 255) of line ``y`` of the row (0 to 7) goes to
+   set bank ``b = (w + w/8) mod 8`` at address ``32y + w/8``.
+
+Sets
+   The writer alternates sets by rows actually written, not by ``r mod 2``.
+   A row whose frame is abandoned before the lanes start reading it is not
+   counted, and the next row is written into the same set.
+
+Lanes
+   There are eight lanes, global lane ``i = 2p + l`` for lane ``l`` of
+   partition ``p``. Lane ``i`` takes the window columns ``c = i + 8n`` for
+   ``n`` = 0 to 3, in that order, so partition ``p`` owns 128 points. Its local
+   point index is ``8r + 2n + l``.
+
+Steps
+   The lanes step together. A row takes 512 steps, and step ``t`` of a row
+   has window ``n = t / 128``, line ``y = (t / 16) mod 8`` and word
+   ``j = t mod 16``. At step ``t`` lane ``i`` requests word
+   ``w = 8c - 4 + j`` of line ``y``, which lies in set bank
+   ``(i + f(j)) mod 8`` with ``f(j) = j - 4 + (j+4)/8 - 1``. The eight lanes
+   therefore read eight different banks at every step. A word outside 0 to 255
+   is not fetched, and the lane fills its four pairs by the edge rule.
+
+Step enable
+   The spine keeps the step counter, and sends one step enable to all four
+   partitions with equal latency, at most once every four cycles. Step ``t`` of
+   a row is enabled when word ``min(64n + 52 + j, 255)`` of line ``y`` of that
+   row has been written, or the row has been closed by a short frame. The lanes
+   run from the last step of one row straight into the first step of the next.
+   Results never decide when a row starts.
+
+Reads and writes at a bank
+   A read has priority at its bank. A write that meets a read of its bank in
+   the same cycle waits in the partition's two-word write queue. A partition
+   receives at most two words in any four cycles, and a bank sees at most one
+   read in four cycles, so the queue never overflows.
+
+Overrun
+   The writer may not start a row in a set that the lanes are still reading.
+   It then holds ``s_axis_tready`` low and sets the sticky status bit
+   ``OVERRUN``. At full rate this never happens.
+
+Lane data path
+   Each lane reserves a slot of its eight-word input queue before it issues a
+   request, and the crossbar returns a credit for every request that leaves its
+   request queue. The return path never stalls, so no data is dropped. The SAD
+   engine takes one pair per cycle, so a window takes exactly 512 cycles.
+
+Latency
+   From the lane's request register (cycle 0) to the lane input register the
+   uncontended latency is 12 cycles for every lane and bank.
+
+   ===== ========================================== =====================
+   cycle register                                   place
+   ===== ========================================== =====================
+   1     ``ln_req`` output port register            partition p
+   2     crossbar request queue                     spine
+   3     grant and route register                   spine
+   4     ``rp_`` input port register                partition q
+   5     bank address register                      partition q
+   6     SRAM read (register inside the macro)      strip bank
+   7     bank read register                         partition q
+   8     read-port output register after bank mux   partition q
+   9     crossbar data input register               spine
+   10    crossbar output register                   spine
+   11    ``ln_rsp`` input port register             partition p
+   12    lane input register                        lane
+   ===== ========================================== =====================
+
+History
+   Each partition keeps the last four results of each of its 128 points in two
+   128 x 64 history banks. The result of frame ``f`` goes to slot ``f mod 4``,
+   where ``f`` is the frame count (``FRAME_COUNT``) of the frame. Slots 0 and 1
+   are the low and high halves of a word of history bank 0, and slots 2 and 3
+   of history bank 1, at the local point's address. The banks have no write
+   mask, so an update reads the word and writes it back.
+
+Frames and settings
+-------------------
+
+A frame starts with the beat that carries ``s_axis_tuser``. It ends after its
+128th line. A frame start before the previous frame's 128th line ends abandons
+the partial frame. The abandoned frame gives no lens target and sets the sticky
+status bit ``ABANDONED``. Its rows that the lanes have not started are dropped.
+A row that the lanes are already reading is closed: its remaining steps run at
+full rate without waiting for the writer, and no result of it is used. The new
+frame is processed normally.
+
+Settings are written to a staging copy and take effect when firmware sets the
+apply bit. At the first frame start after that write, the staging copy becomes
+the active copy of the new frame and the register file's applied copy, and the
+apply bit clears. The active copy is kept twice, by frame parity. Every unit
+uses the copy of the frame whose work it does, so the last row, the zone sum
+and the filter run of a frame use that frame's settings although the next
+frame has started. At a frame start with no apply pending, the new frame takes
+the previous frame's copy.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` is the 1.0 GHz input clock. ``axil_clk`` is ``core_clk`` passed by
+a clock gate whose enable toggles every cycle, so it runs at 500 MHz, is
+balanced with ``core_clk`` by the tree, and every crossing between the two is
+synchronous and timed. The generated clock is declared on the gate's output.
+The divider's enable register drives ``axil_phase``, which is high in the
+``core_clk`` cycle that ends with an ``axil_clk`` rising edge.
+
+Each reset input is asynchronous. It enters its own ``reset_sync`` on
+``core_clk`` (asynchronous assert, synchronous release, off the scan chains),
+and passes two plain flip-flops on the free-running ``core_clk`` before it
+reaches any other logic, the divider included. The rest of the design uses
+synchronous resets, because ASAP7 has no scan flip-flop with an asynchronous
+reset.
+
+``core_rst_n`` resets the ``core_clk`` domain and the partitions (through
+``sync_rst_n``, pipelined). The divider stops and ``axil_clk`` has no edge
+until the reset ends, so an AXI4-Lite transfer in flight pauses and resumes.
+The register file keeps its contents, its applied copy included. Both active
+copies are loaded from the applied copy at the first frame start after the
+core reset, unless an apply is pending, which loads the staging copy.
+
+``axil_rst_n`` resets the register file and the AXI4-Lite slave. The datapath
+keeps running, and the reset leaves an apply pending with the default settings,
+so the next frame start loads them.
+
+============ ========= ========= ==========================================
+mode         core_clk  axil_clk  held
+============ ========= ========= ==========================================
+``func``     1.0 ns    2.0 ns    ``scan_en`` = 0
+``shift``    10 ns     10 ns     ``scan_en`` = 1, resets released
+============ ========= ========= ==========================================
+
+In ``shift`` the clock gate's test enable follows ``scan_en``, so ``axil_clk``
+equals ``core_clk``. The partition has four scan chains and the spine four.
+The partition chains run to top-level ports. No chain ends on a synchronizer
+stage.
