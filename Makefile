@@ -1,0 +1,35 @@
+# Lappet-PDAF
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+.PHONY: test ci model-test bench latency fourstate vectors help
+
+help:
+	@echo "make test        checks run by CI"
+	@echo "make model-test  reference model tests"
+	@echo "make bench       signoff function checks at both levels"
+	@echo "make latency     lane-to-bank latency table and row times"
+	@echo "make fourstate   four-state reset run in Icarus"
+	@echo "make vectors     regenerate tests/cases from the reference model"
+
+# CI
+test ci:
+	python3 scripts/run_steps.py
+
+model-test:
+	python3 scripts/run_steps.py model
+
+bench:
+	python3 scripts/run_steps.py part-bench top-bench
+
+latency:
+	python3 scripts/run_steps.py latency
+
+fourstate:
+	python3 scripts/run_steps.py fourstate
+
+vectors:
+	python3 tests/gen_vectors.py
+
+-include flow/flow.mk

@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+"""Check runner"""
+import subprocess
+import sys
+import time
+
+# name, command
+STEPS = {
+    "model": "python3 -m pytest -q model/tests",
+    "lock": "signoff lock",
+    "part-bench": "signoff run signoff/pdaf_part.toml --only lock,design,bench --out build/ci/part-bench",
+    "top-bench": "signoff run signoff/pdaf_top.toml --only lock,design,bench --out build/ci/top-bench",
+    "latency": "bash tests/latency/run.sh",
+    "fourstate": "bash tests/fourstate/run.sh",
+    "part-gpl": "make part-gpl-check",
+    "floorplan": "python3 flow/check_floorplan.py build/flow/pdaf_part",
+    "part-early": "signoff run signoff/pdaf_part.toml --early build/flow/pdaf_part/3_gplace.odb",
+    "top-synth": "make top-synth",
+    "top-early": "signoff run signoff/pdaf_top.toml --early build/flow/pdaf_top/1_synth.v",
+}
+
+
+def main():
+    names = sys.argv[1:] or list(STEPS)
+    passed = []
+    failed = []
+    for name in names:
+        command = STEPS[name]
+        print(f"== {name}: {command}", flush=True)
+        start = time.time()
+        result = subprocess.run(command, shell=True)
+        seconds = time.time() - start
+        if result.returncode == 0:
+            passed.append(name)
+            print(f"== {name}: pass ({seconds:.0f} s)", flush=True)
+        else:
+            failed.append(name)
+            print(f"== {name}: FAIL, exit {result.returncode} ({seconds:.0f} s)", flush=True)
+    if failed:
+        print("failed steps: " + ", ".join(failed))
+    print(f"{len(passed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
