@@ -127,9 +127,12 @@ Stream input
 ------------
 
 A beat is accepted when ``s_axis_tvalid`` and ``s_axis_tready`` are both high
-at a ``core_clk`` edge. ``s_axis_tready`` is low during core reset and while
-the writer waits for a set that the lanes still read (``OVERRUN``). Otherwise
-it is high.
+at a ``core_clk`` edge. ``s_axis_tready`` is low during core reset, while the
+writer waits for a line of a set that the lanes still read (``OVERRUN``), and
+for a cycle when the next word would be the third for one partition within
+four cycles (only after short lines). A frame-start beat that arrives while
+the writer waits is held like any other beat. Otherwise ``s_axis_tready`` is
+high.
 
 - The beat with ``s_axis_tuser`` starts a frame. Beats before the first frame
   start after reset, and beats after the 128th line of a frame until the next

@@ -147,7 +147,9 @@ Update (``init`` is 1 and the frame has a measurement)::
 
 Without a measurement the prediction alone is kept (``x = x'``, ``P = P'``)
 and the status bit ``NO_MEAS`` is set. With ``init`` still 0 and no
-measurement, nothing changes and the target is ``t``.
+measurement, nothing changes, the target is ``t`` and ``NO_MEAS`` is set too.
+``ZONE_LAST`` then shows 0 in bits 15:0 with bit 31 clear. ``LENS_LAST`` and
+``ZONE_LAST`` are cleared by a core reset.
 
 Target
    ``t = x0 + x1 + (x2 >>> 1)`` from the state after the update (or the
@@ -189,21 +191,30 @@ Steps
 Step enable
    The spine keeps the step counter, and sends one step enable to all four
    partitions with equal latency, at most once every four cycles. Step ``t`` of
-   a row is enabled when word ``min(64n + 52 + j, 255)`` of line ``y`` of that
-   row has been written, or the row has been closed by a short frame. The lanes
+   a row is enabled when the writer has passed word ``min(64n + 52 + j, 255)``
+   of line ``y`` of that row (a word skipped by a short line counts as
+   passed), or the row has been closed by an abandoned frame. The rule is
+   conservative by up to seven words at the last four words of window 3. The
+   lanes
    run from the last step of one row straight into the first step of the next.
    Results never decide when a row starts.
 
 Reads and writes at a bank
    A read has priority at its bank. A write that meets a read of its bank in
-   the same cycle waits in the partition's two-word write queue. A partition
-   receives at most two words in any four cycles, and a bank sees at most one
-   read in four cycles, so the queue never overflows.
+   the same cycle waits in the partition's two-word write queue. A bank sees
+   at most one read in four cycles. Full lines send a partition at most two
+   words in any four consecutive words, and the writer holds
+   ``s_axis_tready`` low for a cycle whenever the next word would be the
+   third for one partition within four cycles, which only short lines can
+   cause. The queue therefore never overflows.
 
 Overrun
-   The writer may not start a row in a set that the lanes are still reading.
-   It then holds ``s_axis_tready`` low and sets the sticky status bit
-   ``OVERRUN``. At full rate this never happens.
+   Line ``y`` of a row is read for the last time at step ``384 + 16y + 15``.
+   The writer may start line ``y`` of a row in a set only when the lanes have
+   passed step ``384 + 16y + 17`` of the row before it in that set, or have
+   finished that row. Otherwise it holds ``s_axis_tready`` low and sets the
+   sticky status bit ``OVERRUN``. At full rate this never happens, and a lag
+   of the lanes of up to about 1,600 cycles causes no stall.
 
 Lane data path
    Each lane reserves a slot of its eight-word input queue before it issues a
@@ -249,7 +260,19 @@ the partial frame. The abandoned frame gives no lens target and sets the sticky
 status bit ``ABANDONED``. Its rows that the lanes have not started are dropped.
 A row that the lanes are already reading is closed: its remaining steps run at
 full rate without waiting for the writer, and no result of it is used. The new
-frame is processed normally.
+frame is processed normally. Windows of the abandoned frame that ended
+before the abandonment are written into the history, since their data was
+complete. Windows of a closed row that end later are not.
+
+While the lanes run through a closed row, the new frame's first row is being
+written, so afterwards the lanes can trail the writer by up to one row. They
+catch up only when the stream pauses, and until then a row can complete up to
+about 100 cycles later than 2,048 cycles after its last line pair. The two
+active settings copies also assume that a frame lasts long enough for the
+previous frame's filter run to end before the next frame of the same parity
+starts. An abandoned frame shorter than about 2,000 cycles can break that
+assumption, and the older frame is then filtered with the newer settings.
+Both are known limitations.
 
 Settings are written to a staging copy and take effect when firmware sets the
 apply bit. At the first frame start after that write, the staging copy becomes

@@ -1,0 +1,145 @@
+Lappet-PDAF verification
+========================
+
+Scene generator
+---------------
+
+The testbench and the reference model draw their frames from one synthetic
+scene. Every sample is computed from the frame seed and its own position with
+32-bit integer arithmetic, so you can build each stream word in the cycle that
+sends it and keep no frame in memory. The left image is a hashed texture. The
+right image is the left one shifted by a disparity that is constant over each
+window and changes from window to window and from seed to seed, with a whole
+and a fractional part. An optional flat region of windows holds both images at
+one level, which gives windows with confidence 0.
+
+A scene is set by the frame seed ``S`` (32 bits) and the flat region, given as
+the window rows ``first_row`` to ``last_row`` and the window columns
+``first_column`` to ``last_column``, or none.
+
+Hash
+^^^^
+
+All values are unsigned 32-bit, every sum and product wraps modulo 2^32, and
+``>>`` is a logical shift. The arguments ``a`` and ``b`` of ``key`` are signed
+and enter in two's complement, so a pair index of -8 enters as 0xFFFFFFF8.
+
+::
+
+   mix(v):
+      v = v ^ (v >> 16)
+      v = v * 0x7FEB352D
+      v = v ^ (v >> 15)
+      v = v * 0x846CA68B
+      v = v ^ (v >> 16)
+      return v
+
+   key(S, a, b) = S * 0x9E3779B1 + a * 0x85EBCA77 + b * 0xC2B2AE3D
+
+Left image
+^^^^^^^^^^
+
+For line ``y`` (0 to 127) and pair ``x``::
+
+   T(y, x) = mix(key(S, y, x))
+   L(y, x) = 0x8000                     if (y, x) is flat
+             0x4000 + (T(y, x) >> 20)   otherwise
+
+``(y, x)`` is flat when ``0 <= x <= 1023``, ``first_row <= y >> 3 <= last_row``
+and ``first_column <= x >> 5 <= last_column``. ``L`` is also defined for pairs
+outside the frame (from -8 to 1031), because the right image reads them, and
+those are never flat.
+
+Disparity
+^^^^^^^^^
+
+Window ``(r, c)`` has the disparity ``d(r, c)`` in 1/256 pair, a signed value
+from -2,048 to 2,047 (-8 to about +8 pairs), split into a whole part ``i``
+(-8 to 7) and a fraction ``f`` (0 to 255)::
+
+   V(r, c) = mix(key(S, r, c) ^ 0x5BD1E995)
+   d(r, c) = (V(r, c) >> 20) - 2048
+   i       = d >>> 8          (arithmetic shift)
+   f       = d & 255
+
+Right image
+^^^^^^^^^^^
+
+With ``i`` and ``f`` of the window ``(y >> 3, x >> 5)`` that contains the pair::
+
+   R(y, x) = 0x8000                                               if (y, x) is flat
+             ((256 - f) * L(y, x - i) + f * L(y, x - i - 1) + 128) >> 8   otherwise
+
+``R(y, x)`` is the left image at ``x - d/256``, interpolated linearly, so
+window ``(r, c)`` measures a defocus near ``d(r, c)``. Pairs near a window
+border see the neighbour's disparity, so the measured value is not exactly
+``d``. The expected results always come from the reference model.
+
+Stream
+^^^^^^
+
+Beat ``k`` (0 to 255) of line ``y`` carries pairs ``4k`` to ``4k+3``. Pair
+``p`` of the beat goes to ``tdata[32p+15:32p]`` (``L``) and
+``tdata[32p+31:32p+16]`` (``R``). ``tuser`` is set on beat 0 of line 0 and
+``tlast`` on beat 255 of every line.
+
+Flat windows
+^^^^^^^^^^^^
+
+A window whose SAD curve reads only flat pairs has a flat curve and gives
+confidence 0 and defocus -4,096. The curve of window ``c`` reads pairs
+``32c - 16`` to ``32c + 47``, so every window of the region is of that kind
+except those in its first and last column. Windows in column 0 or 31 need flat
+pairs only on their inner side, because the edge sample is repeated. A zone
+whose points all have confidence 0 has ``D = 0`` and no measurement. The
+default zone (rows 4 to 11, columns 12 to 19) lies inside the flat region of
+rows 4 to 11 and columns 11 to 20.
+
+Check values
+^^^^^^^^^^^^
+
+The sum of a line is the 32-bit sum of its 2,048 samples, left and right.
+
+.. list-table:: Line sums
+   :header-rows: 1
+
+   * - Seed
+     - Flat region (rows, columns)
+     - Line 0
+     - Line 40
+     - Line 127
+   * - 1
+     - none
+     - 0x02408103
+     - 0x023F549A
+     - 0x023E3FFC
+   * - 2
+     - none
+     - 0x0240DD69
+     - 0x023FD335
+     - 0x023E92F6
+   * - 52
+     - 4 to 11, 11 to 20
+     - 0x0240BE8B
+     - 0x02CD7E62
+     - 0x023F2F36
+
+.. list-table:: Single values for seed 1
+   :header-rows: 1
+
+   * - Value
+     - Result
+   * - ``mix(1)``
+     - 0x688990C0
+   * - ``T(0, 0)``
+     - 0x6D523710
+   * - ``T(0, -8)``
+     - 0x9F71E1B6
+   * - ``d(0, 0)``, ``i``, ``f``
+     - -690, -3, 78
+   * - ``L(0, 0)``, ``R(0, 0)``
+     - 0x46D5, 0x4A99
+   * - ``tdata`` of line 0, beat 0
+     - 0x4B0C4B52455B48F247C742F14A9946D5
+   * - ``tdata`` of line 127, beat 255
+     - 0x4BD6412C4CC048E84B5944834AAE4FF6

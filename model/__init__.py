@@ -1,0 +1,1 @@
+"""Lappet-PDAF reference model"""
