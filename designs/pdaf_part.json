@@ -11,8 +11,18 @@
     "rtl/pdaf_part.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "sync_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "sync_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "pdaf_tb",
     "files": [
@@ -27,17 +37,43 @@
       "rtl/pdaf_top.sv",
       "tb/pdaf_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_part_nw",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=history",
+      "+test=gaps",
+      "+test=lines",
+      "+test=lens_hold",
+      "+test=settings"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pdaf_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pdaf_part/config.mk", "sdc": ["flow/constraints/pdaf_part_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pdaf_part/config.mk",
+    "sdc": [
+      "flow/constraints/pdaf_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

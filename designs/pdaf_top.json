@@ -20,22 +20,67 @@
     "rtl/pdaf_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pdaf_tb",
-    "files": ["tb/pdaf_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/pdaf_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=history",
+      "+test=gaps",
+      "+test=lines",
+      "+test=lens_hold",
+      "+test=settings"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pdaf_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_128x64", "pdaf_part"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "pdaf_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pdaf_top/config.mk", "sdc": ["flow/constraints/pdaf_top_func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pdaf_top/config.mk",
+    "sdc": [
+      "flow/constraints/pdaf_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
