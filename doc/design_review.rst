@@ -23,8 +23,9 @@ each test is kept in the README and in ``signoff/pending``.
      - high
      - A read has priority at its bank; the write waits in a two-word queue
        in the partition.
-     - SRAM models stop on a read and a write in one cycle; bench
-       ``workload``; latency bench table while the writer runs.
+     - The strip banks stop the simulation on a read and a write of one
+       bank in one cycle (seen to fire with the read priority removed);
+       bench ``workload``; latency bench table while the writer runs.
    * - R2
      - A legal ``tvalid`` pause during lines 6 and 7 lets a lane read a word
        that is not yet written and return the previous row's data.

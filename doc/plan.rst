@@ -201,7 +201,8 @@ Step enable
 
 Reads and writes at a bank
    A read has priority at its bank. A write that meets a read of its bank in
-   the same cycle waits in the partition's two-word write queue. A bank sees
+   the same cycle waits in the partition's write queue, one entry behind the
+   write port register, so two words in all. A bank sees
    at most one read in four cycles. Full lines send a partition at most two
    words in any four consecutive words, and the writer holds
    ``s_axis_tready`` low for a cycle whenever the next word would be the

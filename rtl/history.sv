@@ -176,8 +176,8 @@ module history (
   for (genvar b = 0; b < 2; b++) begin : g_bank
     sram_128x64 u_sram (
       .clk   (clk),
-      .ce    (bank_ce_q[b]),
-      .we    (bank_we_q),
+      .read  (bank_ce_q[b] & ~bank_we_q),
+      .write (bank_ce_q[b] & bank_we_q),
       .addr  (bank_addr_q),
       .wdata (bank_wdata_q),
       .rdata (bank_rdata[b])

@@ -2,8 +2,8 @@
 
 module sram_128x64 (
   input  logic        clk,
-  input  logic        ce,
-  input  logic        we,
+  input  logic        read,
+  input  logic        write,
   input  logic [6:0]  addr,
   input  logic [63:0] wdata,
   output logic [63:0] rdata
@@ -11,8 +11,8 @@ module sram_128x64 (
 
   fakeram7_128x64 u_macro (
     .clk     (clk),
-    .ce_in   (ce),
-    .we_in   (we),
+    .ce_in   (read | write),
+    .we_in   (write),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)

@@ -1,18 +1,18 @@
 // Strip bank SRAM
 
 module sram_256x128 (
-  input  logic         clk,
-  input  logic         ce,
-  input  logic         we,
-  input  logic [7:0]   addr,
+  input  logic        clk,
+  input  logic        read,
+  input  logic        write,
+  input  logic [7:0]  addr,
   input  logic [127:0] wdata,
   output logic [127:0] rdata
 );
 
   fakeram_256x128 u_macro (
     .clk     (clk),
-    .ce_in   (ce),
-    .we_in   (we),
+    .ce_in   (read | write),
+    .we_in   (write),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)

@@ -30,7 +30,7 @@ module strip_banks (
   logic [7:0]       queue_addr_q;
   logic [127:0]     queue_data_q;
 
-  logic [BANKS-1:0] bank_ce_q;
+  logic [BANKS-1:0] bank_re_q;
   logic [BANKS-1:0] bank_we_q;
   logic [7:0]       bank_addr_q [BANKS];
   logic [127:0]     bank_wdata_q;
@@ -92,11 +92,11 @@ module strip_banks (
   // Load the bank pins, enabling a macro only on an access
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_ce_q <= '0;
+      bank_re_q <= '0;
       bank_we_q <= '0;
     end else begin
       for (int j = 0; j < BANKS; j++) begin
-        bank_ce_q[j] <= read_hit[j] | (write_go & (write_bank == 2'(j)));
+        bank_re_q[j] <= read_hit[j];
         bank_we_q[j] <= write_go & (write_bank == 2'(j));
       end
     end
@@ -118,12 +118,22 @@ module strip_banks (
   for (genvar j = 0; j < BANKS; j++) begin : g_bank
     sram_256x128 u_sram (
       .clk   (clk),
-      .ce    (bank_ce_q[j]),
-      .we    (bank_we_q[j]),
+      .read  (bank_re_q[j]),
+      .write (bank_we_q[j]),
       .addr  (bank_addr_q[j]),
       .wdata (bank_wdata_q),
       .rdata (bank_rdata[j])
     );
+  end
+
+  // A strip bank has one port, so a read and a write in one cycle would lose the read.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int j = 0; j < BANKS; j++) begin
+        assert (!(bank_re_q[j] && bank_we_q[j]))
+          else $error("strip_banks: read and write of bank %0d in one cycle", j);
+      end
+    end
   end
 
   // Capture the read data one cycle after the macro
@@ -131,7 +141,7 @@ module strip_banks (
     if (!rst_n) begin
       bank_read_q <= '0;
     end else begin
-      bank_read_q <= bank_ce_q & ~bank_we_q;
+      bank_read_q <= bank_re_q;
     end
   end
 

@@ -158,7 +158,7 @@ module pdaf_part_tb;
   // Count macro enables and queued writes inside the banks
   always @(posedge clk) begin
     if (sync_rst_n) begin
-      enables <= enables + $countones(dut.u_strip_banks.bank_ce_q);
+      enables <= enables + $countones(dut.u_strip_banks.bank_re_q | dut.u_strip_banks.bank_we_q);
       if (dut.u_strip_banks.queue_valid_q) begin
         writes_queued <= writes_queued + 1;
       end
