@@ -378,6 +378,7 @@ module sad_lane #(
 
   logic [2:0] credit_count_q;
   logic [3:0] awaited_q;
+  logic       labels_waiting_q;
 
   // count credits and requests still awaiting data
   always_ff @(posedge clk) begin
@@ -387,6 +388,17 @@ module sad_lane #(
     end else begin
       credit_count_q <= credit_count_q - {2'b00, issue} + {2'b00, req_credit};
       awaited_q <= awaited_q + {3'b000, issue} - {3'b000, in_valid_q};
+    end
+  end
+
+  // note labels taken but not yet snapshot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      labels_waiting_q <= 1'b0;
+    end else if (step && step_count_q[6:0] == 7'd127) begin
+      labels_waiting_q <= 1'b1;
+    end else if (last_diff_q) begin
+      labels_waiting_q <= 1'b0;
     end
   end
 
@@ -402,6 +414,8 @@ module sad_lane #(
         else $error("sad_lane: response with no reserved slot");
       assert (!(in_valid_q && data_tail_q - data_head_q == 4'(QUEUE_DEPTH)))
         else $error("sad_lane: input queue overflow");
+      assert (!(step && step_count_q[6:0] == 7'd127 && labels_waiting_q))
+        else $error("sad_lane: window labels overwritten before the window ended");
       assert (!(last_diff_q && sums_valid_q && !sums_take))
         else $error("sad_lane: window sums overwritten before they were taken");
       for (int s = 0; s < 32; s++) begin

@@ -1,6 +1,6 @@
-`timescale 1ns / 1ps
-
 // Minimum search unit testbench
+
+`timescale 1ns / 1ps
 
 module min_search_tb;
 
@@ -9,6 +9,7 @@ module min_search_tb;
   // Run settings
   int windows = 96;
   int seed = 1;
+  int reset_window = -1;
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
@@ -219,8 +220,9 @@ module min_search_tb;
   initial begin
     void'($value$plusargs("windows=%d", windows));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_window=%d", reset_window));
     void'($urandom(seed));
-    $display("min_search_tb: windows %0d seed %0d", windows, seed);
+    $display("min_search_tb: windows %0d seed %0d reset window %0d", windows, seed, reset_window);
     for (int k = 0; k < KINDS; k++) kind_count[k] = 0;
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
@@ -233,12 +235,26 @@ module min_search_tb;
       if (pending[0] || pending[1]) fail($sformatf("window %0d starts with an earlier one pending", window));
       first_seen = 1'b0;
       both_at_once = (scenario == 0);
+      // reset during a service, then offer again in the first cycle after it
+      if (window == reset_window) begin
+        offer(0, window, window % KINDS);
+        offer(1, window, (window + 5) % KINDS);
+        repeat (20) @(posedge clk);
+        $display("  reset at window %0d, cycle %0d", window, cyc);
+        rst_n <= 1'b0;
+        sums_valid <= '0;
+        repeat (3) @(posedge clk);
+        pending = '{1'b0, 1'b0};
+        rst_n <= 1'b1;
+        scenario = 0;
+        both_at_once = 1'b1;
+      end
       case (scenario)
         // both lanes at once
         0: begin
           offer(0, window, window % KINDS);
           offer(1, window, (window + 5) % KINDS);
-          repeat (512) @(posedge clk);
+          repeat (window == reset_window ? 489 : 512) @(posedge clk);
         end
         // lane 1 first, lane 0 a few cycles later or during its service
         1, 3: begin

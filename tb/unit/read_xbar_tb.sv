@@ -311,6 +311,7 @@ module read_xbar_tb;
 
     // Random traffic with contention
     $display("read_xbar_tb: random traffic");
+    max_latency = 0;
     for (int n = 0; n < 20000; n++) begin
       @(negedge clk);
       for (int i = 0; i < LANES; i++) begin
@@ -329,7 +330,11 @@ module read_xbar_tb;
         errors++;
       end
     end
-    $display("read_xbar_tb: %0d reads returned in order", total);
+    $display("read_xbar_tb: %0d reads returned in order, worst latency %0d", total, max_latency);
+    if (max_latency <= LATENCY) begin
+      $display("ERROR random traffic never contended");
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

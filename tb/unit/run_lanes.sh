@@ -70,6 +70,7 @@ build min_search_tb "$root/tb/unit/min_search_tb.sv" "$root/rtl/min_search.sv" &
   pass_run min_search_tb +seed=1
   pass_run min_search_tb +seed=2 +windows=200
   pass_run min_search_tb +seed=3
+  pass_run min_search_tb +seed=4 +windows=40 +reset_window=5
 }
 
 if [ $failures -eq 0 ]; then

@@ -1,6 +1,6 @@
-`timescale 1ns / 1ps
-
 // Correlation lane unit testbench
+
+`timescale 1ns / 1ps
 
 module sad_lane_tb;
 
