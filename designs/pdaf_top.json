@@ -58,7 +58,8 @@
       "+test=gaps",
       "+test=lines",
       "+test=lens_hold",
-      "+test=settings"
+      "+test=settings",
+      "+test=abandon"
     ]
   },
   "spec": "doc/plan.rst",

@@ -108,8 +108,9 @@ each test is kept in the README and in ``signoff/pending``.
      - Rows of the abandoned frame that the lanes have not started are
        dropped and their set is reused; a row already being read is closed
        and runs at full rate, and its results are discarded.
-     - Bench ``lines``: frame starts at every line of a row, each followed by
-       a full frame checked against the model.
+     - Bench ``abandon``: frames cut at each of the eight lines of a row
+       (both closed and dropped rows occur), each followed by a full frame
+       checked against the model.
    * - P2
      - An asynchronously asserted reset reaches the divider's enable register
        and the retained register file in mid-cycle.
@@ -130,7 +131,8 @@ each test is kept in the README and in ``signoff/pending``.
      - medium
      - No measurement: the filter predicts only, the target is still sent,
        and ``NO_MEAS`` is set.
-     - Bench ``settings``: an empty zone and a blank scene region.
+     - Bench ``lens_hold`` (an empty zone) and ``settings`` (a zone wholly
+       in a flat scene region).
    * - P5
      - After an AXI4-Lite reset a new history read can reuse the tag of an
        answer still in flight and receive another point's data.

@@ -10,7 +10,7 @@ from model import kalman
 from model.kalman import FilterSettings, FilterState
 from model.measure import result_word, sad_curves, split_result, window_result
 from model.placement import (LINES, POINTS, ROW_LINES, ROW_STEPS, WORDS, gate_word,
-                             point_of, step_fields)
+                             point_of, release_step, step_fields, word_partition)
 
 # register map
 REG_ID = 0x000
@@ -56,6 +56,8 @@ STAGED_DEFAULTS.update({address: (0x000FF000 if 4 <= k <= 11 else 0)
 STEP_CYCLES = 4
 GATE_LATENCY = 4
 SET_FREE_LATENCY = 4
+PARTITION_WINDOW = 4
+PARTITION_WORDS = 2
 RESULT_LATENCY = 150
 FILTER_LATENCY = 300
 STEP_MARGIN = 32
@@ -106,6 +108,11 @@ class LensReady:
     level: bool
 
 
+@dataclass
+class StallCount:
+    pass
+
+
 class ModelError(Exception):
     pass
 
@@ -135,6 +142,7 @@ class Frame:
     lost: bool = False
     results: np.ndarray = field(default_factory=lambda: np.full(POINTS, -1, dtype=np.int64))
     void: np.ndarray = field(default_factory=lambda: np.zeros(POINTS, dtype=bool))
+    rows: list = field(default_factory=list)
     received: int = 0
     zone: tuple = None
     zone_last: int = None
@@ -159,6 +167,8 @@ class Row:
     next_step: int = 0
     first_step: int = None
     finish: int = None
+    step_times: list = field(default_factory=list)
+    saved: list = field(default_factory=lambda: [None] * ROW_LINES)
 
     def gate_time(self, line, word):
         written = self.times[line]
@@ -191,9 +201,9 @@ class Pulse:
 class PdafModel:
     """Lappet-PDAF at the stream, lens and register ports.
 
-    Items (Beat, Idle, RegWrite, RegRead, CoreReset, AxilReset, LensReady)
-    are applied in order. A beat takes one cycle plus its idle cycles, and
-    every other item takes effect between the beats around it.
+    Items (Beat, Idle, RegWrite, RegRead, CoreReset, AxilReset, LensReady,
+    StallCount) are applied in order. A beat takes one cycle plus its idle
+    cycles, and every other item takes effect between the beats around it.
     """
 
     def __init__(self):
@@ -205,6 +215,8 @@ class PdafModel:
         self.history = np.full((4, POINTS), -1, dtype=np.int64)
         self.memory = [[[None] * WORDS for _ in range(ROW_LINES)] for _ in range(2)]
         self.stall_cycles = 0
+        self.hold_cycles = 0
+        self.stall_counts = []
         self.pulses = []
         self.clears = []
         self.lens_ready = True
@@ -301,8 +313,8 @@ class PdafModel:
         self.dropping = False
         self.row = None
         self.next_set = 0
-        self.set_rows = [None, None]
         self.rows = deque()
+        self.recent_writes = deque(maxlen=PARTITION_WINDOW - 1)
         self.lane_time = -FOREVER
         self.events = []
         self.sequence = 0
@@ -341,6 +353,7 @@ class PdafModel:
         self.lane_time = time
         if step == 0:
             row.first_step = time
+        row.step_times.append(time)
         row.next_step += 1
         if step % 128 == 127:
             self._window_done(row, step // 128, time)
@@ -348,12 +361,12 @@ class PdafModel:
             row.finish = time
             self.rows.popleft()
 
-    def _decode_row(self, strip_set):
+    def _decode_row(self, row):
         left = np.zeros((ROW_LINES, 4 * WORDS), dtype=np.int64)
         right = np.zeros((ROW_LINES, 4 * WORDS), dtype=np.int64)
         known = np.zeros((ROW_LINES, WORDS), dtype=bool)
         for line in range(ROW_LINES):
-            words = self.memory[strip_set][line]
+            words = row.saved[line] or self.memory[row.strip_set][line]
             raw = b"".join((0 if word is None else word).to_bytes(16, "little") for word in words)
             samples = np.frombuffer(raw, dtype="<u2").astype(np.int64)
             left[line] = samples[0::2]
@@ -363,7 +376,7 @@ class PdafModel:
 
     def _window_done(self, row, window, time):
         columns = [lane + 8 * window for lane in range(8)]
-        left, right, known = self._decode_row(row.strip_set)
+        left, right, known = self._decode_row(row)
         curves = sad_curves(left, right, columns)
         void = row.closed is not None
         unsure = void and time - row.closed < STEP_MARGIN
@@ -459,23 +472,48 @@ class PdafModel:
 
     # writer
 
-    def _wait_for_set(self, strip_set, offered):
-        row = self.set_rows[strip_set]
-        if row is None:
-            return offered
-        while row.finish is None:
+    def _set_owner(self, strip_set, writing):
+        """The latest row still read in a set, other than the one being written."""
+        owner = None
+        for row in self.rows:
+            if row.strip_set == strip_set and row is not writing:
+                owner = row
+        return owner
+
+    def _release_time(self, strip_set, line, writing):
+        owner = self._set_owner(strip_set, writing)
+        if owner is None:
+            return None
+        step = release_step(line)
+        while owner.next_step <= step:
             step_time = self._next_step_time()
             if step_time is None:
                 raise ModelError("lanes blocked on an unwritten word")
             self._advance(step_time)
-        free = row.finish + SET_FREE_LATENCY
+        return owner.step_times[step] + SET_FREE_LATENCY
+
+    def _wait_for_line(self, strip_set, line, writing, offered):
+        free = self._release_time(strip_set, line, writing)
+        if free is None:
+            return offered
         if abs(free - offered) < STEP_MARGIN:
-            self.warnings.append(f"cycle {offered}: set {strip_set} frees near a row start")
+            self.warnings.append(f"cycle {offered}: set {strip_set} line {line} frees near its write")
         if free <= offered:
             return offered
         self._pulse(OVERRUN, offered)
         self.stall_cycles += free - offered
         return free
+
+    def _hold_for_partition(self, word, offered):
+        """Delay a word that would be the third for its partition within four cycles."""
+        partition = word_partition(word)
+        accepted = offered
+        while sum(1 for time, other in self.recent_writes
+                  if other == partition and accepted - time < PARTITION_WINDOW) >= PARTITION_WORDS:
+            accepted += 1
+        self.stall_cycles += accepted - offered
+        self.hold_cycles += accepted - offered
+        return accepted
 
     def _abandon(self, time):
         old = self.frame
@@ -493,7 +531,6 @@ class PdafModel:
             if self._earliest_start(row) - time < STEP_MARGIN:
                 self.warnings.append(f"frame {old.number}: abandoned near a row start")
             self.rows.remove(row)
-            self.set_rows[row.strip_set] = None
             dropped.append(row)
         if dropped:
             self.next_set = dropped[0].strip_set
@@ -551,10 +588,13 @@ class PdafModel:
         if line == 0 and self.beat == 0:
             self.row = Row(frame, self.line // ROW_LINES, self.next_set)
             self.rows.append(self.row)
-            self.set_rows[self.next_set] = self.row
+            frame.rows.append(self.row)
             self.next_set ^= 1
+        if self.beat == 0:
+            self._save_line(self.row, line)
         self.memory[self.row.strip_set][line][self.beat] = beat.data
         self.row.times[line].append(time)
+        self.recent_writes.append((time, word_partition(self.beat)))
         self.beat += 1
         if beat.last or self.beat == WORDS:
             if self.beat < WORDS:
@@ -567,22 +607,44 @@ class PdafModel:
             if self.line == LINES:
                 frame.end = time
 
+    def _save_line(self, writing, line):
+        # Keep the line for rows of the set that still read it, because a set is
+        # released line by line and the last window of such a row ends later.
+        for row in self.rows:
+            if row is not writing and row.strip_set == writing.strip_set and row.saved[line] is None:
+                row.saved[line] = list(self.memory[row.strip_set][line])
+
+    def _line_wait(self, beat):
+        """Set and line that the writer waits for before it takes this beat, if any."""
+        open_frame = self.frame is not None and self.frame.end is None
+        if open_frame and not self.dropping and self.beat == 0:
+            # A beat at a line start waits for that line whether or not it starts a frame.
+            line = self.line % ROW_LINES
+            if line == 0:
+                return self.next_set, 0, None
+            return self.row.strip_set, line, self.row
+        if beat.user and (not open_frame or (self.dropping and self.beat == 0)):
+            return self.next_set, 0, None
+        return None
+
     def _beat(self, beat):
         offered = self.now + 1 + beat.idle
         self._advance(offered)
-        # A frame start waits for a set only where a row of the old frame would have started.
-        writing = self.frame is not None and self.frame.end is None and not self.dropping
-        at_row_start = self.line % ROW_LINES == 0 and self.beat == 0
-        ended = self.frame is None or self.frame.end is not None
-        starts_row = (writing and at_row_start) or (beat.user and (ended or at_row_start))
-        accepted = self._wait_for_set(self.next_set, offered) if starts_row else offered
+        accepted = offered
+        wait = self._line_wait(beat)
+        if wait is not None:
+            accepted = self._wait_for_line(*wait, offered)
+        writes = beat.user or (self.frame is not None and self.frame.end is None and not self.dropping)
+        if writes:
+            accepted = self._hold_for_partition(0 if beat.user else self.beat, accepted)
         self.now = accepted
         self._advance(accepted)
 
         if beat.user:
             self._frame_start(accepted)
-            if self.set_rows[self.next_set] is not None and self.set_rows[self.next_set].finish is None:
-                raise ModelError("new frame's first set still in use")
+            free = self._release_time(self.next_set, 0, None)
+            if free is not None and free > accepted:
+                raise ModelError(f"cycle {accepted}: new frame's first line goes to a set still read")
         elif self.frame is None or self.frame.end is not None:
             self._pulse(LINE_ERR, accepted)
             return
@@ -633,6 +695,9 @@ class PdafModel:
         elif isinstance(item, LensReady):
             self._advance(self.now)
             self._set_lens_ready(item.level)
+        elif isinstance(item, StallCount):
+            self._advance(self.now)
+            self.stall_counts.append(self.stall_cycles)
         else:
             raise TypeError(f"unknown item {item!r}")
         self._prune()

@@ -46,6 +46,19 @@ def gate_word(step):
     return min(64 * window + 52 + word_index, WORDS - 1)
 
 
+def last_read_step(line):
+    return 384 + 16 * line + 15
+
+
+def release_step(line):
+    """Step of the previous row in a set that frees line y of the set."""
+    return min(last_read_step(line) + 2, ROW_STEPS - 1)
+
+
+def word_partition(word):
+    return bank_partition(set_bank(word))
+
+
 def lane_fetch(lane, step):
     """Word, fetched flag, set bank and address of one lane at one step."""
     window, line, word_index = step_fields(step)

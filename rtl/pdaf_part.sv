@@ -95,9 +95,18 @@ module pdaf_part #(
   logic [1:0]           upd_slot;
   logic [31:0]          upd_result;
 
+  logic                 rst_port_q;
+  logic                 rst_n_q;
+
   logic                 answer_valid;
   logic                 answer_tag;
   logic [31:0]          answer_data;
+
+  // Register the reset at the port, then once more to drive the partition
+  always_ff @(posedge core_clk) begin
+    rst_port_q <= sync_rst_n;
+    rst_n_q <= rst_port_q;
+  end
 
   // Register the inputs at the port
   always_ff @(posedge core_clk) begin
@@ -105,7 +114,7 @@ module pdaf_part #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (!sync_rst_n) begin
+    if (!rst_n_q) begin
       wr_valid_q <= 1'b0;
       rp_valid_q <= 2'b00;
       ln_req_credit_q <= '0;
@@ -146,7 +155,7 @@ module pdaf_part #(
 
   // Register the outputs at the port
   always_ff @(posedge core_clk) begin
-    if (!sync_rst_n) begin
+    if (!rst_n_q) begin
       ln_req_valid_q <= '0;
       hist_ack_q <= 1'b0;
     end else begin
@@ -181,7 +190,7 @@ module pdaf_part #(
   // Strip banks
   strip_banks u_strip_banks (
     .clk      (core_clk),
-    .rst_n    (sync_rst_n),
+    .rst_n    (rst_n_q),
     .wr_valid (wr_valid_q),
     .wr_bank  (wr_bank_q),
     .wr_addr  (wr_addr_q),
@@ -195,7 +204,7 @@ module pdaf_part #(
   // Step and results
   part_ctl u_part_ctl (
     .clk           (core_clk),
-    .rst_n         (sync_rst_n),
+    .rst_n         (rst_n_q),
     .ctl_step      (ctl_step),
     .ctl_rd_set    (ctl_rd_set),
     .ctl_rd_row    (ctl_rd_row),
@@ -228,7 +237,7 @@ module pdaf_part #(
       .LANE (l)
     ) u_lane (
       .clk        (core_clk),
-      .rst_n      (sync_rst_n),
+      .rst_n      (rst_n_q),
       .part_id    (cfg_part_id_q),
       .step       (step),
       .rd_set     (rd_set),
@@ -253,7 +262,7 @@ module pdaf_part #(
   // Minimum search
   min_search u_min_search (
     .clk         (core_clk),
-    .rst_n       (sync_rst_n),
+    .rst_n       (rst_n_q),
     .sums_valid  (sums_valid),
     .sums        (sums),
     .sums_point  (sums_point),
@@ -271,7 +280,7 @@ module pdaf_part #(
   // History
   history u_history (
     .clk        (core_clk),
-    .rst_n      (sync_rst_n),
+    .rst_n      (rst_n_q),
     .upd_valid  (upd_valid),
     .upd_point  (upd_point),
     .upd_slot   (upd_slot),

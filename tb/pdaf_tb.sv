@@ -866,6 +866,8 @@ module pdaf_tb;
         OP_STALLS: begin
           if (stall_cycles != longint'(script[at + 1]))
             fail($sformatf("stream stall cycles: model %0d, seen %0d", script[at + 1], stall_cycles));
+          else
+            $display("cycle %0d: %0d stream stall cycles, as the model gives", cycle, stall_cycles);
         end
         OP_END:        wait_targets(script[at + 1]);
         default: begin

@@ -233,6 +233,7 @@ class BenchScript:
         self._command("lens", int(level))
 
     def stalls(self):
+        self._control([pdaf.StallCount()])
         self._command("stalls", 0)
 
     def _reset(self, kind, hold, pre, post, write, gap):
@@ -326,9 +327,10 @@ class BenchScript:
                 raise RuntimeError(f"{self.name}: read 0x{read_address:03x} unknown")
             entry[offset] = 0 if value is None else value
             entry[offset + 1] = 0 if value is None else BENCH_ALL_BITS
+        counts = iter(model.stall_counts)
         for entry in self.commands:
             if entry[0] == BENCH_OP["stalls"]:
-                entry[1] = model.stall_cycles
+                entry[1] = next(counts)
         targets = [target for _, target, _ in model.lens_targets]
         if any(target is None for target in targets):
             raise RuntimeError(f"{self.name}: a lens target is unknown")
@@ -607,6 +609,44 @@ def bench_history():
     return script
 
 
+def bench_abandon():
+    script = BenchScript("abandon")
+    script.frame(701)
+    script.frame(702)
+
+    # A frame start at line 8 + y cuts the frame in row 1. From line 8 to 13
+    # the lanes still read row 0, which is closed, and the part of row 1 that
+    # was written is dropped. At lines 14 and 15 they have begun row 1, which
+    # is closed. Pauses in the full frame after the line-14 cut let the lanes
+    # catch up, so that the line-15 cut finds row 1 begun as well.
+    fulls = []
+    for line in range(8, 16):
+        script.frame(702 + line, lines=line)
+        fulls.append((line, script.frame(712 + line, idle=4 if line == 14 else 0)))
+
+    # status, frame count and stalls after every cut
+    for line, full in fulls:
+        script.wait(full, 20000)
+        script.read(pdaf.REG_STATUS)
+        script.read(pdaf.REG_FRAME_COUNT)
+        script.write(pdaf.REG_STATUS, pdaf.STATUS_BITS)
+        script.stalls()
+
+        # The line-9 cut frame shares its history slot with the first full
+        # frame, so the points it must not write keep that frame's results.
+        if line == 9:
+            script.write(pdaf.REG_HIST_SLOT, 1)
+            script.read_block(BENCH_HIST, 64)
+
+    script.wait(fulls[-1][1])
+    script.drain()
+    script.read(pdaf.REG_STATUS)
+    script.read(pdaf.REG_FRAME_COUNT)
+    script.read(pdaf.REG_LENS_LAST)
+    script.stalls()
+    return script
+
+
 BENCH_RUNS = {
     "bench_workload": bench_workload,
     "bench_resets": bench_resets,
@@ -615,6 +655,7 @@ BENCH_RUNS = {
     "bench_lines": bench_lines,
     "bench_lens_hold": bench_lens_hold,
     "bench_settings": bench_settings,
+    "bench_abandon": bench_abandon,
 }
 
 

@@ -1,8 +1,8 @@
 """Bank placement and lane schedule checks"""
 
-from model.placement import (LANES, ROW_STEPS, WORDS, bank_address, bank_offset,
-                             bank_partition, gate_word, global_point, lane_fetch, local_bank,
-                             point_place, set_bank, step_fields)
+from model.placement import (LANES, ROW_LINES, ROW_STEPS, WORDS, bank_address, bank_offset,
+                             bank_partition, gate_word, global_point, lane_fetch, last_read_step,
+                             local_bank, point_place, release_step, set_bank, step_fields)
 
 
 def test_every_word_has_its_own_place():
@@ -79,3 +79,11 @@ def test_point_mapping_round_trip():
         seen.add((partition, local))
     assert len(seen) == 512
     assert {local for _, local in seen} == set(range(128))
+
+
+def test_a_line_is_freed_two_steps_after_its_last_read():
+    for line in range(ROW_LINES):
+        reads = [step for step in range(ROW_STEPS) for lane in range(LANES)
+                 if step_fields(step)[1] == line and lane_fetch(lane, step)[1]]
+        assert max(reads) == last_read_step(line) == 384 + 16 * line + 15
+    assert [release_step(line) for line in range(ROW_LINES)] == [401, 417, 433, 449, 465, 481, 497, 511]

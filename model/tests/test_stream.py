@@ -7,10 +7,12 @@ import numpy as np
 from model import scene
 from model.kalman import FilterState, filter_step, zone_sum
 from model.measure import frame_results, split_result
-from model.pdaf_model import (ABANDONED, LENS_DROP, LINE_ERR, NO_MEAS, REG_CTRL,
+from model.pdaf_model import (ABANDONED, LENS_DROP, LINE_ERR, NO_MEAS, OVERRUN, REG_CTRL,
                               REG_FRAME_COUNT, REG_HIST, REG_HIST_SLOT, REG_KF_R, REG_LENS_LAST, REG_STATUS,
-                              REG_ZONE_MASK, STAGED_DEFAULTS, AxilReset, Beat, CoreReset, Idle,
-                              LensReady, PdafModel, RegRead, RegWrite, Settings, frame_items)
+                              REG_ZONE_MASK, SET_FREE_LATENCY, STAGED_DEFAULTS, AxilReset, Beat,
+                              CoreReset, Idle, LensReady, PdafModel, RegRead, RegWrite, Settings,
+                              StallCount, frame_items)
+from model.placement import ROW_LINES
 
 DEFAULT = Settings.from_registers(STAGED_DEFAULTS)
 
@@ -261,3 +263,136 @@ def test_history_read_near_its_update_is_unknown():
     items += first[2000:] + [Idle(6000), RegRead(REG_HIST)]
     model = run(items)
     assert model.reads == [(REG_HIST, None), (REG_HIST, int(expected_results(63)[0]))]
+
+
+def short_beats(seed, length, lines=128):
+    """A frame whose every line ends after length beats."""
+    items = []
+    for line, line_words in enumerate(words(seed)[:lines]):
+        for index in range(length):
+            items.append(Beat(line_words[index], user=line == 0 and index == 0,
+                              last=index == length - 1))
+    return items
+
+
+def check_line_release(model, frames):
+    """Every line of a set starts when the lanes free it, or at its offer if that is later.
+
+    Returns the rows in order and the cycles that each line of each row waited.
+    """
+    rows = [row for frame in frames for row in frame.rows]
+    waits = [[0] * ROW_LINES for _ in rows]
+    for index in range(2, len(rows)):
+        row = rows[index]
+        owner = rows[index - 2]
+        assert owner.strip_set == row.strip_set
+        for line in range(ROW_LINES):
+            previous = row.times[line - 1][-1] if line else rows[index - 1].times[ROW_LINES - 1][-1]
+            free = owner.step_times[min(384 + 16 * line + 17, 511)] + SET_FREE_LATENCY
+            start = row.times[line][0]
+            assert start == max(previous + 1, free), f"row {index} line {line}"
+            waits[index][line] = start - previous - 1
+    assert sum(map(sum, waits)) == model.stall_cycles
+    return rows, waits
+
+
+def test_set_is_released_line_by_line():
+    # Lines of 200 beats let the writer lap the lanes. Words 200 to 255 keep
+    # the last full frame's row in the same set, and the last window of a row
+    # must still see its own lines while the next row in its set is written.
+    length = 200
+    model = run(beats(71) + short_beats(72, length))
+    assert model.status()[0] & OVERRUN
+    assert model.stall_cycles > 0 and model.hold_cycles == 0
+
+    rows, _ = check_line_release(model, model.frames)
+    assert any(row.times[0][0] < owner.finish for owner, row in zip(rows, rows[2:]))
+
+    first_left, first_right = scene.frame_samples(71)
+    left, right = scene.frame_samples(72)
+    for line in range(128):
+        row, y = divmod(line, ROW_LINES)
+        stale = ROW_LINES * (14 + row % 2) + y
+        left[line, 4 * length:] = first_left[stale, 4 * length:]
+        right[line, 4 * length:] = first_right[stale, 4 * length:]
+    assert np.array_equal(model.frames[1].results, frame_results(left, right))
+
+
+def test_short_lines_wait_at_every_line():
+    # 20-beat lines: the lanes free a line every 64 cycles, so every line waits
+    model = run(beats(73) + short_beats(74, 20))
+    _, waits = check_line_release(model, model.frames)
+    assert min(min(row_waits) for row_waits in waits[18:]) > 0
+    assert model.status()[0] == OVERRUN | LINE_ERR
+    assert model.hold_cycles == 0
+
+
+def two_lines(seed, first_length, idle=0):
+    """A frame whose line 0 ends after first_length beats."""
+    items = short_beats(seed, first_length, lines=1) + frame_items(words(seed)[1:], first=False)
+    items[first_length].idle = idle
+    return items
+
+
+def test_third_word_for_a_partition_waits():
+    # Words 22 and 23 go to partition 0, as do words 0 and 1 of the next line
+    model = run(two_lines(75, 24))
+    row = model.frames[0].rows[0]
+    assert model.hold_cycles == 2 and model.stall_cycles == 2
+    assert row.times[1][0] - row.times[0][23] == 3
+    assert row.times[1][1] - row.times[1][0] == 1
+    assert model.status()[0] == LINE_ERR
+
+    # after words 8 (partition 0) and 9 (partition 1) the second word of the line waits
+    model = run(two_lines(75, 10))
+    row = model.frames[0].rows[0]
+    assert model.hold_cycles == 1
+    assert row.times[1][0] - row.times[0][9] == 1
+    assert row.times[1][1] - row.times[1][0] == 2
+
+    # a pause before the next line counts toward the four cycles
+    assert run(two_lines(75, 24, idle=1)).hold_cycles == 1
+    assert run(two_lines(75, 24, idle=2)).hold_cycles == 0
+    assert run(beats(75)).hold_cycles == 0
+
+
+def test_mid_line_frame_start_waits_for_its_partition():
+    cut = beats(76, lines=4)[:3 * 256 + 24]
+    model = run(cut + beats(77))
+    assert model.hold_cycles == 2 and model.stall_cycles == 2
+    assert model.status()[0] == ABANDONED
+    assert np.array_equal(model.frames[1].results, expected_results(77))
+
+
+def test_frame_start_at_every_line_of_a_row():
+    # After two full frames the lanes read row 0 of each cut frame until line
+    # 13 and row 1 from line 14 on. Pauses in the full frame after the line-14
+    # cut let them catch up, so the line-15 cut also finds row 1 begun.
+    items = beats(78) + beats(79) + [StallCount()]
+    full_seeds = [78, 79]
+    for line in range(8, 16):
+        items += beats(72 + line, lines=line)
+        full = beats(82 + line)
+        if line == 14:
+            for beat in full[256::256]:
+                beat.idle = 4
+        items += full + [StallCount()]
+        full_seeds.append(82 + line)
+    model = run(items)
+
+    assert not model.warnings
+    assert model.stall_counts == [0] * 9
+    assert model.status()[0] == ABANDONED
+    cut = [frame for frame in model.frames if frame.abandoned]
+    assert [frame.number for frame in cut] == [3, 5, 7, 9, 11, 13, 15, 17]
+    for line, frame in zip(range(8, 16), cut):
+        first = frame.rows[0]
+        second = frame.rows[1] if len(frame.rows) > 1 else None
+        if line < 14:
+            assert first.closed is not None and first.finish is not None
+            assert second is None if line == 8 else second.next_step == 0
+        else:
+            assert first.closed is None and second.closed is not None
+            assert second.finish is not None
+    targets = chain([(expected_results(seed), DEFAULT) for seed in full_seeds])
+    assert [value for _, value, _ in model.lens_targets] == targets

@@ -642,10 +642,13 @@ module pdaf_part_tb;
   logic         ack_in_reset = 1'b0;
 
   logic         reset_seen = 1'b1;
+  logic [1:0]   reset_delay = 2'b11;
 
-  // An answer loaded at an edge that applied the reset is a fault
+  // An answer loaded at an edge that applied the reset is a fault; the partition
+  // registers its reset twice, so the reset acts two edges after the port
   always @(posedge clk) begin
-    reset_seen <= sync_rst_n;
+    reset_delay <= {reset_delay[0], sync_rst_n};
+    reset_seen <= reset_delay[1];
     if (hist_ack && started) begin
       if (verbose) begin
         $display("pdaf_part_tb: cycle %0d history answer tag %0d data %h", cycle, hist_ack_tag, hist_rdata);
@@ -733,9 +736,8 @@ module pdaf_part_tb;
     hist_tag = ~hist_tag;
     hist_point = 7'(point);
     hist_slot = 2'd1;
-    tick(2);
     sync_rst_n = 1'b0;
-    tick(6);
+    tick(8);
     sync_rst_n = 1'b1;
     await_answer(start, data);
     if (data !== stored[point][1]) begin
@@ -792,8 +794,11 @@ module pdaf_part_tb;
       end
     end
 
+    // check nothing until the reset has passed the partition's two reset registers
     $display("pdaf_part_tb: reset, partition %0d, write phase %0d", part, write_phase);
+    $assertoff(0, dut);
     tick(4);
+    $asserton(0, dut);
     started = 1'b1;
     sync_rst_n = 1'b1;
     tick(2);
