@@ -212,10 +212,13 @@ Reads and writes at a bank
 Overrun
    Line ``y`` of a row is read for the last time at step ``384 + 16y + 15``.
    The writer may start line ``y`` of a row in a set only when the lanes have
-   passed step ``384 + 16y + 17`` of the row before it in that set, or have
-   finished that row. Otherwise it holds ``s_axis_tready`` low and sets the
-   sticky status bit ``OVERRUN``. At full rate this never happens, and a lag
-   of the lanes of up to about 1,600 cycles causes no stall.
+   passed step ``384 + 16y + 17`` of the row before it in that set. Line 7
+   waits until that row is finished, which is safe because the last 16 steps
+   read words 188 and up, written at least 188 cycles after word 0. Otherwise
+   the writer holds ``s_axis_tready`` low and sets the sticky status bit
+   ``OVERRUN``. At full rate this never happens. The lanes start a row about
+   1,400 cycles after its first word, and can start it up to about 2,490
+   cycles after without a stall.
 
 Lane data path
    Each lane reserves a slot of its eight-word input queue before it issues a

@@ -68,6 +68,12 @@ module line_writer (
   logic         head_void_q;
   logic         head_cur_q;
   logic [8:0]   head_step_q;
+  logic         middle_valid_q;
+  logic         middle_set_q;
+  logic [3:0]   middle_row_q;
+  logic [1:0]   middle_slot_q;
+  logic         middle_live_q;
+  logic         middle_cur_q;
   logic         tail_valid_q;
   logic         tail_set_q;
   logic [3:0]   tail_row_q;
@@ -116,15 +122,20 @@ module line_writer (
   logic [1:0]   beat_part;
   logic         beat_set;
   logic         row_begin;
+  logic         line_begin;
   logic         line_end;
   logic         row_end;
   logic         frame_end;
   logic         short_line;
   logic         drop_head;
+  logic         drop_middle;
   logic         drop_tail;
   logic         new_set;
-  logic         set_busy;
+  logic         set_queued;
   logic         set_wait;
+  logic [9:0]   free_step;
+  logic         line_free;
+  logic         line_wait;
   logic [3:0]   part_full;
   logic         rate_wait;
   logic         blocked;
@@ -147,6 +158,12 @@ module line_writer (
   logic         head_cur_d;
   logic [8:0]   head_step_d;
   logic         head_load;
+  logic         middle_valid_d;
+  logic         middle_set_d;
+  logic [3:0]   middle_row_d;
+  logic [1:0]   middle_slot_d;
+  logic         middle_live_d;
+  logic         middle_cur_d;
   logic         tail_valid_d;
   logic         tail_set_d;
   logic [3:0]   tail_row_d;
@@ -210,7 +227,8 @@ module line_writer (
   assign beat_word = main_user_q ? 8'd0 : word_q;
   assign beat_line = main_user_q ? 7'd0 : line_q;
   assign beat_frame = main_user_q ? frame_mod_q + 2'd1 : frame_mod_q;
-  assign row_begin = beat_write & (beat_line[2:0] == 3'd0) & (beat_word == 8'd0);
+  assign line_begin = beat_write & (beat_word == 8'd0);
+  assign row_begin = line_begin & (beat_line[2:0] == 3'd0);
   assign line_end = beat_write & (main_last_q | (beat_word == 8'd255));
   assign row_end = line_end & (beat_line[2:0] == 3'd7);
   assign frame_end = line_end & (beat_line == 7'd127);
@@ -223,11 +241,14 @@ module line_writer (
   // Choose the set of a new row
   // An abandoned frame's rows that the lanes have not started give their set back.
   assign drop_head = abandon & head_valid_q & ~head_started_q & head_cur_q;
+  assign drop_middle = abandon & middle_valid_q & middle_cur_q;
   assign drop_tail = abandon & tail_valid_q & tail_cur_q;
 
   always_comb begin
     if (drop_head) begin
       new_set = head_set_q;
+    end else if (drop_middle) begin
+      new_set = middle_set_q;
     end else if (drop_tail) begin
       new_set = tail_set_q;
     end else begin
@@ -237,10 +258,22 @@ module line_writer (
 
   assign beat_set = row_begin ? new_set : cur_set_q;
 
-  // Wait while the lanes still need the set
-  assign set_busy = (head_valid_q & ~drop_head & (head_set_q == new_set)) |
-                    (tail_valid_q & ~drop_tail & (tail_set_q == new_set));
-  assign set_wait = main_valid_q & row_begin & set_busy;
+  // Wait for a queued row of the set to be read
+  // Only the head can be a queued row in the set of a new row. The new row never takes the
+  // set of the row written before it, and a third row ends its line 7 only after the head
+  // retires, which moves the second row to the head.
+  assign set_queued = head_valid_q & ~head_started_q & ~drop_head & (head_set_q == new_set);
+  assign set_wait = main_valid_q & row_begin & set_queued;
+
+  // Wait line by line for the row that the lanes read in the set
+  // Line y is read for the last time at step 384 + 16y + 15 and is free once step
+  // 384 + 16y + 17 has been sent, so its first write reaches the bank at least four cycles
+  // after that read. Line 7 is freed by the retiring step itself, which is safe only because
+  // the last 16 steps read words 188 and up, and these follow word 0 by as many cycles.
+  assign free_step = 10'd402 + {3'd0, beat_line[2:0], 4'd0};
+  assign line_free = {1'b0, head_step_q} >= free_step;
+  assign line_wait = main_valid_q & line_begin & head_valid_q & head_started_q & ~head_live_q &
+                     (head_set_q == beat_set) & ~line_free;
 
   // Keep each partition at two words in any four cycles
   // A short line or a frame start in mid-line restarts the stripe at bank 0, which could
@@ -252,7 +285,7 @@ module line_writer (
   end
 
   assign rate_wait = main_valid_q & beat_write & part_full[beat_part];
-  assign blocked = set_wait | rate_wait;
+  assign blocked = set_wait | line_wait | rate_wait;
   assign take = main_valid_q & ~blocked;
 
   // Track the writer position
@@ -349,6 +382,12 @@ module line_writer (
     head_cur_d = head_cur_q;
     head_step_d = head_step_q;
     head_load = 1'b0;
+    middle_valid_d = middle_valid_q;
+    middle_set_d = middle_set_q;
+    middle_row_d = middle_row_q;
+    middle_slot_d = middle_slot_q;
+    middle_live_d = middle_live_q;
+    middle_cur_d = middle_cur_q;
     tail_valid_d = tail_valid_q;
     tail_set_d = tail_set_q;
     tail_row_d = tail_row_q;
@@ -358,15 +397,21 @@ module line_writer (
 
     // Advance or retire the head row
     if (retire) begin
-      head_valid_d = tail_valid_q;
+      head_valid_d = middle_valid_q;
       head_started_d = 1'b0;
-      head_set_d = tail_set_q;
-      head_row_d = tail_row_q;
-      head_slot_d = tail_slot_q;
-      head_live_d = tail_live_q;
+      head_set_d = middle_set_q;
+      head_row_d = middle_row_q;
+      head_slot_d = middle_slot_q;
+      head_live_d = middle_live_q;
       head_void_d = 1'b0;
-      head_cur_d = tail_cur_q;
+      head_cur_d = middle_cur_q;
       head_step_d = '0;
+      middle_valid_d = tail_valid_q;
+      middle_set_d = tail_set_q;
+      middle_row_d = tail_row_q;
+      middle_slot_d = tail_slot_q;
+      middle_live_d = tail_live_q;
+      middle_cur_d = tail_cur_q;
       tail_valid_d = 1'b0;
     end else if (fire) begin
       head_started_d = 1'b1;
@@ -382,6 +427,9 @@ module line_writer (
       if (drop_head) begin
         head_valid_d = 1'b0;
       end
+      if (drop_middle) begin
+        middle_valid_d = 1'b0;
+      end
       if (drop_tail) begin
         tail_valid_d = 1'b0;
       end
@@ -390,24 +438,35 @@ module line_writer (
     // Mark the rows of older frames
     if (take && main_user_q) begin
       head_cur_d = 1'b0;
+      middle_cur_d = 1'b0;
       tail_cur_d = 1'b0;
     end
 
     // Close the row being written
     if (take && row_end) begin
       head_live_d = 1'b0;
+      middle_live_d = 1'b0;
       tail_live_d = 1'b0;
     end
 
     // Queue a new row
+    // A third row is queued only while the lanes read the first, because the set of a row
+    // that is still queued is never reused.
     if (take && row_begin) begin
-      if (head_valid_d) begin
+      if (middle_valid_d) begin
         tail_valid_d = 1'b1;
         tail_set_d = new_set;
         tail_row_d = beat_line[6:3];
         tail_slot_d = beat_frame;
         tail_live_d = 1'b1;
         tail_cur_d = 1'b1;
+      end else if (head_valid_d) begin
+        middle_valid_d = 1'b1;
+        middle_set_d = new_set;
+        middle_row_d = beat_line[6:3];
+        middle_slot_d = beat_frame;
+        middle_live_d = 1'b1;
+        middle_cur_d = 1'b1;
       end else begin
         head_valid_d = 1'b1;
         head_started_d = 1'b0;
@@ -431,6 +490,9 @@ module line_writer (
       head_void_q <= 1'b0;
       head_cur_q <= 1'b0;
       head_step_q <= '0;
+      middle_valid_q <= 1'b0;
+      middle_live_q <= 1'b0;
+      middle_cur_q <= 1'b0;
       tail_valid_q <= 1'b0;
       tail_live_q <= 1'b0;
       tail_cur_q <= 1'b0;
@@ -441,6 +503,9 @@ module line_writer (
       head_void_q <= head_void_d;
       head_cur_q <= head_cur_d;
       head_step_q <= head_step_d;
+      middle_valid_q <= middle_valid_d;
+      middle_live_q <= middle_live_d;
+      middle_cur_q <= middle_cur_d;
       tail_valid_q <= tail_valid_d;
       tail_live_q <= tail_live_d;
       tail_cur_q <= tail_cur_d;
@@ -451,6 +516,9 @@ module line_writer (
     head_set_q <= head_set_d;
     head_row_q <= head_row_d;
     head_slot_q <= head_slot_d;
+    middle_set_q <= middle_set_d;
+    middle_row_q <= middle_row_d;
+    middle_slot_q <= middle_slot_d;
     tail_set_q <= tail_set_d;
     tail_row_q <= tail_row_d;
     tail_slot_q <= tail_slot_d;
@@ -529,7 +597,7 @@ module line_writer (
       ev_line_err_q <= 1'b0;
     end else begin
       frame_abandon_q <= take & abandon;
-      ev_overrun_q <= set_wait;
+      ev_overrun_q <= set_wait | line_wait;
       ev_line_err_q <= take & (~beat_write | short_line);
     end
   end
@@ -566,5 +634,18 @@ module line_writer (
   assign row_frame = row_frame_q;
   assign frame_abandon = frame_abandon_q;
   assign abandon_frame = abandon_frame_q;
+
+  // Check what the waits rely on
+  // An abandoning frame start holds the steps, so it must never wait for the lanes.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(main_valid_q && main_user_q && in_frame_q && (set_wait || line_wait)))
+        else $error("line_writer: abandoning frame start waits for the lanes");
+      assert (!(take && row_begin && middle_valid_q && !drop_middle && (middle_set_q == new_set)))
+        else $error("line_writer: new row in the set of the second queued row");
+      assert (!(take && row_begin && tail_valid_q && !drop_tail && (tail_set_q == new_set)))
+        else $error("line_writer: new row in the set of the third queued row");
+    end
+  end
 
 endmodule

@@ -73,6 +73,7 @@ module line_writer_tb;
   int    line_length [int];
   int    line5_cycle [int];
   int    row_last_cycle [int];
+  int    row_first_cycle [int];
 
   // Strip bank tags: what each word holds and when it was written
   int    tag_frame [2][8][256];
@@ -95,6 +96,13 @@ module line_writer_tb;
   int    row_start_cycle [$];
   int    row_start_key [$];
 
+  // Rows the lanes read in each set, and words lost before their row was read
+  int    set_key [2];
+  int    set_steps [2];
+  int    set_step_cycle [2][512];
+  bit    started [int];
+  bit    overwritten [int];
+
   // Counters
   int    cycle;
   int    errors;
@@ -110,6 +118,9 @@ module line_writer_tb;
   int    void_steps;
   int    recent [4][4];
   int    max_row_finish;
+  int    max_trail;
+  int    shared_writes;
+  int    closest_reuse;
 
   function automatic int row_key(input int frame, input int row);
     return frame * 16 + row;
@@ -117,6 +128,20 @@ module line_writer_tb;
 
   function automatic int line_key(input int frame, input int line);
     return frame * 128 + line;
+  endfunction
+
+  // Find the last step that reads word w of line y of a row
+  function automatic int last_read(input int y, input int w);
+    int t;
+    t = -1;
+    for (int c = 0; c < 32; c++) begin
+      int j;
+      j = w + 4 - 8 * c;
+      if ((j >= 0) && (j < 16) && (128 * (c / 8) + 16 * y + j > t)) begin
+        t = 128 * (c / 8) + 16 * y + j;
+      end
+    end
+    return t;
   endfunction
 
   // Run the stream rules on one accepted beat
@@ -140,6 +165,9 @@ module line_writer_tb;
         m_long_drop = 0;
       end
       return;
+    end
+    if ((m_line % 8 == 0) && (m_word == 0)) begin
+      row_first_cycle[row_key(m_frame, m_line / 8)] = cycle;
     end
     b = (m_word + m_word / 8) % 8;
     w.part = b / 2;
@@ -326,6 +354,16 @@ module line_writer_tb;
           end
           row_start_cycle.push_back(cycle);
           row_start_key.push_back(row_key(read_frame, read_row));
+          if (overwritten.exists(row_key(read_frame, read_row))) begin
+            $display("ERROR cycle %0d: frame %0d row %0d started after a word of it was overwritten", cycle, read_frame, read_row);
+            errors++;
+          end
+          if (row_first_cycle.exists(row_key(read_frame, read_row)) &&
+              (cycle - row_first_cycle[row_key(read_frame, read_row)] > max_trail)) begin
+            max_trail = cycle - row_first_cycle[row_key(read_frame, read_row)];
+          end
+          started[row_key(read_frame, read_row)] = 1;
+          set_key[read_set] = row_key(read_frame, read_row);
         end else begin
           if (!in_row) begin
             $display("ERROR cycle %0d: step outside a row", cycle);
@@ -342,6 +380,8 @@ module line_writer_tb;
             check_read(i, step_index);
           end
         end
+        set_step_cycle[read_set][step_index] = cycle;
+        set_steps[read_set] = step_index + 1;
         if (step_index == 511) begin
           in_row = 0;
           if (row_last_cycle.exists(row_key(read_frame, read_row)) && !ctl_rd_void[0]) begin
@@ -390,10 +430,39 @@ module line_writer_tb;
               errors++;
             end
             row_set[row_key(w.frame, w.row)] = s;
-            if (in_row && (read_set == s) && ((read_frame != w.frame) || (read_row != w.row))) begin
-              $display("ERROR cycle %0d: frame %0d row %0d written into set %0d while row %0d of frame %0d is read",
-                       cycle, w.frame, w.row, s, read_row, read_frame);
+            // line y waits for step 384 + 16y + 17 of the row read in its set, or its end
+            if ((w.word == 0) && (set_key[s] >= 0) && (set_key[s] != row_key(w.frame, w.row)) &&
+                (set_steps[s] < 512) && (set_steps[s] < 402 + 16 * (w.line % 8))) begin
+              $display("ERROR cycle %0d: line %0d of frame %0d started in set %0d after %0d steps of the row read there",
+                       cycle, w.line, w.frame, s, set_steps[s]);
               errors++;
+            end
+            // a step seen here reaches its bank seven cycles later and a write two, and the
+            // read goes first when both meet, so a word may be replaced five cycles after the
+            // step of its last read
+            if (tag_frame[s][b][a] >= 0) begin
+              int old_key;
+              int t_last;
+              old_key = row_key(tag_frame[s][b][a], tag_row[s][b][a]);
+              t_last = last_read(tag_line[s][b][a] % 8, tag_word[s][b][a]);
+              if (old_key == set_key[s]) begin
+                if (set_steps[s] <= t_last) begin
+                  $display("ERROR cycle %0d: line %0d word %0d of frame %0d overwritten before its last read at step %0d, the lanes are at step %0d",
+                           cycle, tag_line[s][b][a], tag_word[s][b][a], tag_frame[s][b][a], t_last, set_steps[s]);
+                  errors++;
+                end else if (cycle - set_step_cycle[s][t_last] < 5) begin
+                  $display("ERROR cycle %0d: line %0d word %0d of frame %0d overwritten %0d cycles after the step of its last read",
+                           cycle, tag_line[s][b][a], tag_word[s][b][a], tag_frame[s][b][a], cycle - set_step_cycle[s][t_last]);
+                  errors++;
+                end else if (cycle - set_step_cycle[s][t_last] < closest_reuse) begin
+                  closest_reuse = cycle - set_step_cycle[s][t_last];
+                end
+                if (set_steps[s] < 512) begin
+                  shared_writes++;
+                end
+              end else if (!started.exists(old_key)) begin
+                overwritten[old_key] = 1;
+              end
             end
             tag_frame[s][b][a] = w.frame;
             tag_row[s][b][a] = w.row;
@@ -501,6 +570,8 @@ module line_writer_tb;
     last_started_set = -1;
     last_step_cycle = 0;
     last_void_cycle = 0;
+    set_key[0] = -1;
+    set_key[1] = -1;
   endtask
 
   initial begin
@@ -509,11 +580,16 @@ module line_writer_tb;
     int set_before;
     int offset;
     bit offset_fixed;
+    int overruns_before;
+    int shared_before;
 
     errors = 0;
     cycle = 0;
     m_frame = 0;
     last_started_set = -1;
+    set_key[0] = -1;
+    set_key[1] = -1;
+    closest_reuse = 1000000;
     s_axis_tvalid = 1'b0;
     s_axis_tuser = 1'b0;
     s_axis_tlast = 1'b0;
@@ -667,6 +743,79 @@ module line_writer_tb;
       $display("ERROR dropped row: its set was not reused");
       errors++;
     end
+
+    // Frame start just after the lanes start row 5, then two frames at full rate
+    $display("line_writer_tb: closed row, then full rate");
+    count_before = stall_cycles;
+    overruns_before = dut_overruns;
+    max_trail = 0;
+    for (int y = 0; y < 45; y++) begin
+      push_line(256, y == 0, 1, 0);
+    end
+    push_line(130, 0, 0, 0);
+    push_frame(128, 0);
+    push_frame(128, 0);
+    drain("closed row");
+    check_events("closed row");
+    if (dut_overruns != overruns_before) begin
+      $display("ERROR closed row: the writer waited %0d cycles for the lanes", dut_overruns - overruns_before);
+      errors++;
+    end
+    $display("line_writer_tb: closed row: rows started up to %0d cycles after their first word, %0d stall cycles",
+             max_trail, stall_cycles - count_before);
+
+    // Lanes held back: the first row starts 2,200 cycles late, so the writer runs more than a
+    // row ahead and writes into the set being read, line by line behind the lanes
+    $display("line_writer_tb: lanes held back");
+    count_before = stall_cycles;
+    overruns_before = dut_overruns;
+    shared_before = shared_writes;
+    max_trail = 0;
+    force dut.gate_q = 1'b0;
+    push_frame(128, 0);
+    push_frame(128, 0);
+    repeat (2200) @(negedge clk);
+    release dut.gate_q;
+    drain("held lanes");
+    check_events("held lanes");
+    if ((stall_cycles != count_before) || (dut_overruns != overruns_before)) begin
+      $display("ERROR held lanes: the writer stalled %0d cycles", stall_cycles - count_before);
+      errors++;
+    end
+    if (max_trail <= 2048) begin
+      $display("ERROR held lanes: the lanes trailed by %0d cycles only", max_trail);
+      errors++;
+    end
+    if (shared_writes == shared_before) begin
+      $display("ERROR held lanes: no word was written into a set while its row was read");
+      errors++;
+    end
+    $display("line_writer_tb: held lanes: rows started up to %0d cycles after their first word, %0d words written behind the lanes",
+             max_trail, shared_writes - shared_before);
+
+    // Lanes held back 3,000 cycles: the writer must wait for them line by line
+    $display("line_writer_tb: lanes held back too long");
+    overruns_before = dut_overruns;
+    shared_before = shared_writes;
+    max_trail = 0;
+    force dut.gate_q = 1'b0;
+    push_frame(128, 0);
+    push_frame(128, 0);
+    repeat (3000) @(negedge clk);
+    release dut.gate_q;
+    drain("late lanes");
+    check_events("late lanes");
+    if (dut_overruns == overruns_before) begin
+      $display("ERROR late lanes: the writer never waited");
+      errors++;
+    end
+    if (shared_writes == shared_before) begin
+      $display("ERROR late lanes: no word was written into a set while its row was read");
+      errors++;
+    end
+    $display("line_writer_tb: late lanes: rows started up to %0d cycles after their first word, %0d overrun cycles, %0d words written behind the lanes",
+             max_trail, dut_overruns - overruns_before, shared_writes - shared_before);
+    $display("line_writer_tb: closest reuse of a word %0d cycles after the step of its last read", closest_reuse);
 
     // Core reset in mid-frame, then a frame from the first cycle after it
     $display("line_writer_tb: reset in mid-frame");

@@ -32,7 +32,7 @@ run() {
   shift
   echo "run_spine_data: $* > $log"
   if "$@" > "$log" 2>&1 && tail -n 5 "$log" | grep -q '^BENCH PASS' && ! grep -qE '^ERROR|%Error|Assertion failed' "$log"; then
-    grep -E 'latency|lane[0-9]|bank0|frame loop|lens target|row start|last step|held|closed|returned' "$log" || true
+    grep -E 'latency|lane[0-9]|bank0|frame loop|lens target|row start|last step|held|closed|late lanes|reuse|returned' "$log" || true
     echo "run_spine_data: PASS $(basename "$log")"
   else
     grep -E 'ERROR|BENCH|Assertion|%Error' "$log" | head -n 20 || true
