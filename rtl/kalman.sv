@@ -78,8 +78,6 @@ module kalman (
   localparam logic [4:0] S_P0   = 5'd21;
   localparam logic [4:0] S_ZERO = 5'd22;
   localparam logic [4:0] S_M8   = 5'd23;
-  localparam logic [4:0] S_PROD = 5'd24;
-  localparam logic [4:0] S_QUOT = 5'd25;
 
   localparam logic [5:0] PC_TARGET  = 6'd39;
   localparam logic [5:0] PC_END     = 6'd41;
@@ -198,34 +196,39 @@ module kalman (
   function automatic logic [31:0] operand_b(input logic [4:0] select,
                                             input logic [13:0][31:0] regs,
                                             input logic [191:0] kf,
-                                            input logic [15:0] zone_m,
-                                            input logic [31:0] product,
-                                            input logic [31:0] quotient);
+                                            input logic [15:0] zone_m);
     case (select)
       S_Q0:    operand_b = kf[63:32];
       S_Q1:    operand_b = kf[95:64];
       S_Q2:    operand_b = kf[127:96];
       S_R:     operand_b = kf[159:128];
       S_M8:    operand_b = {{8{zone_m[15]}}, zone_m, 8'b0};
-      S_PROD:  operand_b = product;
-      S_QUOT:  operand_b = quotient;
       default: operand_b = (select < 5'd14) ? regs[select[3:0]] : 32'b0;
     endcase
   endfunction
 
   assign select_a = started_q ? op_c : op_a;
-  assign select_b = !started_q ? op_b : (op_kind == K_MUL) ? S_PROD : S_QUOT;
   assign port_a   = operand_a(select_a, regs_q, settings);
-  assign port_b   = operand_b(select_b, regs_q, settings, zone_m_q, product_q, quotient_q);
+  assign port_b   = operand_b(op_b, regs_q, settings, zone_m_q);
+
+  // Register the operands, so an add takes a read and an execute cycle. A
+  // multiply or divide reads its addend c while it waits for the result.
+  logic [31:0] operand_a_q;
+  logic [31:0] operand_b_q;
+
+  always_ff @(posedge clk) begin
+    operand_a_q <= port_a;
+    operand_b_q <= (op_mode == M_HALF) ? {port_b[31], port_b[31:1]} : port_b;
+  end
 
   // Add or subtract with saturation
   logic [31:0]        addend;
   logic signed [33:0] sum_wide;
   logic [31:0]        sum;
 
-  assign addend   = (op_mode == M_HALF) ? {port_b[31], port_b[31:1]} : port_b;
-  assign sum_wide = (op_mode == M_SUB) ? $signed({{2{port_a[31]}}, port_a}) - $signed({{2{addend[31]}}, addend})
-                                       : $signed({{2{port_a[31]}}, port_a}) + $signed({{2{addend[31]}}, addend});
+  assign addend   = (op_kind == K_MUL) ? product_q : (op_kind == K_DIV) ? quotient_q : operand_b_q;
+  assign sum_wide = (op_mode == M_SUB) ? $signed({{2{operand_a_q[31]}}, operand_a_q}) - $signed({{2{addend[31]}}, addend})
+                                       : $signed({{2{operand_a_q[31]}}, operand_a_q}) + $signed({{2{addend[31]}}, addend});
 
   // Clip when the top three bits disagree, to the sign of the wide sum
   always_comb begin
@@ -369,7 +372,7 @@ module kalman (
 
   always_comb begin
     case (op_kind)
-      K_ALU:   done = 1'b1;
+      K_ALU:   done = started_q;
       K_JUMP:  done = 1'b1;
       K_WAITM: done = !meas_q || quotient_valid_q;
       K_MUL:   done = started_q && product_valid_q;
@@ -397,7 +400,7 @@ module kalman (
     end else if (run_q && op_kind == K_END) begin
       run_q     <= 1'b0;
     end else if (run_q) begin
-      started_q <= !done && (op_kind == K_MUL || op_kind == K_DIV);
+      started_q <= !done && (op_kind == K_ALU || op_kind == K_MUL || op_kind == K_DIV);
     end
 
     if (accept) begin

@@ -150,7 +150,7 @@ module zone_accum (
   assign frame_first = head_valid_q && (head_row_q == 4'd0) && (head_count_q == 6'd0) && (arrivals != 3'd0);
 
   // Queue two results per partition. A partition gives two results a window
-  // and its windows end 512 cycles apart, while a result takes 5 cycles here.
+  // and its windows end 512 cycles apart, while a result takes five cycles here.
   logic [31:0] queue_q [4][2];
   logic [1:0]  queue_fill_q [4];
   logic [3:0]  queue_take;
@@ -192,32 +192,41 @@ module zone_accum (
     end
   end
 
-  // Multiply conf by defocus four bits at a time, high bits first
+  // Multiply conf by defocus four bits at a time, high bits first, with the
+  // partial product registered ahead of the shift and add
   logic [15:0]        multiply_conf_q;
   logic signed [15:0] multiply_defocus_q;
+  logic signed [19:0] partial_q;
+  logic               partial_valid_q;
+  logic               partial_first_q;
+  logic               partial_last_q;
   logic signed [31:0] product_q;
-  logic signed [19:0] partial;
   logic [31:0]        loaded;
 
-  assign loaded  = queue_q[load_part][0];
-  assign partial = multiply_defocus_q * $signed({1'b0, multiply_conf_q[4*multiply_step_q +: 4]});
+  assign loaded = queue_q[load_part][0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       multiply_busy_q <= 1'b0;
+      partial_valid_q <= 1'b0;
       product_ready_q <= 1'b0;
     end else begin
       multiply_busy_q <= load || (multiply_busy_q && multiply_step_q != 2'd0);
-      product_ready_q <= multiply_busy_q && multiply_step_q == 2'd0;
+      partial_valid_q <= multiply_busy_q;
+      product_ready_q <= partial_valid_q && partial_last_q;
     end
+    partial_first_q <= multiply_step_q == 2'd3;
+    partial_last_q  <= multiply_step_q == 2'd0;
     if (load) begin
       multiply_conf_q    <= loaded[31:16];
       multiply_defocus_q <= $signed(loaded[15:0]);
       multiply_step_q    <= 2'd3;
-      product_q          <= 32'sd0;
     end else if (multiply_busy_q) begin
       multiply_step_q    <= multiply_step_q - 2'd1;
-      product_q          <= (product_q <<< 4) + 32'(partial);
+    end
+    partial_q <= multiply_defocus_q * $signed({1'b0, multiply_conf_q[4*multiply_step_q +: 4]});
+    if (partial_valid_q) begin
+      product_q <= (partial_first_q ? 32'sd0 : (product_q <<< 4)) + 32'(partial_q);
     end
   end
 
@@ -252,7 +261,7 @@ module zone_accum (
 
   assign idle    = (queue_fill_q[0] == 2'd0) && (queue_fill_q[1] == 2'd0)
                    && (queue_fill_q[2] == 2'd0) && (queue_fill_q[3] == 2'd0)
-                   && !multiply_busy_q && !product_ready_q;
+                   && !multiply_busy_q && !partial_valid_q && !product_ready_q;
   assign drained = idle && (in_zone == 4'b0);
 
   assign frame_last = head_done && (head_row_q == 4'd15) && !head_void_now;
