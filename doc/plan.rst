@@ -326,3 +326,152 @@ In ``shift`` the clock gate's test enable follows ``scan_en``, so ``axil_clk``
 equals ``core_clk``. The partition has four scan chains and the spine four.
 The partition chains run to top-level ports. No chain ends on a synchronizer
 stage.
+
+Size
+----
+
+The requirements estimate 24,000 cells a partition and 16,000 in the spine.
+Trial synthesis of the frozen-width design (ORFS with Yosys, ASAP7 at the slow
+corner, clock gates inserted, counted by ``flow/scripts/cell_count.py``) gives
+these counts.
+
+============== ========= ========= ==========================================
+Level          Cells     Flops     Largest units
+============== ========= ========= ==========================================
+``pdaf_part``  49,796    9,818     ``sad_lane`` 19,157 and 19,393,
+                                   ``min_search`` 5,341, ``strip_banks`` 3,786
+spine          43,389    7,938     ``read_xbar`` 13,858, ``axil_regs`` 11,190,
+                                   ``kalman`` 10,361, ``zone_accum`` 5,279
+============== ========= ========= ==========================================
+
+``LANES`` is 2, the smallest accepted value, so the lane count cannot bring the
+partition nearer its estimate. The planned size is corrected to about 50,000
+cells a partition and 43,000 in the spine, about 243,000 cells for the block.
+Each lane holds 32 shifts of 24-bit accumulation, a held copy of its 32 sums,
+and an eight-word input queue, about 3,900 flip-flops. The spine holds the
+1,024-bit crossbar return path, four 704-bit settings copies and a 32-bit
+multiplier. The partition is above the specification's ceiling of 48,000
+cells and the spine above its ceiling of 32,000. Both misses are listed as
+open items.
+
+Floorplan
+---------
+
+The partition content is 6,340 um2 of SRAM (four 16.72 x 84.0 um strip banks
+and two 16.72 x 21.6 um history banks) and 7,385 um2 of cells, counted with
+every flip-flop at the area of its scan twin. At 54% utilization the core is
+159.3 um square, and with the margin for the power ring the partition is
+161.688 um square. Its side is 0.024 um above a multiple of the M4 and M6 track
+period, so a copy mirrored about the channel keeps its pins on the same tracks.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - partition (each of four)
+     - 161.688 x 161.688 um
+   * - spine
+     - 59.994 um wide
+   * - north-south channel
+     - 6.120 um
+   * - die
+     - 383.370 x 329.496 um
+   * - notch (sensor receiver PHY)
+     - 30.0 um wide, 60.21 um deep, centred on the south edge
+
+Inside the partition (R0) the four strip banks stand along the north edge in
+two facing pairs, each pair sharing a channel for its address, write and read
+registers. The history banks sit at the south edge by ``min_search``. The pins
+are on the east edge, which faces the spine, in its south half, which is the
+half nearest the die centre, on M4 and M6, ordered by bit from the die-centre
+corner outward with the 128-bit buses interleaved bit by bit. The partition
+routes on M1 to M6 with its power pins on M6.
+
+At the top, NW is placed at R0, NE at MY, SW at MX and SE at R180, so every
+partition's pin zone lies by the die centre. The spine is 60 um wide because
+the crossbar's data crosses the die's centre line in the spine alone: at
+least 1,024 data wires plus the write bus, requests and results, against
+about 2,600 usable vertical tracks on M3, M5 and M7. The notch leaves the
+spine 15 um on each side, so the crossbar and predictor sit north of it, and
+the writer, registers and top ports at the north edge. The top routes on M1
+to M7, crosses partitions on M7 only, and carries power on M8 and M9.
+
+Power
+-----
+
+The supply comes from the chip's bumps, one bump of each rail every 50 um,
+given to sign-off as feed points along the M9 straps under each 16 um pad. The
+3% static IR limit is shared as 0.5% inside the partition and 2.5% above it,
+because the two drops add. Each strip bank counts 4 mW and each history bank
+1 mW, 72 mW for the block's 24 SRAMs.
+
+Budgets
+-------
+
+Every signal that crosses a partition edge is registered on both sides: at
+the partition's port and in the spine. A port path therefore has three parts.
+The partition's part is the clock-to-output delay of its port register and
+the output buffer, or the input buffer and the setup time of its port
+register. The top's part is the wire between the partition pin and the spine
+register, with its repeaters. The spine's part is the setup time or the
+clock-to-output delay of the spine register.
+
+The period is shared by the fixed-percentage method of *Time Budgeting in
+Hierarchical Design* (section "Ways to divide the slack"). The partition keeps
+35% of the period on each port path and the top gets the rest. The outside
+share is written as the port delay of the partition's constraints, as in the
+same document's section "What a budget looks like": an input delay is the
+time that the spine and the top use before the data reaches the partition
+pin, and an output delay is the time that they need after it. One set serves
+all four copies, because one netlist and one layout are placed four times,
+and the pin order puts the same bit at the same distance from the die centre
+in every copy.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Partition share
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``func``
+     - 1,000 ps
+     - 350 ps
+     - 650 / 0 ps
+     - 650 / 0 ps
+   * - ``shift``
+     - 10,000 ps
+     - 3,500 ps
+     - 6,500 / 0 ps
+     - 6,500 / 0 ps
+
+In the limits these are ``input_pct = [0, 65]`` and ``output_pct = [0, 65]``
+for every port, which follow the period of either mode. Uncertainty (30 ps for
+setup) and the 5% derates are applied on each side in its own run, so the two
+shares do not have to hold them.
+
+The delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), so that after clock tree synthesis both levels refer to
+the same edge. The reference treats the clock latency at a block's port in its
+section "Handling clocks in budgets". The partition is built with its own tree,
+and the top balances its tree to the latency that the partition's timing views
+give.
+
+Hold is budgeted with a minimum delay of 0 on both sides (section "Exceptions,
+hold and multi-mode", hold budgets). The partition must then meet hold on its
+own input paths with no help from outside, and its output paths must not
+change the pin before the hold uncertainty of 10 ps has passed. The top does
+the same with its spine registers. Because the outside delay is never
+negative, the joined paths meet hold when both sides do.
+
+The share follows from the shortest parts. The partition's part is short,
+since its port registers sit at the pin edge. At placement, with ideal clocks
+and before timing repair, the longest output path of the partition took
+299 ps of its 320 ps (350 ps less the uncertainty): 146 ps of clock-to-output
+of an ``SDFHx1`` scan flop with its wire, 96 ps for the inverter behind its
+only output (``QN``), and 56 ps for the port buffer. The top's part is longer,
+since a bit can cross up to half a partition edge and the spine to reach the
+crossbar by the die centre. These figures rest on placement estimates and
+must be checked again on the routed partition and by flat timing of the top.

@@ -13,3 +13,11 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
+
+# Port budgets: one set for all four copies. Every port is registered at the
+# edge and the partition keeps 35% of the period on each port path, so the
+# outside delay is 65% in either mode, counted from the mean clock arrival.
+[[timing.port]]
+name = "*"
+input_pct = [0, 65]
+output_pct = [0, 65]

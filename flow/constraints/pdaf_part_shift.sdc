@@ -1,0 +1,35 @@
+# Correlation partition, scan shift
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Banks, whose views are typical only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+
+# Hold every flop in shift, so that each one takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# Keep the reset released while the chains shift
+set_case_analysis 1 [get_ports sync_rst_n]
+
+# Port loads
+set_input_transition 20 [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# Port budgets: the functional share of 35% inside, at the shift period
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 6500 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 6500 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
