@@ -379,6 +379,7 @@ module pdaf_tb;
     int short_beats;
     int long_line;
     int long_beats;
+    logic [127:0] invert;
     int beats;
     bit cut;
     seed = script[at + 1];
@@ -390,6 +391,7 @@ module pdaf_tb;
     short_beats = script[at + 7];
     long_line = script[at + 8];
     long_beats = script[at + 9];
+    invert = {128{script[at + 10][0]}};
     for (int line = 0; line < lines; line++) begin
       beats = 256;
       if (line == short_line)
@@ -407,7 +409,7 @@ module pdaf_tb;
           break;
       end
       for (int beat = 0; beat < beats; beat++) begin
-        put_beat(item, scene_word(seed, flat, line, beat % 256), line == 0 && beat == 0,
+        put_beat(item, scene_word(seed, flat, line, beat % 256) ^ invert, line == 0 && beat == 0,
                  beat == beats - 1, cut);
         if (cut)
           break;

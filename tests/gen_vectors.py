@@ -134,10 +134,10 @@ BENCH_OP = {
 BENCH_NONE = 0xFFFFFFFF
 BENCH_ALL_BITS = 0xFFFFFFFF
 
-# Beats the bench's stream still delivers after a reset command: the open
-# read takes up to two axil_clk cycles, the reset follows two cycles after
-# it, and tready falls four edges later.
-BENCH_RESET_TAIL = 10
+# Beats the bench's stream still delivers after a reset command, besides the
+# gap between the open read and the reset: the read takes up to two axil_clk
+# cycles, and tready falls four edges after the reset.
+BENCH_RESET_TAIL = 8
 
 
 class BenchScript:
@@ -156,8 +156,12 @@ class BenchScript:
 
     # stream
 
-    def frame(self, seed, flat=None, lines=128, idle=0, gap_after_five=0, short=None, long=None):
+    def frame(self, seed, flat=None, lines=128, idle=0, gap_after_five=0, short=None, long=None,
+              invert=False):
         left, right = scene.frame_samples(seed, flat)
+        if invert:
+            left = 0xFFFF - left
+            right = 0xFFFF - right
         words = scene.pack_words(left, right)
         beats = []
         for line in range(lines):
@@ -178,7 +182,7 @@ class BenchScript:
         flat_code = 0 if flat is None else flat.encode()
         self._command("frame", seed, flat_code, lines, idle, gap_after_five,
                       short[0] if short else BENCH_NONE, short[1] if short else 0,
-                      long[0] if long else BENCH_NONE, long[1] if long else 0)
+                      long[0] if long else BENCH_NONE, long[1] if long else 0, int(invert))
         return len(self.items) - 1
 
     def junk(self, count, idle=0):
@@ -241,10 +245,10 @@ class BenchScript:
         items = [pdaf.RegRead(pre), model_reset, pdaf.RegWrite(*write), pdaf.RegRead(post)]
         item, beat = self.position
         if kind == "core_reset":
-            self.cut[item] = beat + 1 + BENCH_RESET_TAIL
+            self.cut[item] = beat + 1 + BENCH_RESET_TAIL + gap
             self.position = (item, self.cut[item] - 1)
         else:
-            self.position = (item, beat + BENCH_RESET_TAIL)
+            self.position = (item, beat + BENCH_RESET_TAIL + gap)
         self._control(items)
 
         # The next frame's first beat waits through a core reset and is taken at release
@@ -360,6 +364,12 @@ def bench_mask_words(rows, first_column, last_column):
     return [bits if row in rows else 0 for row in range(16)]
 
 
+def bench_alternate_mask(even_rows, odd_rows):
+    """Zone of every other column, so lane 0 and lane 1 of a partition differ."""
+    return [0x55555555 if row in even_rows else 0xAAAAAAAA if row in odd_rows else 0
+            for row in range(16)]
+
+
 def bench_write_settings(script, gain=None, q0=None, q1=None, q2=None, r=None, p0=None, mask=None,
                          apply=True):
     for address, value in ((pdaf.REG_KF_GAIN, gain), (pdaf.REG_KF_Q0, q0), (pdaf.REG_KF_Q1, q1),
@@ -390,7 +400,9 @@ def bench_workload():
 def bench_gaps():
     script = BenchScript("gaps")
     first = script.frame(201, gap_after_five=150)
-    second = script.frame(202, idle=80)
+
+    # inverted samples set the bits that the scene keeps clear
+    second = script.frame(202, flat=scene.FlatRegion(1, 2, 24, 27), idle=80, invert=True)
     script.wait(first, 20000)
     script.read(pdaf.REG_STATUS)
     script.wait(second)
@@ -452,6 +464,9 @@ def bench_lines():
 def bench_lens_hold():
     script = BenchScript("lens_hold")
     script.lens(0)
+
+    # the first frame's zone takes the even columns of two rows and the odd ones of two others
+    bench_write_settings(script, mask=bench_alternate_mask((3, 4), (10, 11)))
     first = script.frame(401)
     second = script.frame(402)
 
@@ -519,16 +534,40 @@ def bench_settings():
     return script
 
 
+# A core reset sweep: short frames of one scene, each cut by a core reset one
+# cycle later than the one before, in the middle of a window. The span covers
+# a carry out of the low half of a lane's sum.
+SWEEP_SEED = 801
+SWEEP_LINES = 12
+SWEEP_RESETS = 16
+SWEEP_RESET_BEAT = 2524
+SWEEP_FIRST_GAP = 2
+SWEEP_READ_BEAT = 100
+
+
 def bench_resets():
     script = BenchScript("resets")
     bench_write_settings(script, gain=0x00018000, q1=0x00000200, r=0x00030000,
                          mask=bench_mask_words(range(5, 11), 8, 15))
-    script.write(pdaf.REG_HIST_SLOT, 2)
-    script.frame(611)
+    script.write(pdaf.REG_HIST_SLOT, 1)
+    sweep = [script.frame(SWEEP_SEED, lines=SWEEP_LINES) for _ in range(SWEEP_RESETS)]
+    first = script.frame(611)
     cut = script.frame(612)
     script.junk(6)
     after_core = script.frame(613)
     after_axil = script.frame(614)
+
+    # Every frame after a core reset is frame 1 again and writes slot 1, so
+    # the first windows of all eight lanes read back during the next frame
+    # show any sum or carry that survived the reset before them.
+    for attempt, frame in enumerate(sweep):
+        following = sweep[attempt + 1] if attempt + 1 < len(sweep) else first
+        script.wait(frame, SWEEP_RESET_BEAT)
+        script.core_reset(pre=pdaf.REG_ID, post=pdaf.REG_HIST_SLOT, write=(pdaf.REG_HIST_SLOT, 1),
+                          gap=SWEEP_FIRST_GAP + attempt)
+        script.wait(following, SWEEP_READ_BEAT)
+        script.read_block(BENCH_HIST, 8)
+    script.write(pdaf.REG_HIST_SLOT, 2)
 
     # core reset alone in mid-frame: the register file keeps its contents
     script.wait(cut, 40 * 256 + 100)
@@ -566,13 +605,34 @@ def bench_resets():
     return script
 
 
+def bench_window_ends(script, item):
+    """Beats of a stream item at which the model ends each window of its frame."""
+    model = pdaf.PdafModel().run(script.model_items()).finish()
+    starts = [index for index, beats in enumerate(script.items) if beats and beats[0].user]
+    frame = model.frames[starts.index(item)]
+    return [[row.step_times[128 * window + 127] - frame.start for window in range(4)]
+            for row in frame.rows]
+
+
 def bench_history():
     script = BenchScript("history")
     for seed in (600, 601, 602):
         script.frame(seed, lines=1)
-    script.frame(604)
+    full = script.frame(604)
     cut = script.frame(605)
     after_core = script.frame(606)
+
+    # Read row 0 of every partition as each later window ends, a little
+    # later each time, so that a read meets the window's history update.
+    # The whole frame is read back below.
+    ends = [end for row in bench_window_ends(script, full)[1:] for end in row]
+    for event, end in enumerate(ends):
+        beat = end + 2 * event
+        if beat >= len(script.items[full]):
+            break
+        script.wait(full, beat)
+        for partition in range(4):
+            script.read(BENCH_HIST + 4 * 2 * partition)
 
     # the whole history of the frame in slot 0, while the next frame's rows update slot 1
     script.wait(cut, 3000)

@@ -20,3 +20,12 @@ def test_cases_are_current(name, tmp_path):
         kept = ROOT / "tests" / "cases" / path.name
         assert kept.exists(), f"{kept.name} missing, run python3 tests/gen_vectors.py {name}"
         assert kept.read_text() == path.read_text(), f"{kept.name} is stale"
+
+
+@pytest.mark.parametrize("name", sorted(gen_vectors.BENCH_RUNS))
+def test_bench_scripts_are_current(name, tmp_path):
+    gen_vectors.bench_case(name, tmp_path)
+    path = tmp_path / f"{name}.hex"
+    kept = ROOT / "tests" / "cases" / path.name
+    assert kept.exists(), f"{kept.name} missing, run python3 tests/gen_vectors.py {name}"
+    assert kept.read_text() == path.read_text(), f"{kept.name} is stale"
