@@ -95,6 +95,14 @@ whose points all have confidence 0 has ``D = 0`` and no measurement. The
 default zone (rows 4 to 11, columns 12 to 19) lies inside the flat region of
 rows 4 to 11 and columns 11 to 20.
 
+Inverted frames
+^^^^^^^^^^^^^^^
+
+A frame can be sent inverted: every sample ``v`` of both images is replaced
+by ``0xFFFF - v``. The SAD curves, and so the results, are unchanged, but the
+high sample bits that the scene otherwise never sets (bits 12 and 13) then
+toggle on the strip-bank data path.
+
 Check values
 ^^^^^^^^^^^^
 

@@ -6,6 +6,14 @@ synth = "build/flow/pdaf_part/1_synth.v"
 odb = "build/flow/pdaf_part/6_final.odb"
 gds = "build/flow/pdaf_part/6_final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pdaf_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pdaf_part_shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
@@ -21,3 +29,5 @@ model = ["sim/fakeram7_128x64.v"]
 name = "*"
 input_pct = [0, 65]
 output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -6,6 +6,14 @@ synth = "build/flow/pdaf_top/1_synth.v"
 odb = "build/flow/pdaf_top/6_final.odb"
 gds = "build/flow/pdaf_top/6_final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/pdaf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/pdaf_top_shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
@@ -18,4 +26,17 @@ model = ["sim/fakeram7_128x64.v"]
 name = "pdaf_part"
 lef = "build/flow/pdaf_part/pdaf_part.lef"
 gds = "build/flow/pdaf_part/6_final.gds"
-lib = { slow = "build/flow/pdaf_part/pdaf_part_WC.lib", fast = "build/flow/pdaf_part/pdaf_part_BC.lib" }
+lib = { slow = "build/flow/pdaf_part/pdaf_part_slow.lib", typical = "build/flow/pdaf_part/pdaf_part_typ.lib", fast = "build/flow/pdaf_part/pdaf_part_fast.lib" }
+
+# Every port is driven and loaded alike; the interface budgets are the
+# specification's limits
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports: half the period outside in either mode, set by the project
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
