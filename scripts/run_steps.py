@@ -8,13 +8,15 @@ import time
 STEPS = {
     "model": "python3 -m pytest -q model/tests",
     "lock": "signoff lock",
-    "part-bench": "signoff run signoff/pdaf_part.toml --only lock,design,bench --out build/ci/part-bench",
-    "top-bench": "signoff run signoff/pdaf_top.toml --only lock,design,bench --out build/ci/top-bench",
+    "part-bench": "signoff run signoff/pdaf_part.toml --only lock,design,bench,mutants --out build/ci/part-bench",
+    "top-bench": "signoff run signoff/pdaf_top.toml --only lock,design,bench,mutants --out build/ci/top-bench",
     "latency": "bash tests/latency/run.sh",
     "fourstate": "bash tests/fourstate/run.sh",
     "part-gpl": "make part-gpl-check",
-    "floorplan": "python3 flow/check_floorplan.py build/flow/pdaf_part",
-    "part-early": "signoff run signoff/pdaf_part.toml --early build/flow/pdaf_part/3_gplace.odb",
+    "part-scan": "make part-scan",
+    "floorplan": "python3 flow/check_floorplan.py --odb build/flow/pdaf_part/3_scan.odb"
+                 " --settings flow/pdaf_part/config.mk --scan",
+    "part-early": "signoff run signoff/pdaf_part.toml --early build/flow/pdaf_part/3_scan.odb",
     "top-synth": "make top-synth",
     "top-early": "signoff run signoff/pdaf_top.toml --early build/flow/pdaf_top/1_synth.v",
 }

@@ -20,8 +20,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 # Hold scan shift off, so that every flop captures its functional input
 set_case_analysis 0 [get_ports scan_en]
 
-# Port loads
-set_input_transition 20 [all_inputs -no_clocks]
+# Port drivers and loads
+# The partition's timing views are written without the driver, which the
+# timing model would otherwise count into every arc
+if {![info exists ::pdaf_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets: every port is registered at the edge, and the partition

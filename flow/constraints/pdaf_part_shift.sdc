@@ -23,8 +23,12 @@ set_case_analysis 1 [get_ports scan_en]
 # Keep the reset released while the chains shift
 set_case_analysis 1 [get_ports sync_rst_n]
 
-# Port loads
-set_input_transition 20 [all_inputs -no_clocks]
+# Port drivers and loads
+# The partition's timing views are written without the driver, which the
+# timing model would otherwise count into every arc
+if {![info exists ::pdaf_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets: the functional share of 35% inside, at the shift period

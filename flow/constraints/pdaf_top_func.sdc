@@ -28,8 +28,12 @@ set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n axil_rst_n
 # Leave out the hold check on the reset inputs, whose release the synchronizers retime
 set_false_path -hold -from [get_ports {core_rst_n axil_rst_n}]
 
-# Port loads
-set_input_transition 20 [all_inputs -no_clocks]
+# Port drivers and loads
+# The partition's timing views are written without the driver, which the
+# timing model would otherwise count into every arc
+if {![info exists ::pdaf_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Stream from the ISP front end

@@ -25,8 +25,12 @@ set_case_analysis 1 [get_ports scan_en]
 # Keep both resets released while the chains shift
 set_case_analysis 1 [get_ports {core_rst_n axil_rst_n}]
 
-# Port loads
-set_input_transition 20 [all_inputs -no_clocks]
+# Port drivers and loads
+# The partition's timing views are written without the driver, which the
+# timing model would otherwise count into every arc
+if {![info exists ::pdaf_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Functional ports keep their budgets

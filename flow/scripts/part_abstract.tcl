@@ -7,6 +7,7 @@ set view [dict get {WC slow TC typ BC fast} $corner]
 
 read_db [build_path 3_place.odb]
 read_libraries $corner
+set ::pdaf_views 1
 read_sdc $::env(SDC_FILE)
 set_wire_parasitics
 
