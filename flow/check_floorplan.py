@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Partition floorplan and scan check against the plan's targets."""
+"""Partition floorplan and scan check."""
 
 import argparse
 import json

@@ -3,19 +3,19 @@
 # The platform assigns DONT_USE_CELLS after the design's settings, so the
 # list goes on make's command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS='$(FLOW_DONT_USE)'
-STAGE := flow/stage.sh
+FLOW_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_STAGE := flow/stage.sh
 FLOW_COMMON := flow/stage.sh flow/scripts/session.tcl
 
 PART_CONFIG := flow/pdaf_part/config.mk
 PART_BUILD := build/flow/pdaf_part
-PART_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG)
+PART_ORFS := $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG)
 PART_RTL := $(shell python3 flow/scripts/design_files.py designs/pdaf_part.json)
 PART_SDC := flow/constraints/pdaf_part_func.sdc flow/constraints/pdaf_part_shift.sdc
 
 TOP_CONFIG := flow/pdaf_top/config.mk
 TOP_BUILD := build/flow/pdaf_top
-TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG)
+TOP_ORFS := $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG)
 TOP_RTL := $(shell python3 flow/scripts/design_files.py designs/pdaf_top.json)
 TOP_SDC := flow/constraints/pdaf_top_func.sdc flow/constraints/pdaf_top_shift.sdc
 
@@ -35,34 +35,34 @@ ABSTRACT_VIEWS := $(PART_BUILD)/pdaf_part.lef $(PART_BUILD)/pdaf_part_slow.lib \
 .PHONY: part-synth part-floorplan part-gplace part-scan part-place part-abstract part-gpl-check
 
 part-synth:
-	$(STAGE) $(PART_BUILD)/synth.stamp \
+	$(FLOW_STAGE) $(PART_BUILD)/synth.stamp \
 	  --in $(PART_RTL) $(PART_CONFIG) $(PART_SDC) flow/scripts/synth.tcl flow/scripts/cell_count.py \
 	  --out $(PART_BUILD)/1_synth.v $(PART_BUILD)/synth_stat.txt \
 	  -- $(PART_ORFS) clean_synth do-yosys-canonicalize do-yosys
 	cat $(PART_BUILD)/synth_stat.txt
 
 part-floorplan: part-synth
-	$(STAGE) $(PART_BUILD)/floorplan.stamp \
+	$(FLOW_STAGE) $(PART_BUILD)/floorplan.stamp \
 	  --in $(PART_BUILD)/1_synth.v $(PART_CONFIG) $(PART_SDC) $(FLOW_COMMON) \
 	       flow/scripts/part_floorplan.tcl flow/scripts/part_pdn.tcl flow/scripts/part_pins.tcl \
 	  --out $(PART_BUILD)/2_floorplan.odb \
 	  -- $(call run_script,$(PART_ORFS),part_floorplan,2_floorplan)
 
 part-gplace: part-floorplan
-	$(STAGE) $(PART_BUILD)/gplace.stamp \
+	$(FLOW_STAGE) $(PART_BUILD)/gplace.stamp \
 	  --in $(PART_BUILD)/2_floorplan.odb $(PART_CONFIG) $(PART_SDC) $(FLOW_COMMON) $(PLACE_SCRIPTS) \
 	  --out $(PART_BUILD)/3_gplace.odb \
 	  -- $(call run_script,$(PART_ORFS),global_place,3_gplace)
 
 part-scan: part-gplace
-	$(STAGE) $(PART_BUILD)/scan.stamp \
+	$(FLOW_STAGE) $(PART_BUILD)/scan.stamp \
 	  --in $(PART_BUILD)/3_gplace.odb $(PART_CONFIG) $(PART_SDC) $(FLOW_COMMON) \
 	       flow/scripts/scan_stitch.tcl flow/scripts/scan_cells.tcl \
 	  --out $(PART_BUILD)/3_scan.odb $(PART_BUILD)/scan_chains.txt \
 	  -- $(call run_script,$(PART_ORFS),scan_stitch,3_scan)
 
 part-place: part-scan
-	$(STAGE) $(PART_BUILD)/place.stamp \
+	$(FLOW_STAGE) $(PART_BUILD)/place.stamp \
 	  --in $(PART_BUILD)/3_scan.odb $(PART_CONFIG) $(PART_SDC) $(FLOW_COMMON) \
 	       flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl \
 	  --out $(PART_BUILD)/3_place.odb $(PART_BUILD)/place_timing.txt $(PART_BUILD)/layout.png \
@@ -71,7 +71,7 @@ part-place: part-scan
 
 # Write the views in one session a corner, so that no corner's figures leak into another's
 part-abstract: part-place
-	$(STAGE) $(PART_BUILD)/abstract.stamp \
+	$(FLOW_STAGE) $(PART_BUILD)/abstract.stamp \
 	  --in $(PART_BUILD)/3_place.odb $(PART_CONFIG) $(PART_SDC) $(FLOW_COMMON) flow/scripts/part_abstract.tcl \
 	  --out $(ABSTRACT_VIEWS) \
 	  -- sh -c "$(call run_script,$(PART_ORFS),part_abstract,4_abstract_slow,ABSTRACT_CORNER=WC) \
@@ -80,7 +80,8 @@ part-abstract: part-place
 
 # Fast check for every landing: synthesis, floorplan and global placement
 part-gpl-check: part-gplace
-	$(call run_script,$(PART_ORFS),gpl_check,3_gpl_check)
+	$(call run_script,$(PART_ORFS),gpl_check,3_gpl_check_func)
+	$(call run_script,$(PART_ORFS),gpl_check,3_gpl_check_shift,CHECK_SDC=$(CURDIR)/flow/constraints/pdaf_part_shift.sdc)
 	python3 flow/check_floorplan.py --odb $(PART_BUILD)/3_gplace.odb --settings $(PART_CONFIG)
 
 # Top level
@@ -88,34 +89,34 @@ part-gpl-check: part-gplace
 .PHONY: top-synth top-floorplan top-gplace top-scan top-place
 
 top-synth: part-abstract
-	$(STAGE) $(TOP_BUILD)/synth.stamp \
+	$(FLOW_STAGE) $(TOP_BUILD)/synth.stamp \
 	  --in $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS) flow/scripts/synth.tcl flow/scripts/cell_count.py \
 	  --out $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/synth_stat.txt \
 	  -- $(TOP_ORFS) clean_synth do-yosys-canonicalize do-yosys
 	cat $(TOP_BUILD)/synth_stat.txt
 
 top-floorplan: top-synth
-	$(STAGE) $(TOP_BUILD)/floorplan.stamp \
+	$(FLOW_STAGE) $(TOP_BUILD)/floorplan.stamp \
 	  --in $(TOP_BUILD)/1_synth.v $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS) $(FLOW_COMMON) \
 	       flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl flow/scripts/top_pins.tcl \
 	  --out $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/power_sources.toml \
 	  -- $(call run_script,$(TOP_ORFS),top_floorplan,2_floorplan)
 
 top-gplace: top-floorplan
-	$(STAGE) $(TOP_BUILD)/gplace.stamp \
+	$(FLOW_STAGE) $(TOP_BUILD)/gplace.stamp \
 	  --in $(TOP_BUILD)/2_floorplan.odb $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS) $(FLOW_COMMON) $(PLACE_SCRIPTS) \
 	  --out $(TOP_BUILD)/3_gplace.odb \
 	  -- $(call run_script,$(TOP_ORFS),global_place,3_gplace)
 
 top-scan: top-gplace
-	$(STAGE) $(TOP_BUILD)/scan.stamp \
+	$(FLOW_STAGE) $(TOP_BUILD)/scan.stamp \
 	  --in $(TOP_BUILD)/3_gplace.odb $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS) $(FLOW_COMMON) \
 	       flow/scripts/scan_stitch.tcl flow/scripts/scan_cells.tcl \
 	  --out $(TOP_BUILD)/3_scan.odb $(TOP_BUILD)/scan_chains.txt \
 	  -- $(call run_script,$(TOP_ORFS),scan_stitch,3_scan)
 
 top-place: top-scan
-	$(STAGE) $(TOP_BUILD)/place.stamp \
+	$(FLOW_STAGE) $(TOP_BUILD)/place.stamp \
 	  --in $(TOP_BUILD)/3_scan.odb $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS) $(FLOW_COMMON) \
 	       flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl \
 	  --out $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/place_timing.txt $(TOP_BUILD)/layout.png \

@@ -39,7 +39,6 @@ export CLOCK_GATE_MIN_FLOPS    = 8
 
 # Floorplan
 export CORE_UTILIZATION    = 54
-export UTILIZATION_TOLERANCE = 3
 export CORE_MARGIN         = 1.08
 export MACRO_HALO          = 2.16
 export BANK_CHANNEL        = 14.04

@@ -9,8 +9,9 @@ proc fail {message} {
   incr failures
 }
 
-# Read the constraints, where a query that matches nothing stops the run
-open_stage 3_gplace.odb
+# Read the constraints of the mode checked (CHECK_SDC, else the functional
+# ones), where a query that matches nothing stops the run
+open_stage 3_gplace.odb [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : ""}]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
@@ -22,9 +23,7 @@ if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
 
 # Macros: fixed, inside the core, on the site grid with pins on track, apart
 set core [$block getCoreArea]
-set site [lindex [$block getRows] 0]
-set site_width [[$site getSite] getWidth]
-set row_height [[$site getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
 set m4_start [lindex [$m4_grid getGridY] 0]
 set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_start}]

@@ -35,11 +35,12 @@ proc read_physical_views {} {
   }
 }
 
-# Open a stage's database with the slow views and the functional constraints
-proc open_stage {name} {
+# Open a stage's database with the slow views and the functional
+# constraints, or those of another mode
+proc open_stage {name {sdc ""}} {
   read_db [build_path $name]
   read_libraries WC
-  read_sdc $::env(SDC_FILE)
+  read_sdc [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
   set_wire_parasitics
 }
 

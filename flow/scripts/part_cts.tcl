@@ -1,0 +1,158 @@
+# Partition clock tree
+
+source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
+set start [stage_clock]
+
+# Load the slow and fast views, so that hold is repaired where it binds
+define_corners slow fast
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db [build_path 3_place.odb]
+read_sdc $::env(SDC_FILE)
+set_wire_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# Take the banks off the clock before the tree is built. The tree builder
+# gives macros a tree of their own, which clocked them apart from their
+# registers; each bank is hung on the register tree afterwards.
+set bank_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  set root [lindex [$net getITerms] [lsearch -exact [lmap term [$net getITerms] {$term isOutputSignal}] 1]]
+  if {$root eq ""} {
+    set root [lindex [$net getBTerms] 0]
+  }
+  lappend bank_clocks [list $iterm $root]
+  $iterm disconnect
+  puts "Took [$inst getName]/clk off [$net getName]"
+}
+
+repair_clock_inverters
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# Trace a clock net back through the tree's buffers to its root driver
+proc tree_root {net} {
+  while 1 {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return [lindex [$net getBTerms] 0]
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} {
+      return $driver
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Hang each bank on the nearest leaf of its own register tree
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]]} {
+    lappend leaves [list $net [tree_root $net]]
+  }
+}
+puts "Found [llength $leaves] leaf nets"
+foreach bank $bank_clocks {
+  lassign $bank iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_root
+    if {$leaf_root ne $root} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [$term getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf shares the root of [[$iterm getInst] getName]/clk"
+  }
+  $iterm connect $best
+  puts [format "Hung %s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / double([$block getDefUnits])}]]
+}
+
+# Legalize the tree's buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Take the port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair setup, then hold with a margin for flat timing at the top
+repair_timing -setup -setup_margin 0 -repair_tns 100
+report_worst_slack -max
+
+# Time the scan shift paths for hold too. Shift holds scan_en at 1, so the
+# case analysis is lifted and only the enable's own net is left out.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+read_sdc $::env(SDC_FILE)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_stage 4_cts.odb
+
+# Report the tree and timing at both corners
+sta::redirect_file_begin [build_path cts_timing.txt]
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+sta::redirect_file_end
+report_clock_skew -setup
+report_clock_latency
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+report_design_area
+report_stage_time "clock tree" $start
