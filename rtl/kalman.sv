@@ -178,38 +178,37 @@ module kalman (
   logic [13:0][31:0] regs_q;
   logic [31:0] product_q;
   logic [31:0] quotient_q;
-  logic [4:0]  select_a;
-  logic [4:0]  select_b;
+  logic [23:0] select_a_q;
+  logic [23:0] select_b_q;
+  logic        half_q;
+  logic        subtract_q;
+  logic        kind_mul_q;
+  logic        kind_div_q;
+  logic        add_operand_q;
   logic [31:0] port_a;
   logic [31:0] port_b;
 
-  function automatic logic [31:0] operand_a(input logic [4:0] select,
-                                            input logic [13:0][31:0] regs,
-                                            input logic [191:0] kf);
-    case (select)
-      S_GAIN:  operand_a = kf[31:0];
-      S_P0:    operand_a = kf[191:160];
-      default: operand_a = (select < 5'd14) ? regs[select[3:0]] : 32'b0;
-    endcase
+  // The selects are decoded one cycle early and held in flip-flops beside
+  // op_q, because a decode from op_q into the 32-bit muxes misses timing.
+  function automatic logic [23:0] source_hot(input logic [4:0] select);
+    source_hot = 24'b1 << select;
   endfunction
 
-  function automatic logic [31:0] operand_b(input logic [4:0] select,
-                                            input logic [13:0][31:0] regs,
-                                            input logic [191:0] kf,
-                                            input logic [15:0] zone_m);
-    case (select)
-      S_Q0:    operand_b = kf[63:32];
-      S_Q1:    operand_b = kf[95:64];
-      S_Q2:    operand_b = kf[127:96];
-      S_R:     operand_b = kf[159:128];
-      S_M8:    operand_b = {{8{zone_m[15]}}, zone_m, 8'b0};
-      default: operand_b = (select < 5'd14) ? regs[select[3:0]] : 32'b0;
-    endcase
-  endfunction
-
-  assign select_a = started_q ? op_c : op_a;
-  assign port_a   = operand_a(select_a, regs_q, settings);
-  assign port_b   = operand_b(op_b, regs_q, settings, zone_m_q);
+  always_comb begin
+    port_a = 32'b0;
+    port_b = 32'b0;
+    for (int index = 0; index < 14; index++) begin
+      port_a = port_a | ({32{select_a_q[index]}} & regs_q[index]);
+      port_b = port_b | ({32{select_b_q[index]}} & regs_q[index]);
+    end
+    port_a = port_a | ({32{select_a_q[S_GAIN]}} & settings[31:0]);
+    port_a = port_a | ({32{select_a_q[S_P0]}} & settings[191:160]);
+    port_b = port_b | ({32{select_b_q[S_Q0]}} & settings[63:32]);
+    port_b = port_b | ({32{select_b_q[S_Q1]}} & settings[95:64]);
+    port_b = port_b | ({32{select_b_q[S_Q2]}} & settings[127:96]);
+    port_b = port_b | ({32{select_b_q[S_R]}} & settings[159:128]);
+    port_b = port_b | ({32{select_b_q[S_M8]}} & {{8{zone_m_q[15]}}, zone_m_q, 8'b0});
+  end
 
   // Register the operands, so an add takes a read and an execute cycle. A
   // multiply or divide reads its addend c while it waits for the result.
@@ -218,7 +217,7 @@ module kalman (
 
   always_ff @(posedge clk) begin
     operand_a_q <= port_a;
-    operand_b_q <= (op_mode == M_HALF) ? {port_b[31], port_b[31:1]} : port_b;
+    operand_b_q <= half_q ? {port_b[31], port_b[31:1]} : port_b;
   end
 
   // Add or subtract with saturation
@@ -226,8 +225,8 @@ module kalman (
   logic signed [33:0] sum_wide;
   logic [31:0]        sum;
 
-  assign addend   = (op_kind == K_MUL) ? product_q : (op_kind == K_DIV) ? quotient_q : operand_b_q;
-  assign sum_wide = (op_mode == M_SUB) ? $signed({{2{operand_a_q[31]}}, operand_a_q}) - $signed({{2{addend[31]}}, addend})
+  assign addend   = ({32{kind_mul_q}} & product_q) | ({32{kind_div_q}} & quotient_q) | ({32{add_operand_q}} & operand_b_q);
+  assign sum_wide = subtract_q ? $signed({{2{operand_a_q[31]}}, operand_a_q}) - $signed({{2{addend[31]}}, addend})
                                        : $signed({{2{operand_a_q[31]}}, operand_a_q}) + $signed({{2{addend[31]}}, addend});
 
   // Clip when the top three bits disagree, to the sign of the wide sum
@@ -254,7 +253,7 @@ module kalman (
   logic signed [63:0] total_next;
   logic               multiply_start;
 
-  assign multiply_start = run_q && op_kind == K_MUL && !started_q;
+  assign multiply_start = run_q && kind_mul_q && !started_q;
   assign chunk          = {multiply_pass_q == 2'd3 && multiply_y_q[31], multiply_y_q[8*multiply_pass_q +: 8]};
   assign total_next     = ((partial_pass_q == 2'd0) ? 64'sd0 : total_q) + ({{23{partial_q[40]}}, partial_q} <<< (8*partial_pass_q));
 
@@ -311,7 +310,7 @@ module kalman (
   logic        fits;
 
   assign divide_zone   = accept && zone_den != 25'd0;
-  assign divide_start  = run_q && op_kind == K_DIV && !started_q;
+  assign divide_start  = run_q && kind_div_q && !started_q;
   assign dividend_size = port_a[31] ? -port_a : port_a;
   assign divisor_size  = port_b[31] ? -port_b : port_b;
   assign num_size      = zone_num[40] ? -zone_num : zone_num;
@@ -390,25 +389,57 @@ module kalman (
     pc_next = jump ? op_target : pc_q + 6'd1;
   end
 
+  // Pick the next word and whether it has started
+  logic [29:0] op_next;
+  logic        started_next;
+
+  always_comb begin
+    op_next      = op_q;
+    started_next = started_q;
+    if (accept) begin
+      op_next      = program_word(6'd0);
+      started_next = 1'b0;
+    end else if (run_q && op_kind != K_END) begin
+      started_next = !done && (op_kind == K_ALU || op_kind == K_MUL || op_kind == K_DIV);
+      if (done) begin
+        op_next = program_word(pc_next);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_q     <= 1'b0;
       started_q <= 1'b0;
-    end else if (accept) begin
-      run_q     <= 1'b1;
-      started_q <= 1'b0;
-    end else if (run_q && op_kind == K_END) begin
-      run_q     <= 1'b0;
-    end else if (run_q) begin
-      started_q <= !done && (op_kind == K_ALU || op_kind == K_MUL || op_kind == K_DIV);
+    end else begin
+      started_q <= started_next;
+      if (accept) begin
+        run_q <= 1'b1;
+      end else if (run_q && op_kind == K_END) begin
+        run_q <= 1'b0;
+      end
     end
 
     if (accept) begin
       pc_q <= 6'd0;
-      op_q <= program_word(6'd0);
     end else if (run_q && done) begin
       pc_q <= pc_next;
-      op_q <= program_word(pc_next);
+    end
+  end
+
+  // Decode the next word's selects
+  always_ff @(posedge clk) begin
+    op_q          <= op_next;
+    select_b_q    <= source_hot(op_next[17:13]);
+    half_q        <= op_next[7:6] == M_HALF;
+    subtract_q    <= op_next[7:6] == M_SUB;
+    kind_mul_q    <= op_next[29:27] == K_MUL;
+    kind_div_q    <= op_next[29:27] == K_DIV;
+    add_operand_q <= op_next[29:27] != K_MUL && op_next[29:27] != K_DIV;
+    if (started_next) begin
+      select_a_q <= source_hot(op_c);
+    end else begin
+      select_a_q <= source_hot(op_next[22:18]);
     end
   end
 
