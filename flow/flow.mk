@@ -121,3 +121,9 @@ top-place: top-scan
 	       flow/scripts/detail_place.tcl flow/scripts/layout_image.tcl \
 	  --out $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/place_timing.txt $(TOP_BUILD)/layout.png \
 	  -- sh -c "$(call run_script,$(TOP_ORFS),detail_place,3_place) && $(call picture,$(TOP_ORFS))"
+
+# Global route of the placed top and the vertical track use at the centre line
+.PHONY: top-route-check
+top-route-check: top-place
+	$(call run_script,$(TOP_ORFS),top_route_check,3_route_check)
+	python3 flow/centre_line_use.py $(TOP_BUILD)/orfs/logs/asap7/pdaf_top/base/3_route_check.log $(TOP_BUILD)/grt_guides.txt

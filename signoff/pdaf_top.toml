@@ -40,3 +40,28 @@ load_ff = 4
 name = "scan_*"
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# Interface budgets in shift, where the specification gives none: the
+# functional delays, kept as absolute times on the 10 ns shift clock
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "lens_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = "axil_phase"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
