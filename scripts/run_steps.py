@@ -16,6 +16,12 @@ STEPS = {
     "part-scan": "make part-scan",
     "floorplan": "python3 flow/check_floorplan.py --odb build/flow/pdaf_part/3_scan.odb"
                  " --settings flow/pdaf_part/config.mk --scan",
+    "floorplan-bad": "mkdir -p build/ci && python3 flow/check_floorplan.py --odb build/flow/pdaf_part/3_scan.odb"
+                     " --settings tests/cases/floorplan_bad/config.mk --scan > build/ci/floorplan_bad.txt;"
+                     " test $? -eq 1 && grep -q '^FAIL routing layers' build/ci/floorplan_bad.txt",
+    "centre-line-bad": "mkdir -p build/ci && python3 flow/centre_line_use.py tests/cases/centre_line_bad/route.log"
+                       " tests/cases/centre_line_bad/guides.txt > build/ci/centre_line_bad.txt;"
+                       " test $? -eq 1 && grep -q '^FAIL M7' build/ci/centre_line_bad.txt",
     "part-early": "signoff run signoff/pdaf_part.toml --early build/flow/pdaf_part/3_scan.odb",
     "top-synth": "make top-synth",
     "top-early": "signoff run signoff/pdaf_top.toml --early build/flow/pdaf_top/1_synth.v",
