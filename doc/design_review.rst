@@ -99,8 +99,9 @@ each test is kept in the README and in ``signoff/pending``.
        vertical tracks of a 40 um spine.
      - high
      - The spine is 60 um wide.
-     - Top-level global route of the crossbar region with no overflow, and
-       the M5 and M7 use at the centre line.
+     - ``make top-route-check``: global route of the placed top, no
+       overflow; M5 56.7% and M7 37.6% of the tracks at the centre line
+       (run top-route-1).
    * - P1
      - A frame start in mid-row leaves the lanes waiting for words that
        will never be written, and the stream stops for good.

@@ -254,6 +254,8 @@ to a read-only register, does nothing. Both respond OKAY.
        ``g`` in slot ``HIST_SLOT``
 
 Staged registers read back the staging copy. The applied copy is not readable.
+Assert both resets at power-up: the AXI4-Lite reset leaves the default
+settings pending for the first frame.
 A history read waits for the core side: ``s_axil_rvalid`` rises some cycles
 after the address is taken, and during a core reset it waits until the reset
 ends.

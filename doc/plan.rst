@@ -307,9 +307,12 @@ reset.
 ``core_rst_n`` resets the ``core_clk`` domain and the partitions (through
 ``sync_rst_n``, pipelined). The divider stops and ``axil_clk`` has no edge
 until the reset ends, so an AXI4-Lite transfer in flight pauses and resumes.
-The register file keeps its contents, its applied copy included. Both active
-copies are loaded from the applied copy at the first frame start after the
-core reset, unless an apply is pending, which loads the staging copy.
+The register file keeps its contents, the active copies included; the active
+copy of the latest frame is the applied copy. Both active copies are loaded
+from the applied copy at the first frame start after the core reset, unless
+an apply is pending, which loads the staging copy. The active copies have no
+reset of their own, so ``axil_rst_n`` must be asserted at power-up, which
+leaves the defaults pending for the first frame.
 
 ``axil_rst_n`` resets the register file and the AXI4-Lite slave. The datapath
 keeps running, and the reset leaves an apply pending with the default settings,
@@ -331,25 +334,25 @@ Size
 ----
 
 The requirements estimate 24,000 cells a partition and 16,000 in the spine.
-Trial synthesis of the frozen-width design (ORFS with Yosys, ASAP7 at the slow
+Trial synthesis (ORFS with Yosys, ASAP7 at the slow
 corner, clock gates inserted, counted by ``flow/scripts/cell_count.py``) gives
 these counts.
 
 ============== ========= ========= ==========================================
 Level          Cells     Flops     Largest units
 ============== ========= ========= ==========================================
-``pdaf_part``  49,796    9,818     ``sad_lane`` 19,157 and 19,393,
-                                   ``min_search`` 5,341, ``strip_banks`` 3,786
-spine          43,389    7,938     ``read_xbar`` 13,858, ``axil_regs`` 11,190,
-                                   ``kalman`` 10,361, ``zone_accum`` 5,279
+``pdaf_part``  50,650    9,819     ``sad_lane`` 19,688 and 19,628,
+                                   ``min_search`` 5,422, ``strip_banks`` 3,784
+spine          41,884    7,885     ``read_xbar`` 13,876, ``axil_regs`` 11,190,
+                                   ``kalman`` 8,610, ``zone_accum`` 5,279
 ============== ========= ========= ==========================================
 
 ``LANES`` is 2, the smallest accepted value, so the lane count cannot bring the
-partition nearer its estimate. The planned size is corrected to about 50,000
-cells a partition and 43,000 in the spine, about 243,000 cells for the block.
+partition nearer its estimate. The planned size is corrected to about 51,000
+cells a partition and 42,000 in the spine, about 245,000 cells for the block.
 Each lane holds 32 shifts of 24-bit accumulation, a held copy of its 32 sums,
 and an eight-word input queue, about 3,900 flip-flops. The spine holds the
-1,024-bit crossbar return path, four 704-bit settings copies and a 32-bit
+1,024-bit crossbar return path, three 704-bit settings copies and a 32-bit
 multiplier. The partition is above the specification's ceiling of 48,000
 cells and the spine above its ceiling of 32,000. Both misses are listed as
 open items.

@@ -70,6 +70,56 @@ figure.
      - \-
      - \-
      - 383.370 x 329.496 um
+   * - part-place-3
+     - 87438ed
+     - partition
+     - detailed placement, from clean
+     - +59.0
+     - 0
+     - -10.8
+     - \-
+     - \-
+     - 50,650 cells, 161.688 um square, 55.2% placed
+   * - top-place-2
+     - 87438ed
+     - top
+     - detailed placement, from clean
+     - -15.2
+     - -72.5
+     - -9.1
+     - \-
+     - \-
+     - 43,085 cells
+   * - top-route-1
+     - 87438ed
+     - top
+     - global route
+     - -81.3
+     - \-
+     - \-
+     - 0
+     - \-
+     - M5 56.7%, M7 37.6% at the centre line
+   * - top-place-3
+     - 2009584
+     - top
+     - detailed placement
+     - -3.6
+     - -3.6
+     - -9.6
+     - \-
+     - \-
+     - 41,884 cells
+   * - top-route-2
+     - 2009584
+     - top
+     - global route
+     - -23.9
+     - \-
+     - \-
+     - 0
+     - \-
+     - M5 53.7%, M7 36.5% at the centre line
    * - mutants-1
      - c05d045
      - top

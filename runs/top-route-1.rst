@@ -41,10 +41,13 @@ and the top bench pass bit-exactly.
 ================================== ============ ============
 Figure                             before       after
 ================================== ============ ============
-worst setup slack, placement       -15.2 ps     see top-route-2
-worst setup slack, global route    -81.3 ps     see top-route-2
-overflow                           0            \-
-M5 / M7 tracks at the centre line  56.7 / 37.6% \-
+worst setup slack, placement       -15.2 ps     -3.6 ps
+worst setup slack, global route    -81.3 ps     -23.9 ps
+overflow                           0            0
+M5 / M7 tracks at the centre line  56.7 / 37.6% 53.7 / 36.5%
 ================================== ============ ============
 
-Hold was not judged, since the clocks are ideal and nothing was repaired.
+The "after" column is run top-route-2 on commit 2009584. Its worst placed
+path is still in the filter (``u_kalman/parity_q`` to ``divisor_q[31]``,
+-3.6 ps), and global-route parasitics take it to -23.9 ps. Hold was not
+judged, since the clocks are ideal and nothing was repaired.

@@ -13,14 +13,15 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 **Status: not signed off.** Both levels are synthesized, floorplanned and
 placed at 1.0 GHz. Clock trees, routing, GDS and the full sign-off run are
-still open. All figures below come from commit `322f430` unless a row says
-otherwise.
+still open. The flow figures below come from commit `2009584` (the top) and
+`87438ed` (the partition, whose RTL has not changed since), and the bench,
+latency and mutant figures from commit `3338b07`, as runs/ records.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner | 1.0 GHz | partition +61.6 ps, top +2.5 ps worst setup slack after placement (ideal clocks, estimated wires) | `part-place-2`, `top-place-2` in runs/ |
+| Clock, SS corner | 1.0 GHz | worst setup slack after placement (ideal clocks, estimated wires): partition +59.0 ps, top -3.6 ps; top at global route -23.9 ps | `part-place-3`, `top-place-3`, `top-route-2` in runs/ |
 | Setup and hold with extracted parasitics, SS and FF, both modes | no negative slack | not run: no routed layout yet | open |
 | Read latency, lane to bank | 15 cycles or fewer, one count for all 64 | 12 cycles in all 64 entries, writer idle and running | `make latency` |
 | Row completion after its last line pair | 2,048 cycles | 1,517 cycles | `make latency` |
@@ -28,9 +29,10 @@ otherwise.
 | Stream stalls at full rate | 0 | 0 (`bench_stream_stall_cycles`) | bench `workload` |
 | Partition utilization | 54% | 54%: core 159.3 um square from 7,385 um2 of scan cells and 6,340 um2 of SRAM | partition floorplan |
 | North-south channel | 10 um at most | 6.12 um | top floorplan |
-| SLVT share of cells | 35% at each level | partition 16.7%, spine 24.1% at synthesis | `synth_stat.txt` |
-| Cells, partition | 48,000 ceiling | 49,796 (miss) | synthesis |
-| Cells, spine | 32,000 ceiling | 43,085 (miss) | synthesis |
+| SLVT share of cells | 35% at each level | partition 16.7%, spine 24.9% at synthesis | `synth_stat.txt` |
+| Cells, partition | 48,000 ceiling | 50,650 (miss) | synthesis |
+| Cells, spine | 32,000 ceiling | 41,884 (miss) | synthesis |
+| Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow | `top-route-2` |
 | Static IR drop | 0.5% partition, 2.5% top | not run | open |
 | Mutants caught | 85% of 30, 70% of 20 control | top 28 of 30 and 19 of 20; partition 30 of 30 and 19 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | not run | open |
