@@ -8,8 +8,8 @@ import time
 STEPS = {
     "model": "python3 -m pytest -q model/tests",
     "lock": "signoff lock",
-    "part-bench": "signoff run signoff/pdaf_part.toml --only lock,design,bench,mutants --out build/ci/part-bench",
-    "top-bench": "signoff run signoff/pdaf_top.toml --only lock,design,bench,mutants --out build/ci/top-bench",
+    "part-bench": "signoff run signoff/pdaf_part.toml --only lock,design,bench,mutants,coverage --out build/ci/part-bench",
+    "top-bench": "signoff run signoff/pdaf_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-bench",
     "latency": "bash tests/latency/run.sh",
     "fourstate": "bash tests/fourstate/run.sh",
     "part-gpl": "make part-gpl-check",

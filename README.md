@@ -35,7 +35,7 @@ latency and mutant figures from commit `3338b07`, as runs/ records.
 | Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow | `top-route-2` |
 | Static IR drop | 0.5% partition, 2.5% top | not run | open |
 | Mutants caught | 85% of 30, 70% of 20 control | top 28 of 30 and 19 of 20; partition 30 of 30 and 19 of 20 | sign-off `mutants` |
-| Coverage | 90% lines and branches | not run | open |
+| Coverage | 90% lines and branches | top 96.9% lines, 96.1% branches; partition 99.1% and 99.0% | sign-off `coverage`, commit `8e39ddc` |
 | Partition port budgets | one set for four copies | 35% of the period inside every port path; early sign-off run passes | doc/plan.rst, Budgets |
 
 ## Building and testing
@@ -44,7 +44,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants`
+It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the latency and four-state benches, the partition flow through
 global placement and scan stitching with the floorplan check, the top's
 synthesis, and `signoff run --early` at both levels. It needs the installed
@@ -87,7 +87,7 @@ designed floorplan.
 Open:
 
 - Clock trees, routing, ECO, GDS and a full sign-off run at either level;
-  flat timing with extracted parasitics; IR drop; DRC and LVS; coverage;
+  flat timing with extracted parasitics; IR drop; DRC and LVS;
   gate-level simulation; the scan shift simulation; RTL freeze.
 - Cell counts above the specification's ceilings at both levels, listed in
   `signoff/pending`.
