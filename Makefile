@@ -33,3 +33,4 @@ vectors:
 	python3 tests/gen_vectors.py
 
 -include flow/flow.mk
+-include flow/route.mk

@@ -1,43 +1,66 @@
 # Partition clock tree, routing and final views
 
-# Pin the router's and repairs' threads, so that runs repeat exactly
+ROUTE_STAGE := flow/stage.sh
+ROUTE_COMMON := flow/stage.sh flow/scripts/session.tcl
+ROUTE_BUILD := build/flow/pdaf_part
+ROUTE_CONFIG := flow/pdaf_part/config.mk
+ROUTE_SDC := flow/constraints/pdaf_part_func.sdc flow/constraints/pdaf_part_shift.sdc
+
+# Pin the router's and repairs' threads, so that runs repeat exactly. The
+# platform assigns DONT_USE_CELLS after the design's settings, so the list
+# goes on make's command line.
 ROUTE_THREADS := 8
-PART_ROUTE_ORFS := $(PART_ORFS) NUM_CORES=$(ROUTE_THREADS)
+ROUTE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+PART_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(ROUTE_CONFIG) NUM_CORES=$(ROUTE_THREADS)
+
+# Run a script of this folder in openroad: $(call route_script,SCRIPT,LOG,EXTRA)
+route_script = $(PART_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
 
 # Hold margin in ps, for the flat timing of the top
 PART_HOLD_MARGIN := 10
 
+# Rounds against global-route overflow, and whether a run that keeps some
+# overflow still writes its database
+GRT_ITERATIONS ?= 30
+GRT_ALLOW_CONGESTION ?= 0
+
+# Last iteration of the detailed router, the tool's own limit unless a
+# time box asks for less
+ROUTE_END_ITER ?= 64
+
 .PHONY: part-cts part-grt part-route part-final
 
 part-cts: part-place
-	$(STAGE) $(PART_BUILD)/cts.stamp \
-	  --in $(PART_BUILD)/3_place.odb $(PART_CONFIG) $(PART_SDC) $(FLOW_COMMON) flow/scripts/part_cts.tcl \
-	  --out $(PART_BUILD)/4_cts.odb $(PART_BUILD)/cts_timing.txt \
-	  -- $(call run_script,$(PART_ROUTE_ORFS),part_cts,4_cts,HOLD_MARGIN=$(PART_HOLD_MARGIN))
+	$(ROUTE_STAGE) $(ROUTE_BUILD)/cts.stamp \
+	  --in $(ROUTE_BUILD)/3_place.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) flow/scripts/part_cts.tcl \
+	  --out $(ROUTE_BUILD)/4_cts.odb $(ROUTE_BUILD)/cts_timing.txt \
+	  -- $(call route_script,part_cts,4_cts,HOLD_MARGIN=$(PART_HOLD_MARGIN))
 
 part-grt: part-cts
-	$(STAGE) $(PART_BUILD)/grt.stamp \
-	  --in $(PART_BUILD)/4_cts.odb $(PART_CONFIG) $(PART_SDC) $(FLOW_COMMON) flow/scripts/part_global_route.tcl \
-	  --out $(PART_BUILD)/5_1_grt.odb $(PART_BUILD)/route.guide $(PART_BUILD)/grt_timing.txt \
-	  -- $(call run_script,$(PART_ROUTE_ORFS),part_global_route,5_1_grt,HOLD_MARGIN=$(PART_HOLD_MARGIN))
+	$(ROUTE_STAGE) $(ROUTE_BUILD)/grt.stamp \
+	  --in $(ROUTE_BUILD)/4_cts.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) flow/scripts/part_global_route.tcl \
+	  --out $(ROUTE_BUILD)/5_1_grt.odb $(ROUTE_BUILD)/route.guide $(ROUTE_BUILD)/grt_timing.txt \
+	  -- $(call route_script,part_global_route,5_1_grt,HOLD_MARGIN=$(PART_HOLD_MARGIN) \
+	       GRT_ITERATIONS=$(GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(GRT_ALLOW_CONGESTION))
 
 part-route: part-grt
-	$(STAGE) $(PART_BUILD)/route.stamp \
-	  --in $(PART_BUILD)/5_1_grt.odb $(PART_BUILD)/route.guide $(PART_CONFIG) $(FLOW_COMMON) \
+	$(ROUTE_STAGE) $(ROUTE_BUILD)/route.stamp \
+	  --in $(ROUTE_BUILD)/5_1_grt.odb $(ROUTE_BUILD)/route.guide $(ROUTE_CONFIG) $(ROUTE_COMMON) \
 	       flow/scripts/part_route.tcl \
-	  --out $(PART_BUILD)/5_route.odb \
-	  -- $(call run_script,$(PART_ROUTE_ORFS),part_route,5_2_route)
+	  --out $(ROUTE_BUILD)/5_route.odb \
+	  -- $(call route_script,part_route,5_2_route,ROUTE_END_ITER=$(ROUTE_END_ITER))
 
 # Stream from the folder of the DEF, since the layer file names the LEFs
 # relative to it. The banks have no layout and stay empty in the GDS.
-PART_FINAL := $(PART_BUILD)/6_final.odb $(PART_BUILD)/6_final.def $(PART_BUILD)/6_final.gds \
-              $(PART_BUILD)/final_timing.txt $(PART_BUILD)/routed.png
+PART_FINAL := $(ROUTE_BUILD)/6_final.odb $(ROUTE_BUILD)/6_final.def $(ROUTE_BUILD)/6_final.gds \
+              $(ROUTE_BUILD)/final_timing.txt $(ROUTE_BUILD)/routed.png
 
 part-final: part-route
-	$(STAGE) $(PART_BUILD)/final.stamp \
-	  --in $(PART_BUILD)/5_route.odb $(PART_CONFIG) $(PART_SDC) $(FLOW_COMMON) \
+	$(ROUTE_STAGE) $(ROUTE_BUILD)/final.stamp \
+	  --in $(ROUTE_BUILD)/5_route.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) \
 	       flow/scripts/part_final.tcl flow/scripts/part_routed_image.tcl \
 	  --out $(PART_FINAL) \
-	  -- sh -c "$(call run_script,$(PART_ROUTE_ORFS),part_final,6_final) \
-	         && $(PART_ROUTE_ORFS) do-gds RESULTS_DIR=$(CURDIR)/$(PART_BUILD) GDS_ALLOW_EMPTY='fakeram.*' \
-	         && QT_QPA_PLATFORM=offscreen $(call run_script,$(PART_ROUTE_ORFS),part_routed_image,6_routed_image,OR_ARGS=-gui)"
+	  -- sh -c "$(call route_script,part_final,6_final) \
+	         && $(PART_ROUTE_ORFS) do-gds RESULTS_DIR=$(CURDIR)/$(ROUTE_BUILD) GDS_ALLOW_EMPTY='fakeram.*' \
+	         && QT_QPA_PLATFORM=offscreen $(call route_script,part_routed_image,6_routed_image,OR_ARGS=-gui)"

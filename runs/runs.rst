@@ -120,6 +120,16 @@ figure.
      - 0
      - \-
      - M5 53.7%, M7 36.5% at the centre line
+   * - part-route-1
+     - 87438ed and the route stages of this run
+     - partition
+     - clock tree saved; global route not saved
+     - -55.6 (clock tree -37.9)
+     - -344 (clock tree -177)
+     - -26.0 (clock tree +3.0)
+     - 12 edges at 22% adjustment (6 at 25%)
+     - \-
+     - 15,307 um2 at 60%, 63,845 instances
    * - mutants-1
      - c05d045
      - top

@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
   puts "Took [$inst getName]/clk off [$net getName]"
 }
 
+# Build the tree
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -44,7 +45,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# Trace a clock net back through the tree's buffers to its root driver
+# Trace a clock net back through the tree's buffers, delay buffers
+# included, to its root driver
 proc tree_root {net} {
   while 1 {
     set driver ""
@@ -57,17 +59,22 @@ proc tree_root {net} {
       return [lindex [$net getBTerms] 0]
     }
     set inst [$driver getInst]
-    if {![string match clkbuf_* [$inst getName]] && ![string match clkload* [$inst getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       return $driver
     }
     set net [[$inst findITerm A] getNet]
   }
 }
 
-# Hang each bank on the nearest leaf of its own register tree
+# Hang each bank on the nearest leaf of its own register tree. Leaves of
+# the tree that feeds the clock gates clock no flop and are passed over.
 set leaves {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_* [$net getName]]} {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set flops [lmap term [$net getITerms] {regexp {^(DFF|SDF)} [[[$term getInst] getMaster] getName]}]
+  if {1 in $flops} {
     lappend leaves [list $net [tree_root $net]]
   }
 }
@@ -110,9 +117,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-report_clock_skew -setup
-report_clock_skew -hold
-report_clock_latency
+report_clock_skew -setup -scenes slow
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -125,8 +132,16 @@ report_worst_slack -max
 # case analysis is lifted and only the enable's own net is left out.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
+
+# Free the delay cells, which the platform's list bars, for hold alone.
+# With buffers only, the repair reached its limit of 20% of the instances
+# 17 ps short.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30} message]} {
+  puts "WARNING hold repair stopped: $message"
+}
 read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
 
 detailed_placement
 optimize_mirroring
@@ -137,9 +152,10 @@ write_stage 4_cts.odb
 
 # Report the tree and timing at both corners
 sta::redirect_file_begin [build_path cts_timing.txt]
-report_clock_skew -setup
-report_clock_skew -hold
-report_clock_latency
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
 report_tns
 report_wns
 report_worst_slack -max
@@ -148,8 +164,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 sta::redirect_file_end
-report_clock_skew -setup
-report_clock_latency
+report_clock_skew -setup -scenes slow
+report_clock_latency -scenes slow
 report_tns
 report_worst_slack -max
 report_worst_slack -min

@@ -56,6 +56,8 @@ OpenROAD, Verilator, Icarus Verilog and Python 3 with pytest and numpy.
 | `make part-place` | partition: synthesis, floorplan and power grid, placement, scan, detailed placement |
 | `make part-abstract` | partition LEF and timing views, one session per corner |
 | `make top-place` | top: synthesis, floorplan with the four copies and the notch, placement |
+| `make top-route-check` | global route of the placed top and the crossbar's track use at the centre line |
+| `make part-cts`, `make part-grt` | partition clock tree with hold repair, and global route (detailed routing and GDS stages are written but not yet run) |
 | `make latency` | lane-to-bank latency table and row times (build/latency/latency_table.txt) |
 | `make vectors` | expected values in tests/cases from the reference model |
 
@@ -86,7 +88,15 @@ designed floorplan.
 
 Open:
 
-- Clock trees, routing, ECO, GDS and a full sign-off run at either level;
+- The partition's clock tree is built (`make part-cts`, run part-route-1),
+  with hold repaired by delay cells that cost -37.9 ps of setup on the input
+  ports. Its global route leaves 12 edges one track over at the pin zone, so
+  detailed routing was not started. Gate-level simulation from random starts
+  stops at an assertion in the writer's RTL before the reset has acted, and
+  the partition's configuration still lacks its `[[inserted]]` scan entry,
+  so equivalence fails on every register (both seen in a partial sign-off
+  run on the clock-tree netlist).
+- Routing, ECO, GDS and a full sign-off run at either level;
   flat timing with extracted parasitics; IR drop; DRC and LVS;
   gate-level simulation; the scan shift simulation; RTL freeze.
 - Cell counts above the specification's ceilings at both levels, listed in
