@@ -12,7 +12,7 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 ![Placed top level: four partitions around the spine, the notch at the south](doc/images/pdaf_top_placed.png)
 
 **Status: not signed off.** Both levels are synthesized, floorplanned and
-placed at 1.0 GHz. Clock trees, routing, GDS and the full sign-off run are
+placed at 1.0 GHz, and the partition has a clock tree. Routing, GDS and the full sign-off run are
 still open. The flow figures below come from commit `2009584` (the top) and
 `87438ed` (the partition, whose RTL has not changed since), and the bench,
 latency and mutant figures from commit `3338b07`, as runs/ records.
