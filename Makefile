@@ -3,10 +3,11 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: test ci model-test bench latency fourstate vectors help
+.PHONY: test ci signoff model-test bench latency fourstate vectors help
 
 help:
 	@echo "make test        checks run by CI"
+	@echo "make signoff     both levels to GDS, sign-off and the project's own checks"
 	@echo "make model-test  reference model tests"
 	@echo "make bench       signoff function checks at both levels"
 	@echo "make latency     lane-to-bank latency table and row times"
@@ -16,6 +17,9 @@ help:
 # CI
 test ci:
 	python3 scripts/run_steps.py
+
+signoff:
+	python3 scripts/run_steps.py --signoff
 
 model-test:
 	python3 scripts/run_steps.py model
@@ -34,3 +38,6 @@ vectors:
 
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/top_route.mk
+-include flow/checks.mk
+-include tests/scan_flush/scan_flush.mk

@@ -29,7 +29,7 @@ GRT_ALLOW_CONGESTION ?= 0
 # time box asks for less
 ROUTE_END_ITER ?= 64
 
-.PHONY: part-cts part-grt part-route part-final
+.PHONY: part-cts part-grt part-route part-eco part-final part-views
 
 part-cts: part-place
 	$(ROUTE_STAGE) $(ROUTE_BUILD)/cts.stamp \
@@ -51,16 +51,38 @@ part-route: part-grt
 	  --out $(ROUTE_BUILD)/5_route.odb \
 	  -- $(call route_script,part_route,5_2_route,ROUTE_END_ITER=$(ROUTE_END_ITER))
 
+# Repair what the extracted wires show, as a script on the routed database
+part-eco: part-route
+	$(ROUTE_STAGE) $(ROUTE_BUILD)/eco.stamp \
+	  --in $(ROUTE_BUILD)/5_route.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) flow/scripts/part_eco.tcl \
+	  --out $(ROUTE_BUILD)/5_3_eco.odb \
+	  -- $(call route_script,part_eco,5_3_eco,HOLD_MARGIN=$(PART_HOLD_MARGIN) ROUTE_END_ITER=$(ROUTE_END_ITER))
+
 # Stream from the folder of the DEF, since the layer file names the LEFs
 # relative to it. The banks have no layout and stay empty in the GDS.
 PART_FINAL := $(ROUTE_BUILD)/6_final.odb $(ROUTE_BUILD)/6_final.def $(ROUTE_BUILD)/6_final.gds \
+              $(ROUTE_BUILD)/6_final.v $(ROUTE_BUILD)/6_final.spef \
               $(ROUTE_BUILD)/final_timing.txt $(ROUTE_BUILD)/routed.png
 
-part-final: part-route
+part-final: part-eco
 	$(ROUTE_STAGE) $(ROUTE_BUILD)/final.stamp \
-	  --in $(ROUTE_BUILD)/5_route.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) \
+	  --in $(ROUTE_BUILD)/5_3_eco.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) \
 	       flow/scripts/part_final.tcl flow/scripts/part_routed_image.tcl \
 	  --out $(PART_FINAL) \
 	  -- sh -c "$(call route_script,part_final,6_final) \
 	         && $(PART_ROUTE_ORFS) do-gds RESULTS_DIR=$(CURDIR)/$(ROUTE_BUILD) GDS_ALLOW_EMPTY='fakeram.*' \
 	         && QT_QPA_PLATFORM=offscreen $(call route_script,part_routed_image,6_routed_image,OR_ARGS=-gui)"
+
+# Views of the routed partition for the top, one session a corner, so that
+# no corner's figures leak into another's
+PART_VIEWS := $(ROUTE_BUILD)/views/pdaf_part.lef $(ROUTE_BUILD)/views/pdaf_part_slow.lib \
+              $(ROUTE_BUILD)/views/pdaf_part_typ.lib $(ROUTE_BUILD)/views/pdaf_part_fast.lib
+
+part-views: part-final
+	$(ROUTE_STAGE) $(ROUTE_BUILD)/views.stamp \
+	  --in $(ROUTE_BUILD)/6_final.odb $(ROUTE_BUILD)/6_final.spef $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) \
+	       flow/scripts/part_views.tcl \
+	  --out $(PART_VIEWS) \
+	  -- sh -c "$(call route_script,part_views,6_views_slow,VIEW_CORNER=WC) \
+	         && $(call route_script,part_views,6_views_typ,VIEW_CORNER=TC) \
+	         && $(call route_script,part_views,6_views_fast,VIEW_CORNER=BC)"

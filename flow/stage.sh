@@ -20,6 +20,11 @@ while [ $# -gt 0 ]; do
 done
 name=$(basename "$stamp" .stamp)
 
+# Let one make at a time run a stage; a second waits and then finds it done
+mkdir -p "$(dirname "$stamp")"
+exec 9>"$stamp.lock"
+flock 9
+
 # Hash every input's content in the order given, then the command
 digest=$(
   for input in "${inputs[@]}"; do

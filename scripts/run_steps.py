@@ -28,12 +28,33 @@ STEPS = {
 }
 
 
+# Full build and sign-off, from a clean checkout to GDS at both levels
+SIGNOFF_STEPS = {
+    "part-build": "make part-views",
+    "top-build": "make top-gds",
+    "part-signoff": "signoff run signoff/pdaf_part.toml",
+    "top-signoff": "signoff run signoff/pdaf_top.toml",
+    "scan-flush": "make scan-flush",
+    "fourstate": "bash tests/fourstate/run.sh",
+    "flat-timing": "make flat-timing",
+    "latency": "bash tests/latency/run.sh",
+    "utilization": "make utilization",
+    "slvt-share": "make slvt-share",
+    "ir-split": "make ir-split",
+}
+
+
 def main():
-    names = sys.argv[1:] or list(STEPS)
+    arguments = sys.argv[1:]
+    steps = STEPS
+    if arguments[:1] == ["--signoff"]:
+        steps = SIGNOFF_STEPS
+        arguments = arguments[1:]
+    names = arguments or list(steps)
     passed = []
     failed = []
     for name in names:
-        command = STEPS[name]
+        command = steps[name]
         print(f"== {name}: {command}", flush=True)
         start = time.time()
         result = subprocess.run(command, shell=True)

@@ -124,6 +124,73 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Bring the port registers to the mean arrival. The port budgets count
+# from the mean clock arrival, and in the first run the registers behind
+# the east pin zone were clocked up to 41 ps before it, which cost that much
+# setup on every input. Each early group gets a buffer of its own on its
+# leaf, sized by its load, in up to three rounds. A late register is only
+# reported.
+proc port_register_pins {} {
+  set ports [get_ports -quiet * -filter "direction == input"]
+  set ports [lsearch -all -inline -not -regexp [lmap port $ports {get_full_name $port}] {^(core_clk|scan_en)$}]
+  set ends [get_fanout -from [get_ports $ports] -endpoints_only -flat]
+  set starts [get_fanin -to [all_outputs] -startpoints_only -flat]
+  set registers {}
+  foreach pin [concat $ends $starts] {
+    set inst [$pin instance]
+    if {$inst ne "NULL"} {
+      dict set registers [get_full_name $inst] 1
+    }
+  }
+  return $registers
+}
+
+proc balance_port_registers {round} {
+  set registers [port_register_pins]
+  set all [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set sum 0.0
+  dict for {pin corners} $all {
+    set sum [expr {$sum + [dict get $corners slow]}]
+  }
+  set mean [expr {$sum / [dict size $all]}]
+  set early {}
+  set count 0
+  set worst_early 0.0
+  set worst_late 0.0
+  dict for {pin corners} $all {
+    if {![dict exists $registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    incr count
+    set offset [expr {([dict get $corners slow] - $mean) * 1e12}]
+    set worst_early [expr {min($worst_early, $offset)}]
+    set worst_late [expr {max($worst_late, $offset)}]
+    if {$offset < -15.0} {
+      dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+  }
+  puts [format "Port registers, round %d: %d at %.1f to %+.1f ps from the mean of %.1f ps; %d leaves with early ones" \
+    $round $count $worst_early $worst_late [expr {$mean * 1e12}] [dict size $early]]
+  set index 0
+  dict for {net pins} $early {
+    incr index
+    set cell [expr {[llength $pins] <= 4 ? "BUFx2_ASAP7_75t_L" : [llength $pins] <= 12 ? "BUFx3_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
+      -buffer_name clk_port_delay_${round}_$index -net_name clk_port_net_${round}_$index
+  }
+  return [dict size $early]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  if {[balance_port_registers $round] == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Repair setup, then hold with a margin for flat timing at the top
 repair_timing -setup -setup_margin 0 -repair_tns 100
 report_worst_slack -max

@@ -19,9 +19,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Route signals on M2 to M6 and the clock on M4 to M6. With the platform's
 # 25% adjustment, six edges by the pins stayed one track over after 50
-# rounds, while the layers were 22% used; the router asks for 22%.
+# rounds, while the layers were 22% used. At 22% twelve edges stayed over,
+# all on M4 to M6 at the east pin zone, and the router asked for 12%.
+# M2 and M3, which carry the cells' pin access, keep 22%.
 source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.22
+set_global_routing_layer_adjustment M2-M3 0.22
+set_global_routing_layer_adjustment M4-M6 0.12
 set route_args [list -congestion_iterations $::env(GRT_ITERATIONS) -verbose \
   -congestion_report_file [build_path congestion.rpt]]
 if {$::env(GRT_ALLOW_CONGESTION)} {

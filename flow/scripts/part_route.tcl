@@ -6,11 +6,10 @@ set start [stage_clock]
 read_db [build_path 5_1_grt.odb]
 
 # Route on the global routes' guides, kept in the database
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
   -output_drc [build_path 5_route_drc.rpt] \
   -output_maze [build_path maze.log] \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ROUTE_END_ITER) \
   -drc_report_iter_step 5 \
   -verbose 1

@@ -1,0 +1,162 @@
+# Partition timing ECO on the routed database
+
+source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
+set start [stage_clock]
+
+define_corners slow fast
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner fast $lib
+}
+read_db [build_path 5_route.odb]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_wire_parasitics
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Extract the routed wires at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [build_path 5_eco_before.spef]
+read_spef -corner slow [build_path 5_eco_before.spef]
+read_spef -corner fast [build_path 5_eco_before.spef]
+
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "Before the ECO: setup %.1f ps at SS, hold %.1f ps at FF" \
+  [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+proc instance_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $places
+}
+
+# Hold repair at FF puts HB4 cells on the input port paths, where the
+# minimum input delay of 0 and the clock's 5% derates call for about 60 ps,
+# and two of them take 270 ps at SS. Step each hold cell on a path that
+# fails setup down one size at a time while the hold slack after it stays
+# at least floor_ps.
+proc trim_hold_cells {floor_ps} {
+  set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+  set trimmed 0
+  # Name the paths' hold cells first, since an edit invalidates the paths
+  set chains {}
+  set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0]
+  foreach end $ends {
+    set pins [[$end path] pins]
+    set cells {}
+    foreach pin $pins {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && ![$pin is_top_level_port] && [$pin is_driver]
+          && [regexp {^HB[1-4]xp67_} [get_name [$inst liberty_cell]]]} {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    if {[llength $cells]} {
+      lappend chains [list [get_full_name [lindex $pins 0]] $cells]
+    }
+  }
+  puts "Trimming hold cells on [llength $chains] of [llength $ends] failing setup paths"
+
+  foreach chain $chains {
+    lassign $chain endpoint cells
+    foreach name $cells {
+      if {[get_property [get_pins $endpoint] slack_max] >= 0} {
+        break
+      }
+      set inst [get_cells $name]
+      regexp {^(HB[1-4]xp67)_(ASAP7_75t_[A-Z]+)$} [get_name [get_property $inst liberty_cell]] -> size flavor
+      set output [get_pins -of_objects $inst -filter "direction == output"]
+      while {[dict exists $smaller $size]} {
+        set next [dict get $smaller $size]
+        replace_cell $inst [lindex [get_lib_cells */${next}_$flavor] 0]
+        if {[get_property $output slack_min] < $floor_ps} {
+          replace_cell $inst [lindex [get_lib_cells */${size}_$flavor] 0]
+          break
+        }
+        set size $next
+        incr trimmed
+      }
+    }
+  }
+  puts "Stepped hold cells down $trimmed times"
+  return $trimmed
+}
+
+# Repair only what the extracted wires show
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+  puts "Nothing to repair: the routed database is kept as it is"
+} else {
+  set before [instance_places]
+  remove_fillers
+  global_route -start_incremental
+
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+
+  # Free the delay cells for hold alone, as in the clock tree stage
+  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5} message]} {
+    puts "WARNING hold repair stopped: $message"
+  }
+  read_sdc $::env(SDC_FILE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  trim_hold_cells 2.0
+
+  detailed_placement
+  check_placement -verbose
+
+  # Destroy the wires of every net on a new, moved or resized cell, so that
+  # the router connects them afresh
+  set after [instance_places]
+  set nets {}
+  dict for {name place} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+      continue
+    }
+    foreach term [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set wires 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  puts "Changed or new cells: [expr {[dict size $after] - [dict size $before]}] added; wires of $wires nets removed"
+
+  global_route -end_incremental -congestion_report_file [build_path congestion_eco.rpt]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route \
+    -output_drc [build_path 5_eco_drc.rpt] \
+    -droute_end_iter $::env(ROUTE_END_ITER) \
+    -verbose 1
+  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+  global_connect
+  check_placement -verbose
+  if {![design_is_routed]} {
+    error "the partition has unrouted nets after the ECO"
+  }
+  check_antennas -report_file [build_path eco_antennas.log]
+}
+
+write_stage 5_3_eco.odb
+report_design_area
+report_stage_time "timing ECO" $start

@@ -1,0 +1,32 @@
+# Routed partition views for the top
+
+source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
+
+set corner $::env(VIEW_CORNER)
+set view [dict get {WC slow TC typ BC fast} $corner]
+set folder [build_path views]
+file mkdir $folder
+
+read_db [build_path 6_final.odb]
+read_libraries $corner
+read_spef [build_path 6_final.spef]
+set ::clock_tree_built 1
+set ::pdaf_views 1
+read_sdc $::env(SDC_FILE)
+
+# Leave the derates to the top, which applies them to the whole arc once
+unset_timing_derate
+
+# Keep the clock tree paths: the top's tree allows for them
+set model [file join $folder pdaf_part_$view.lib]
+write_timing_model -library_name pdaf_part_$view -cell_name $::env(DESIGN_NAME) $model.partial
+file rename -force $model.partial $model
+puts "Wrote $model"
+
+# The outline, pins and obstructions come from the slow session alone
+if {$corner eq "WC"} {
+  set lef [file join $folder pdaf_part.lef]
+  write_abstract_lef -bloat_occupied_layers $lef.partial
+  file rename -force $lef.partial $lef
+  puts "Wrote $lef"
+}
