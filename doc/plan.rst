@@ -409,6 +409,45 @@ given to sign-off as feed points along the M9 straps under each 16 um pad. The
 because the two drops add. Each strip bank counts 4 mW and each history bank
 1 mW, 72 mW for the block's 24 SRAMs.
 
+The memory models charge a fixed energy for every clock edge. Both macros'
+Liberty files give 1.345 pJ for each rising and each falling edge of ``clk``,
+0.013 pJ for each transition of ``ce_in`` and ``we_in``, and 128.9 uW of
+leakage. Their clock pins sit on ``core_clk`` without a gate, so at 1.0 GHz
+the timer counts 2 x 1.345 pJ x 1.0 GHz = 2.690 mW of internal power and
+2.819 mW in all for every bank. Sign-off adds ``power.macro_mw`` to that figure
+for each instance, and a strip bank gets 4.000 - 2.819 = 1.181 mW. Enable
+transitions add at most 0.026 mW (both enables toggling every cycle), and the
+read data nets' switching comes from the workload. The timer charges nothing
+for the address and data inputs.
+
+.. list-table:: Power of one SRAM at 1.0 GHz
+   :header-rows: 1
+
+   * - Bank
+     - Clock
+     - Leakage
+     - ``power.macro_mw``
+     - Counted
+     - Specification
+   * - strip (``fakeram_256x128``)
+     - 2.690 mW
+     - 0.129 mW
+     - 1.181 mW
+     - 4.000 mW
+     - 4 mW
+   * - history (``fakeram7_128x64``)
+     - 2.690 mW
+     - 0.129 mW
+     - none
+     - 2.819 mW
+     - 1 mW
+
+A history bank cannot be brought down to 1 mW, because ``power.macro_mw``
+must be above zero and the Liberty figure alone is 2.819 mW. It therefore
+counts 1.819 mW more than the specification, and the block's SRAMs count
+16 x 4.000 + 8 x 2.819 = 86.6 mW instead of 72 mW. Power and IR drop are
+overestimated by that difference, 3.6 mW in each partition.
+
 Budgets
 -------
 

@@ -198,9 +198,21 @@ module history (
   assign ack_tag = op_tag_q;
   assign ack_data = op_slot_q[0] ? old_word[63:32] : old_word[31:0];
 
+  // Arm the checks after eight cycles in reset
+  // These two registers alone start at zero, so that a run from random state
+  // checks nothing until a reset longer than the reset pipeline (at most six
+  // flip-flops from the pin) has reached this module.
+  logic [7:0] reset_history = 8'h00;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    checks_armed <= checks_armed | (&reset_history);
+  end
+
   // Results come at most two per window, far apart from the next pair
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(upd_valid && queue_valid_q[1] && !queue_pop))
         else $error("history: update queue overflow");
     end

@@ -635,10 +635,22 @@ module line_writer (
   assign frame_abandon = frame_abandon_q;
   assign abandon_frame = abandon_frame_q;
 
+  // Arm the checks after eight cycles in reset
+  // These two registers alone start at zero, so that a run from random state
+  // checks nothing until a reset longer than the reset pipeline (at most six
+  // flip-flops from the pin) has reached this module.
+  logic [7:0] reset_history = 8'h00;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    checks_armed <= checks_armed | (&reset_history);
+  end
+
   // Check what the waits rely on
   // An abandoning frame start holds the steps, so it must never wait for the lanes.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(main_valid_q && main_user_q && in_frame_q && (set_wait || line_wait)))
         else $error("line_writer: abandoning frame start waits for the lanes");
       assert (!(take && row_begin && middle_valid_q && !drop_middle && (middle_set_q == new_set)))

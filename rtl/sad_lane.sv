@@ -402,8 +402,21 @@ module sad_lane #(
     end
   end
 
+  // Arm the checks after eight cycles in reset
+  // These two registers alone start at zero, so that a run from random state
+  // checks nothing until a reset longer than the reset pipeline (at most six
+  // flip-flops from the pin) has reached this module.
+  logic [7:0] reset_history = 8'h00;
+  logic       checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    checks_armed <= checks_armed | (&reset_history);
+  end
+
+  // Check the credit and queue rules
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(issue && credit_count_q == 3'd0))
         else $error("sad_lane: step without a request credit");
       assert (!(req_credit && credit_count_q == 3'(CREDITS)))

@@ -126,9 +126,21 @@ module strip_banks (
     );
   end
 
+  // Arm the checks after eight cycles in reset
+  // These two registers alone start at zero, so that a run from random state
+  // checks nothing until a reset longer than the reset pipeline (at most six
+  // flip-flops from the pin) has reached this module.
+  logic [7:0] reset_history = 8'h00;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    checks_armed <= checks_armed | (&reset_history);
+  end
+
   // A strip bank has one port, so a read and a write in one cycle would lose the read.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int j = 0; j < BANKS; j++) begin
         assert (!(bank_re_q[j] && bank_we_q[j]))
           else $error("strip_banks: read and write of bank %0d in one cycle", j);
@@ -198,7 +210,7 @@ module strip_banks (
 
   // Check the traffic the crossbar and writer promise
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(rp_valid[0] && rp_valid[1] && rp_bank[1:0] == rp_bank[3:2]))
         else $error("strip_banks: two reads of one bank in a cycle");
       assert (!(queue_valid_q && !write_go && wr_valid))

@@ -295,9 +295,21 @@ module zone_accum (
     end
   end
 
+  // Arm the checks after eight cycles in reset
+  // These two registers alone start at zero, so that a run from random state
+  // checks nothing until a reset longer than the reset pipeline (at most six
+  // flip-flops from the pin) has reached this module.
+  logic [7:0] reset_history = 8'h00;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !rst_n};
+    checks_armed <= checks_armed | (&reset_history);
+  end
+
   // Check the arrival rules that size the queues
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(row_start && next_valid_q && !head_done)) else $error("zone_accum: third row started");
       assert (!(in_valid_q != 4'b0 && !head_valid_q)) else $error("zone_accum: result with no row");
       assert (!(frame_first && (!idle || end_pending_q))) else $error("zone_accum: new frame before the last drained");

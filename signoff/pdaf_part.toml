@@ -22,6 +22,14 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
 
+# Scan is stitched after placement, so the netlist is compared with the
+# RTL and the synthesised netlist in functional mode only
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan step swaps every flop to SDFH, stitches four chains from scan_in to scan_out and ties the clock gates' test pins to scan_en after placement"
+
 # Port budgets: one set for all four copies. Every port is registered at the
 # edge and the partition keeps 35% of the period on each port path, so the
 # outside delay is 65% in either mode, counted from the mean clock arrival.
@@ -31,3 +39,9 @@ input_pct = [0, 65]
 output_pct = [0, 65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Strip bank power, added to the 2.819 mW that the macro's Liberty gives at
+# 1.0 GHz, makes the specification's 4 mW. The history bank's Liberty figure
+# is already above its 1 mW, so it takes nothing.
+[power.macro_mw]
+fakeram_256x128 = 1.181

@@ -28,6 +28,38 @@ lef = "build/flow/pdaf_part/pdaf_part.lef"
 gds = "build/flow/pdaf_part/6_final.gds"
 lib = { slow = "build/flow/pdaf_part/pdaf_part_slow.lib", typical = "build/flow/pdaf_part/pdaf_part_typ.lib", fast = "build/flow/pdaf_part/pdaf_part_fast.lib" }
 
+# The spine's own chains are stitched after placement on bits 3 to 0. Bits
+# 19 to 4 run to the partitions as in the RTL and stay compared.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+stage = "layout"
+reason = "the scan step swaps every spine flop but the reset synchronizer stages to SDFH, stitches four chains from scan_in[3:0] to scan_out[3:0] and ties the clock gates' test pins to scan_en after placement"
+
+# Fixed AXI4-Lite response and word addressing
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite transfer responds OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32-bit words at byte addresses, so the two low address bits select nothing"
+
+# Reset pins, each into its own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.sync_q"]
+reason = "the core reset pin is asynchronous and enters its reset_sync, which asserts at once and releases on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_axil_reset.sync_q"]
+reason = "the register reset pin is asynchronous and enters its reset_sync, which asserts at once and releases on core_clk"
+
 # Every port is driven and loaded alike; the interface budgets are the
 # specification's limits
 [[timing.port]]
@@ -65,3 +97,61 @@ output_ns = [0.0, 0.9]
 name = "axil_phase"
 modes = ["shift"]
 output_ns = [0.0, 0.45]
+
+# Supply feed points on the M9 straps under each bump pad, with one bump of
+# each rail every 50 um. The top's power grid step writes this list, so copy
+# it again when the die or the grid changes. The notch has no VSS bump.
+[power.sources]
+VDD = [
+  ["M9", 17.500, 12.500], ["M9", 7.500, 12.500], ["M9", 17.500, 62.500], ["M9", 7.500, 62.500],
+  ["M9", 17.500, 112.500], ["M9", 7.500, 112.500], ["M9", 17.500, 162.500], ["M9", 7.500, 162.500],
+  ["M9", 17.500, 212.500], ["M9", 7.500, 212.500], ["M9", 17.500, 262.500], ["M9", 7.500, 262.500],
+  ["M9", 17.500, 312.500], ["M9", 7.500, 312.500], ["M9", 67.500, 12.500], ["M9", 57.500, 12.500],
+  ["M9", 67.500, 62.500], ["M9", 57.500, 62.500], ["M9", 67.500, 112.500], ["M9", 57.500, 112.500],
+  ["M9", 67.500, 162.500], ["M9", 57.500, 162.500], ["M9", 67.500, 212.500], ["M9", 57.500, 212.500],
+  ["M9", 67.500, 262.500], ["M9", 57.500, 262.500], ["M9", 67.500, 312.500], ["M9", 57.500, 312.500],
+  ["M9", 117.500, 12.500], ["M9", 107.500, 12.500], ["M9", 117.500, 62.500], ["M9", 107.500, 62.500],
+  ["M9", 117.500, 112.500], ["M9", 107.500, 112.500], ["M9", 117.500, 162.500], ["M9", 107.500, 162.500],
+  ["M9", 117.500, 212.500], ["M9", 107.500, 212.500], ["M9", 117.500, 262.500], ["M9", 107.500, 262.500],
+  ["M9", 117.500, 312.500], ["M9", 107.500, 312.500], ["M9", 167.500, 12.500], ["M9", 157.500, 12.500],
+  ["M9", 167.500, 62.500], ["M9", 157.500, 62.500], ["M9", 167.500, 112.500], ["M9", 157.500, 112.500],
+  ["M9", 167.500, 162.500], ["M9", 157.500, 162.500], ["M9", 167.500, 212.500], ["M9", 157.500, 212.500],
+  ["M9", 167.500, 262.500], ["M9", 157.500, 262.500], ["M9", 167.500, 312.500], ["M9", 157.500, 312.500],
+  ["M9", 217.500, 12.500], ["M9", 217.500, 62.500], ["M9", 207.500, 62.500], ["M9", 217.500, 112.500],
+  ["M9", 207.500, 112.500], ["M9", 217.500, 162.500], ["M9", 207.500, 162.500], ["M9", 217.500, 212.500],
+  ["M9", 207.500, 212.500], ["M9", 217.500, 262.500], ["M9", 207.500, 262.500], ["M9", 217.500, 312.500],
+  ["M9", 207.500, 312.500], ["M9", 267.500, 12.500], ["M9", 257.500, 12.500], ["M9", 267.500, 62.500],
+  ["M9", 257.500, 62.500], ["M9", 267.500, 112.500], ["M9", 257.500, 112.500], ["M9", 267.500, 162.500],
+  ["M9", 257.500, 162.500], ["M9", 267.500, 212.500], ["M9", 257.500, 212.500], ["M9", 267.500, 262.500],
+  ["M9", 257.500, 262.500], ["M9", 267.500, 312.500], ["M9", 257.500, 312.500], ["M9", 317.500, 12.500],
+  ["M9", 307.500, 12.500], ["M9", 317.500, 62.500], ["M9", 307.500, 62.500], ["M9", 317.500, 112.500],
+  ["M9", 307.500, 112.500], ["M9", 317.500, 162.500], ["M9", 307.500, 162.500], ["M9", 317.500, 212.500],
+  ["M9", 307.500, 212.500], ["M9", 317.500, 262.500], ["M9", 307.500, 262.500], ["M9", 317.500, 312.500],
+  ["M9", 307.500, 312.500], ["M9", 367.500, 12.500], ["M9", 357.500, 12.500], ["M9", 367.500, 62.500],
+  ["M9", 357.500, 62.500], ["M9", 367.500, 112.500], ["M9", 357.500, 112.500], ["M9", 367.500, 162.500],
+  ["M9", 357.500, 162.500], ["M9", 367.500, 212.500], ["M9", 357.500, 212.500], ["M9", 367.500, 262.500],
+  ["M9", 357.500, 262.500], ["M9", 367.500, 312.500], ["M9", 357.500, 312.500],
+]
+VSS = [
+  ["M9", 42.500, 37.500], ["M9", 32.500, 37.500], ["M9", 42.500, 87.500], ["M9", 32.500, 87.500],
+  ["M9", 42.500, 137.500], ["M9", 32.500, 137.500], ["M9", 42.500, 187.500], ["M9", 32.500, 187.500],
+  ["M9", 42.500, 237.500], ["M9", 32.500, 237.500], ["M9", 42.500, 287.500], ["M9", 32.500, 287.500],
+  ["M9", 92.500, 37.500], ["M9", 82.500, 37.500], ["M9", 92.500, 87.500], ["M9", 82.500, 87.500],
+  ["M9", 92.500, 137.500], ["M9", 82.500, 137.500], ["M9", 92.500, 187.500], ["M9", 82.500, 187.500],
+  ["M9", 92.500, 237.500], ["M9", 82.500, 237.500], ["M9", 92.500, 287.500], ["M9", 82.500, 287.500],
+  ["M9", 142.500, 37.500], ["M9", 132.500, 37.500], ["M9", 142.500, 87.500], ["M9", 132.500, 87.500],
+  ["M9", 142.500, 137.500], ["M9", 132.500, 137.500], ["M9", 142.500, 187.500], ["M9", 132.500, 187.500],
+  ["M9", 142.500, 237.500], ["M9", 132.500, 237.500], ["M9", 142.500, 287.500], ["M9", 132.500, 287.500],
+  ["M9", 192.500, 87.500], ["M9", 182.500, 87.500], ["M9", 192.500, 137.500], ["M9", 182.500, 137.500],
+  ["M9", 192.500, 187.500], ["M9", 182.500, 187.500], ["M9", 192.500, 237.500], ["M9", 182.500, 237.500],
+  ["M9", 192.500, 287.500], ["M9", 182.500, 287.500], ["M9", 242.500, 37.500], ["M9", 232.500, 37.500],
+  ["M9", 242.500, 87.500], ["M9", 232.500, 87.500], ["M9", 242.500, 137.500], ["M9", 232.500, 137.500],
+  ["M9", 242.500, 187.500], ["M9", 232.500, 187.500], ["M9", 242.500, 237.500], ["M9", 232.500, 237.500],
+  ["M9", 242.500, 287.500], ["M9", 232.500, 287.500], ["M9", 292.500, 37.500], ["M9", 282.500, 37.500],
+  ["M9", 292.500, 87.500], ["M9", 282.500, 87.500], ["M9", 292.500, 137.500], ["M9", 282.500, 137.500],
+  ["M9", 292.500, 187.500], ["M9", 282.500, 187.500], ["M9", 292.500, 237.500], ["M9", 282.500, 237.500],
+  ["M9", 292.500, 287.500], ["M9", 282.500, 287.500], ["M9", 342.500, 37.500], ["M9", 332.500, 37.500],
+  ["M9", 342.500, 87.500], ["M9", 332.500, 87.500], ["M9", 342.500, 137.500], ["M9", 332.500, 137.500],
+  ["M9", 342.500, 187.500], ["M9", 332.500, 187.500], ["M9", 342.500, 237.500], ["M9", 332.500, 237.500],
+  ["M9", 342.500, 287.500], ["M9", 332.500, 287.500],
+]
