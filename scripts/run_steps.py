@@ -22,6 +22,7 @@ STEPS = {
     "centre-line-bad": "mkdir -p build/ci && python3 flow/centre_line_use.py tests/cases/centre_line_bad/route.log"
                        " tests/cases/centre_line_bad/guides.txt > build/ci/centre_line_bad.txt;"
                        " test $? -eq 1 && grep -q '^FAIL M7' build/ci/centre_line_bad.txt",
+    "scan-flush": "make scan-flush-part SCAN_FLUSH_PART_ODB=build/flow/pdaf_part/3_scan.odb",
     "part-early": "signoff run signoff/pdaf_part.toml --early build/flow/pdaf_part/3_scan.odb",
     "top-synth": "make top-synth",
     "top-early": "signoff run signoff/pdaf_top.toml --early build/flow/pdaf_top/1_synth.v",
@@ -33,7 +34,7 @@ SIGNOFF_STEPS = {
     "part-build": "make part-views",
     "top-build": "make top-gds",
     "part-signoff": "signoff run signoff/pdaf_part.toml",
-    "top-signoff": "signoff run signoff/pdaf_top.toml",
+    "top-signoff": "signoff run signoff/pdaf_top.toml -D part_views=build/flow/pdaf_part/views",
     "scan-flush": "make scan-flush",
     "fourstate": "bash tests/fourstate/run.sh",
     "flat-timing": "make flat-timing",

@@ -1,6 +1,11 @@
 include = "signoff/pdaf_top.limits.toml"
 design = "designs/pdaf_top.json"
 
+# The partition's views: from placement for the early checks, and from the
+# routed partition (-D part_views=build/flow/pdaf_part/views) for sign-off
+[vars]
+part_views = "build/flow/pdaf_part"
+
 [files]
 synth = "build/flow/pdaf_top/1_synth.v"
 odb = "build/flow/pdaf_top/6_final.odb"
@@ -24,9 +29,9 @@ model = ["sim/fakeram7_128x64.v"]
 
 [[macro]]
 name = "pdaf_part"
-lef = "build/flow/pdaf_part/pdaf_part.lef"
+lef = "$part_views/pdaf_part.lef"
 gds = "build/flow/pdaf_part/6_final.gds"
-lib = { slow = "build/flow/pdaf_part/pdaf_part_slow.lib", typical = "build/flow/pdaf_part/pdaf_part_typ.lib", fast = "build/flow/pdaf_part/pdaf_part_fast.lib" }
+lib = { slow = "$part_views/pdaf_part_slow.lib", typical = "$part_views/pdaf_part_typ.lib", fast = "$part_views/pdaf_part_fast.lib" }
 
 # The spine's own chains are stitched after placement on bits 3 to 0. Bits
 # 19 to 4 run to the partitions as in the RTL and stay compared.

@@ -4,15 +4,24 @@ source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
 
 set corner $::env(VIEW_CORNER)
 set view [dict get {WC slow TC typ BC fast} $corner]
-set folder [build_path views]
+set folder [expr {[info exists ::env(VIEW_FOLDER)] ? $::env(VIEW_FOLDER) : [build_path views]}]
 file mkdir $folder
 
-read_db [build_path 6_final.odb]
+# Read the final database and its extracted wires. A database before
+# detailed routing can stand in with estimated wires, so that the top's
+# clock tree can start early; such views are not the signed-off ones.
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
+read_db [build_path $source.odb]
 read_libraries $corner
-read_spef [build_path 6_final.spef]
 set ::clock_tree_built 1
 set ::pdaf_views 1
 read_sdc $::env(SDC_FILE)
+if {$source eq "6_final"} {
+  read_spef [build_path 6_final.spef]
+} else {
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 
 # Leave the derates to the top, which applies them to the whole arc once
 unset_timing_derate
