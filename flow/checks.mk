@@ -1,0 +1,93 @@
+# Measurement scripts
+
+MEASURE := flow/measure
+CHECKS_BUILD := build/checks
+
+# Routed databases once they exist, else the placed ones
+MEASURE_PART_ODB ?= $(firstword $(wildcard build/flow/pdaf_part/6_final.odb) build/flow/pdaf_part/3_place.odb)
+MEASURE_TOP_ODB ?= $(firstword $(wildcard build/flow/pdaf_top/6_final.odb) build/flow/pdaf_top/3_place.odb)
+
+# Flat timing reads the layouts and parasitics of the full sign-off runs.
+# {corner} stands for SS or FF.
+FLAT_RUNS ?= build/signoff
+FLAT_TOP_NETLIST ?= $(FLAT_RUNS)/pdaf_top/layout/final.v
+FLAT_PART_NETLIST ?= $(FLAT_RUNS)/pdaf_part/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_RUNS)/pdaf_top/parasitics/{corner}.spef
+FLAT_PART_SPEF ?= $(FLAT_RUNS)/pdaf_part/parasitics/{corner}.spef
+FLAT_TOP_ODB ?= $(FLAT_RUNS)/pdaf_top/layout/final.odb
+FLAT_PART_ODB ?= $(FLAT_RUNS)/pdaf_part/layout/final.odb
+FLAT_JOBS ?= 2
+FLAT_OPTIONS ?=
+
+IR_PART_REPORT ?= build/signoff/pdaf_part/report.json
+IR_TOP_REPORT ?= build/signoff/pdaf_top/report.json
+
+# Keep a log of each measurement: $(call measure_log,NAME,COMMAND)
+measure_log = set -o pipefail; mkdir -p $(CHECKS_BUILD); $(2) 2>&1 | tee $(CHECKS_BUILD)/$(1).log
+
+.PHONY: measure flat-timing utilization slvt-share ir-split flat-netlists-placed
+
+measure: flat-timing utilization slvt-share ir-split
+
+flat-timing:
+	$(call measure_log,flat_timing,python3 $(MEASURE)/flat_timing.py \
+	  --top-netlist $(FLAT_TOP_NETLIST) --part-netlist $(FLAT_PART_NETLIST) \
+	  --top-spef '$(FLAT_TOP_SPEF)' --part-spef '$(FLAT_PART_SPEF)' \
+	  --top-odb $(FLAT_TOP_ODB) --part-odb $(FLAT_PART_ODB) \
+	  --jobs $(FLAT_JOBS) --out $(CHECKS_BUILD)/flat_timing $(FLAT_OPTIONS))
+
+utilization:
+	$(call measure_log,utilization,python3 $(MEASURE)/utilization.py \
+	  --part $(MEASURE_PART_ODB) --top $(MEASURE_TOP_ODB) --keep $(CHECKS_BUILD)/layout_facts)
+
+slvt-share:
+	$(call measure_log,slvt_share,python3 $(MEASURE)/slvt_share.py --part $(MEASURE_PART_ODB) --top $(MEASURE_TOP_ODB))
+
+ir-split:
+	$(call measure_log,ir_split,python3 $(MEASURE)/ir_split.py --part $(IR_PART_REPORT) --top $(IR_TOP_REPORT))
+
+# Netlists of the placed databases, for a development run of flat timing
+# without parasitics or clock trees
+flat-netlists-placed:
+	NETLIST_ODB=build/flow/pdaf_part/3_place.odb NETLIST_OUT=$(CHECKS_BUILD)/pdaf_part_place.v \
+	  openroad -no_splash -exit $(MEASURE)/write_netlist.tcl
+	NETLIST_ODB=build/flow/pdaf_top/3_place.odb NETLIST_OUT=$(CHECKS_BUILD)/pdaf_top_place.v \
+	  openroad -no_splash -exit $(MEASURE)/write_netlist.tcl
+
+# Bad inputs: each target passes only when its script fails on them
+
+.PHONY: check-measure-bad check-flat-timing-bad check-utilization-bad check-slvt-share-bad check-ir-split-bad \
+        check-ir-split-good
+
+EXPECT_FAILURE := python3 $(MEASURE)/expect_failure.py
+
+check-measure-bad: check-flat-timing-bad check-utilization-bad check-slvt-share-bad check-ir-split-bad \
+                   check-ir-split-good
+
+check-flat-timing-bad:
+	$(EXPECT_FAILURE) --says "FAIL setup func SS" --says "FAIL farthest-bank path 1, setup func" \
+	  --says "FAIL farthest-bank path 2, hold func" --says "FAIL session hold shift FF" \
+	  -- python3 $(MEASURE)/flat_timing.py --summarize tests/cases/flat_timing_bad
+	$(EXPECT_FAILURE) --says "FAIL inputs" \
+	  -- python3 $(MEASURE)/flat_timing.py --top-netlist tests/cases/flat_timing_bad/pdaf_top.v \
+	     --part-netlist tests/cases/flat_timing_bad/pdaf_part.v --top-spef tests/cases/flat_timing_bad/pdaf_top.spef \
+	     --part-spef tests/cases/flat_timing_bad/pdaf_part.spef --top-odb tests/cases/flat_timing_bad/pdaf_top.odb \
+	     --part-odb tests/cases/flat_timing_bad/pdaf_part.odb --out $(CHECKS_BUILD)/flat_timing_bad
+
+check-utilization-bad:
+	$(EXPECT_FAILURE) --says "FAIL partition utilization" --says "FAIL north-south channel" \
+	  -- python3 $(MEASURE)/utilization.py --part tests/cases/layout_bad/pdaf_part.json --top tests/cases/layout_bad/pdaf_top.json
+
+check-slvt-share-bad:
+	$(EXPECT_FAILURE) --says "FAIL pdaf_top SLVT share" \
+	  -- python3 $(MEASURE)/slvt_share.py --part tests/cases/layout_bad/pdaf_part.json --top tests/cases/layout_bad/pdaf_top.json
+
+check-ir-split-bad:
+	$(EXPECT_FAILURE) --says "FAIL VDD drop in pdaf_top" --says "FAIL VDD drop at both levels" \
+	  --says "FAIL pdaf_top VSS" --says "FAIL VSS drop in pdaf_top" \
+	  -- python3 $(MEASURE)/ir_split.py --part tests/cases/ir_split_bad/pdaf_part_report.json \
+	     --top tests/cases/ir_split_bad/pdaf_top_report.json
+
+check-ir-split-good:
+	python3 $(MEASURE)/ir_split.py --part tests/cases/ir_split_good/pdaf_part_report.json \
+	  --top tests/cases/ir_split_good/pdaf_top_report.json
