@@ -36,7 +36,8 @@ ABSTRACT_VIEWS := $(PART_BUILD)/pdaf_part.lef $(PART_BUILD)/pdaf_part_slow.lib \
 
 part-synth:
 	$(FLOW_STAGE) $(PART_BUILD)/synth.stamp \
-	  --in $(PART_RTL) $(PART_CONFIG) $(PART_SDC) flow/scripts/synth.tcl flow/scripts/cell_count.py \
+	  --in $(PART_RTL) $(PART_CONFIG) $(PART_SDC) flow/scripts/synth.tcl flow/scripts/synth_arrays.tcl \
+	       flow/scripts/cell_count.py \
 	  --out $(PART_BUILD)/1_synth.v $(PART_BUILD)/synth_stat.txt \
 	  -- $(PART_ORFS) clean_synth do-yosys-canonicalize do-yosys
 	cat $(PART_BUILD)/synth_stat.txt

@@ -23,6 +23,7 @@ STEPS = {
                        " tests/cases/centre_line_bad/guides.txt > build/ci/centre_line_bad.txt;"
                        " test $? -eq 1 && grep -q '^FAIL M7' build/ci/centre_line_bad.txt",
     "scan-flush": "make scan-flush-part SCAN_FLUSH_PART_ODB=build/flow/pdaf_part/3_scan.odb",
+    "measure-bad": "make check-measure-bad",
     "part-early": "signoff run signoff/pdaf_part.toml --early build/flow/pdaf_part/3_scan.odb",
     "top-synth": "make top-synth",
     "top-early": "signoff run signoff/pdaf_top.toml --early build/flow/pdaf_top/1_synth.v",

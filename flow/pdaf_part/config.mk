@@ -34,6 +34,7 @@ export ADDER_MAP_FILE          =
 export ABC_AREA                = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 export SYNTH_SCRIPT            = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_ROOT)/flow/scripts/synth_arrays.tcl
 export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS    = 8
 
