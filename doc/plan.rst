@@ -400,6 +400,52 @@ spine 15 um on each side, so the crossbar and predictor sit north of it, and
 the writer, registers and top ports at the north edge. The top routes on M1
 to M7, crosses partitions on M7 only, and carries power on M8 and M9.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``311c122``. From then on an RTL change needs a
+reason from a report, a review or a failing test, and the record of the run
+that shows it goes in ``runs/``. Changes of synthesis, layout and constraints
+go on under the same rule of a written reason, and do not count as RTL
+changes.
+
+The partition built from the frozen RTL (run part-route-2) came out at
+161.880 um square, because the floorplan sizes the core from the synthesized
+cell area at 54%. ``make utilization`` reports it:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Measured
+     - Limit
+   * - partition outline
+     - 161.880 x 161.880 um, core 159.570 um square
+     - \-
+   * - (cells + macros) over the core
+     - 55.2% (7,726.7 um2 of cells and 6,340.2 um2 of SRAM)
+     - 54%, within 3 points
+   * - die
+     - 383.370 x 329.496 um, with copies of 161.688 um
+     - \-
+   * - notch
+     - 30.000 x 60.210 um, centred on the south edge
+     - 30 x 60 um
+   * - north-south channel
+     - 6.120 um on each side of the spine
+     - 10 um
+
+The top in the table was placed from the partition's earlier 161.688 um
+abstract, so its copies are 0.192 um smaller than the partition now is. The
+54% above is counted at placement. After the clock tree and hold repair the
+same core holds 60.8k cells at 60.0%, and the router's first pass left 24,560
+violations, mostly on M2 and M3 (run part-route-2). Held to 54% with those
+cells, the core grows to about 168.2 um and the outline to about 170.5 um,
+and the die by about 17 um in each direction. The outline is therefore not
+final at this freeze and is not yet among the specification's limits. It is
+to be fixed in the partition's floorplan settings, with the hold cells
+reduced first, and the top placed again around it.
+
 Power
 -----
 

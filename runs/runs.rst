@@ -150,5 +150,55 @@ figure.
      - \-
      - \-
      - top 28 of 30 and 19 of 20, partition 30 of 30 and 19 of 20
+   * - logic-1
+     - 311c122
+     - both
+     - sign-off gatesim, equiv, rtl, structure, crossings on the clock-tree and global-route databases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all pass but the partition's rtl (1,896 of 7,275 registers differ)
+   * - mutants-3
+     - 311c122
+     - both
+     - sign-off mutants and coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top 27 of 30 and 19 of 20, partition 30 of 30 and 19 of 20; lines 97.0% and 99.1%
+   * - part-route-2
+     - 311c122, flow 10a67af
+     - partition
+     - global route saved; detailed route first iteration
+     - -37.2 (clock tree, before hold repair +9.2)
+     - -97.6
+     - +0.3
+     - 0
+     - 24,560 after the first iteration
+     - 60.8k cells, 60.0%
+   * - top-route-3
+     - 311c122, top stages of this session
+     - top
+     - global route saved (partition views from placement); detailed route first iteration
+     - -6.2 (clock tree +2.4)
+     - -60.5
+     - +9.5 (clock tree -47.3)
+     - 0
+     - 18,569 after the first iteration
+     - 24.3% of routing resources
+   * - scan-flush-1
+     - ffd241d
+     - both
+     - scan flush on the placed databases
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - partition 4 of 4 chains, top 20 of 20
 
 Records of the runs that changed the design are in this folder.

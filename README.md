@@ -11,32 +11,38 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Placed top level: four partitions around the spine, the notch at the south](doc/images/pdaf_top_placed.png)
 
-**Status: not signed off.** Both levels are synthesized, floorplanned and
-placed at 1.0 GHz, and the partition has a clock tree. Routing, GDS and the full sign-off run are
-still open. The flow figures below come from commit `2009584` (the top) and
-`87438ed` (the partition, whose RTL has not changed since), and the bench,
-latency and mutant figures from commit `3338b07`, as runs/ records.
+**Status: not signed off.** The RTL is frozen at commit `311c122`. Both
+levels are placed with clock trees and hold repair, and both were routed
+globally without overflow. Detailed routing, the GDS and the full sign-off
+runs are not complete at either level; see "What is closed and what is open"
+below. Sign-off is the installed `signoff` command, which the project needs
+and does not contain; only its SIGNOFF PASS counts as signed off.
+
+The flow figures below come from runs at commit `311c122` (RTL) with the flow
+of commit `10a67af` (partition) and the top's stages as recorded in runs/,
+and the bench, latency and mutant figures from commit `311c122`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner | 1.0 GHz | worst setup slack after placement (ideal clocks, estimated wires): partition +59.0 ps, top -3.6 ps; top at global route -23.9 ps | `part-place-3`, `top-place-3`, `top-route-2` in runs/ |
-| Setup and hold with extracted parasitics, SS and FF, both modes | no negative slack | not run: no routed layout yet | open |
+| Clock, SS corner | 1.0 GHz | partition: +9.2 ps after the clock tree before hold repair, -37.2 ps at global route after repair (input ports), +3.9 ps after the hold-cell trim on the clock-tree database | `part-route-2` |
+| Setup and hold with extracted parasitics, SS and FF, both modes | no negative slack | not run: no routed layout has reached sign-off | open |
+| Port registers at the mean clock arrival | 5% or 30 ps | partition -16.1 to +36.3 ps at SS with estimated wires | `part-route-2` |
 | Read latency, lane to bank | 15 cycles or fewer, one count for all 64 | 12 cycles in all 64 entries, writer idle and running | `make latency` |
 | Row completion after its last line pair | 2,048 cycles | 1,517 cycles | `make latency` |
 | Frame loop, last beat to lens target | 4,096 cycles | 1,775 cycles (`bench_frame_cycles`) | bench `workload` |
 | Stream stalls at full rate | 0 | 0 (`bench_stream_stall_cycles`) | bench `workload` |
-| Partition utilization | 54% | 54%: core 159.3 um square from 7,385 um2 of scan cells and 6,340 um2 of SRAM | partition floorplan |
-| North-south channel | 10 um at most | 6.12 um | top floorplan |
-| SLVT share of cells | 35% at each level | partition 16.7%, spine 24.9% at synthesis | `synth_stat.txt` |
-| Cells, partition | 48,000 ceiling | 50,650 (miss) | synthesis |
+| Partition utilization | 54% | 55.2% placed and 60.0% after hold repair, of a 159.570 um square core (outline 161.880 um) | `make utilization`, `part-route-2` |
+| North-south channel | 10 um at most | 6.120 um | `make utilization` |
+| SLVT share of cells | 35% at each level | partition 13.0% placed, 9.9% after hold repair; spine 15.8% placed | `make slvt-share`, `part-route-2` |
+| Cells, partition | 48,000 ceiling | 51,143 at synthesis (miss) | `part-route-2` |
 | Cells, spine | 32,000 ceiling | 41,884 (miss) | synthesis |
 | Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow | `top-route-2` |
 | Static IR drop | 0.5% partition, 2.5% top | not run | open |
-| Mutants caught | 85% of 30, 70% of 20 control | top 28 of 30 and 19 of 20; partition 30 of 30 and 19 of 20 | sign-off `mutants` |
-| Coverage | 90% lines and branches | top 96.9% lines, 96.1% branches; partition 99.1% and 99.0% | sign-off `coverage`, commit `8e39ddc` |
-| Partition port budgets | one set for four copies | 35% of the period inside every port path; early sign-off run passes | doc/plan.rst, Budgets |
+| Mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 19 of 20; partition 30 of 30 and 19 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | top 97.0% lines, 96.1% branches; partition 99.1% and 99.0% | sign-off `coverage`, in CI |
+| Scan chains flushed | every chain, both levels | partition 4 of 4, top 20 of 20 (placed databases) | `make scan-flush` |
 
 ## Building and testing
 
@@ -46,18 +52,27 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the latency and four-state benches, the partition flow through
-global placement and scan stitching with the floorplan check, the top's
-synthesis, and `signoff run --early` at both levels. It needs the installed
-`signoff` command, ORFS at `$FLOW_HOME` with ASAP7 at `$PDK_ROOT`, Yosys,
-OpenROAD, Verilator, Icarus Verilog and Python 3 with pytest and numpy.
+global placement and scan stitching with the floorplan check and the scan
+flush, the top's synthesis, and `signoff run --early` at both levels. It
+needs the installed `signoff` command, ORFS at `$FLOW_HOME` with ASAP7 at
+`$PDK_ROOT`, Yosys, OpenROAD, Verilator, Icarus Verilog and Python 3 with
+pytest and numpy.
+
+`make signoff` rebuilds both levels to GDS, runs `signoff run` on the
+partition and then on the top, and runs the project's own checks: scan
+flush, four-state run, flat timing, latency table, utilization and channel
+width, SLVT share and IR split. It prints each step's result and the number
+of failures.
 
 | Command | What it does |
 |---|---|
 | `make part-place` | partition: synthesis, floorplan and power grid, placement, scan, detailed placement |
-| `make part-abstract` | partition LEF and timing views, one session per corner |
+| `make part-abstract` | partition LEF and timing views from placement, for the top's synthesis and placement |
+| `make part-views` | partition clock tree, global and detailed routing, ECO, final database and GDS, and its views for the top, one session per corner |
 | `make top-place` | top: synthesis, floorplan with the four copies and the notch, placement |
-| `make top-route-check` | global route of the placed top and the crossbar's track use at the centre line |
-| `make part-cts`, `make part-grt` | partition clock tree with hold repair, and global route (detailed routing and GDS stages are written but not yet run) |
+| `make top-gds` | top clock tree, routing, ECO, final database and the GDS with the four copies |
+| `make scan-flush` | scan shift simulation through every chain at both levels |
+| `make flat-timing`, `make utilization`, `make slvt-share`, `make ir-split` | the project's own measurements (doc/measurements.rst) |
 | `make latency` | lane-to-bank latency table and row times (build/latency/latency_table.txt) |
 | `make vectors` | expected values in tests/cases from the reference model |
 
@@ -72,39 +87,41 @@ changes.
 | `sim/` | simulation models of the two SRAMs and of the clock-gate cell |
 | `model/` | bit-exact Python reference model and its tests |
 | `tb/` | top-level bench (`pdaf_tb.sv`) and unit benches (`tb/unit/`) |
-| `tests/` | latency and four-state benches, vector generator, `cases/` |
-| `flow/` | constraints by mode, synthesis settings and the Tcl stages |
+| `tests/` | latency, four-state and scan flush benches, vector generator, `cases/` |
+| `flow/` | constraints by mode, flow settings, the Tcl stages and `measure/` |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
-| `doc/` | specification, interface, verification, design review |
+| `doc/` | specification, interface, verification, measurements, design review |
 | `runs/` | run table and records |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the full RTL at
-both levels, the top-level bench (eight runs, all passing on the RTL at both
-levels), the latency table, mutants at both levels, the constraints with the
-partition's port budgets, and placement of both levels at 1.0 GHz on the
-designed floorplan.
+both levels, frozen at `311c122`, the top-level bench (eight runs, all passing
+on the RTL at both levels), the latency table, mutants and coverage in CI, the
+constraints with the partition's port budgets, scan stitching and the scan
+flush at both levels, placement and clock trees of both levels, and a global
+route without overflow at both levels.
 
 Open:
 
-- The partition's clock tree is built (`make part-cts`, run part-route-1),
-  with hold repaired by delay cells that cost -37.9 ps of setup on the input
-  ports. Its global route leaves 12 edges one track over at the pin zone, so
-  detailed routing was not started. Gate-level simulation from random starts
-  stops at an assertion in the writer's RTL before the reset has acted, and
-  the partition's configuration still lacks its `[[inserted]]` scan entry,
-  so equivalence fails on every register (both seen in a partial sign-off
-  run on the clock-tree netlist).
-- Routing, ECO, GDS and a full sign-off run at either level;
-  flat timing with extracted parasitics; IR drop; DRC and LVS;
-  gate-level simulation; the scan shift simulation; RTL freeze.
+- Detailed routing has not finished at either level, so there is no routed
+  database, GDS, full sign-off run or flat timing report yet. At the
+  partition the router's first iteration left 24,560 violations, mostly on M2
+  and M3, and each later iteration took about an hour (run part-route-2).
+- Deliverables of the first full pass not reached: the ECO stage on a routed
+  database, the assembled GDS and the routed pictures, IR drop, DRC and LVS,
+  and `make signoff` from a clean checkout.
+- The partition's `rtl` check fails on register names, because synthesis
+  widens the lanes' arrays into single memory words (listed in
+  `signoff/pending`).
+- The partition's outline follows the synthesized area; it must be held fixed
+  before the top is placed again (doc/plan.rst, RTL freeze).
 - Cell counts above the specification's ceilings at both levels, listed in
   `signoff/pending`.
+- A history bank counts 2.819 mW in power and IR drop against the
+  specification's 1 mW (doc/plan.rst, Power).
 - Two known limitations after an abandoned frame, given in doc/plan.rst,
-  Frames and settings: the lanes can trail the writer by up to one row until
-  the stream pauses, and a very short abandoned frame can make the previous
-  frame's filter run use the next frame's settings.
+  Frames and settings.
 - A mutant caught by the `resets` run (a lane carry not cleared at reset)
   depends on the reset landing in one window; a change of lane timing by more
   than about eight cycles could let it survive while the test still passes.
