@@ -181,7 +181,7 @@ figure.
      - 24,560 after the first iteration
      - 60.8k cells, 60.0%
    * - top-route-3
-     - 311c122, top stages of this session
+     - 2009584 placement, top stages of this session
      - top
      - global route saved (partition views from placement); detailed route first iteration
      - -6.2 (clock tree +2.4)

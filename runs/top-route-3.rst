@@ -1,8 +1,10 @@
 Top routing 3: clock tree on early views, a clean global route, a slow detailed route
 =====================================================================================
 
-The top was rebuilt from synthesis at commit 311c122 and taken through clock
-tree, hold repair and global routing with ``flow/top_route.mk``. The
+The top's placed database of run top-place-3 (RTL of commit 2009584, which
+differs from the frozen RTL of 311c122 only in assertion code) was taken
+through clock tree, hold repair and global routing with
+``flow/top_route.mk``. The
 partition's routed views did not exist yet, so the run used the views
 written from the partition's placement (``TOP_PART_VIEWS`` pointed at a copy
 of them), whose clock tree paths are zero. The top's tree is therefore
@@ -51,8 +53,9 @@ partition's routing, and left 18,569 violations, most of them on M2 and M3:
    Recheck              9      0   2493      0   1625      0    485      0    150      0     37      0      3
 
 The second iteration was at 30% with 14,336 violations after 18 minutes when
-it was stopped, to give the partition's routing the machine. No routed
-database was written.
+it was stopped, to give the partition's routing the machine. A second start
+of the same stage was stopped in its first iteration for the same reason. No
+routed database was written.
 
 Not run or not judged
 ---------------------

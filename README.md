@@ -18,9 +18,12 @@ runs are not complete at either level; see "What is closed and what is open"
 below. Sign-off is the installed `signoff` command, which the project needs
 and does not contain; only its SIGNOFF PASS counts as signed off.
 
-The flow figures below come from runs at commit `311c122` (RTL) with the flow
-of commit `10a67af` (partition) and the top's stages as recorded in runs/,
-and the bench, latency and mutant figures from commit `311c122`.
+The partition's flow figures below come from run part-route-2 (RTL of
+commit `311c122`, flow of commit `10a67af`), the top's from runs top-place-3,
+top-route-2 and top-route-3 (RTL of commit `2009584`, which differs from the
+frozen RTL only in assertion code), and the bench, latency and mutant figures
+from commit `311c122`. The partition's layout predates the synthesis change
+of commit `ef36d1f`.
 
 ## Targets and results
 
