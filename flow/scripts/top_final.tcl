@@ -1,0 +1,63 @@
+# Top fill, final database and timing
+
+source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
+set start [stage_clock]
+
+define_corners slow fast
+foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(PARTITION_DIR)/pdaf_part_slow.lib] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(PARTITION_DIR)/pdaf_part_fast.lib] {
+  read_liberty -corner fast $lib
+}
+read_db [build_path 5_3_eco.odb]
+
+# Fill every gap in the rows with plain fillers. Decap cells placed after
+# routing can break spacing to the wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "the top has unrouted nets"
+}
+
+# Write the views before extraction, which drops the router's patches
+write_stage 6_final.odb
+write_def [build_path 6_final.def]
+write_verilog [build_path 6_final.v]
+
+# Give M8 and M9 the extraction rules' resistance before the reports. The
+# platform leaves them at zero, which stops any supply analysis of the
+# session (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+# Extract the wires and read them at each corner, since a single read
+# annotates one corner alone
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [build_path 6_final.spef]
+read_spef -corner slow [build_path 6_final.spef]
+read_spef -corner fast [build_path 6_final.spef]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Report timing of the routed top at both corners. Note that axil_clk's
+# figures mix the corners here; the clock report reads each corner alone.
+sta::redirect_file_begin [build_path final_timing.txt]
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+sta::redirect_file_end
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+
+report_design_area
+report_stage_time "final views" $start

@@ -1,0 +1,90 @@
+# Top clock tree, routing, final views and GDS
+
+TOP_ROUTE_COMMON := flow/stage.sh flow/scripts/session.tcl flow/scripts/top_clock_groups.tcl
+
+# Folder of the partition's views, written from its routed database. The
+# views from placement (build/flow/pdaf_part) serve until then, with their
+# clock tree paths zeroed.
+TOP_PART_VIEWS ?= build/flow/pdaf_part/views
+TOP_VIEW_FILES := $(addprefix $(TOP_PART_VIEWS)/,pdaf_part.lef pdaf_part_slow.lib pdaf_part_typ.lib pdaf_part_fast.lib)
+TOP_PART_GDS ?= build/flow/pdaf_part/6_final.gds
+
+# Pin the threads as the partition does. The views come in through the
+# configuration's partition folder, since the platform appends its own
+# LEFs to ADDITIONAL_LEFS.
+TOP_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) NUM_CORES=$(ROUTE_THREADS) \
+  PARTITION_DIR=$(abspath $(TOP_PART_VIEWS))
+top_route_script = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
+
+# Clock arrival report of a stage's database at SS and at FF, one corner a session
+top_clock_report = $(call top_route_script,top_clock_report,$(1)_clock_slow,CLOCK_STAGE=$(1) CLOCK_CORNER=WC) \
+  && $(call top_route_script,top_clock_report,$(1)_clock_fast,CLOCK_STAGE=$(1) CLOCK_CORNER=BC)
+
+# Hold margin in ps, as in the partition
+TOP_HOLD_MARGIN := $(PART_HOLD_MARGIN)
+
+TOP_GRT_ITERATIONS ?= 30
+TOP_GRT_ALLOW_CONGESTION ?= 0
+TOP_ROUTE_END_ITER ?= 64
+
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds
+
+top-cts: top-place
+	$(FLOW_STAGE) $(TOP_BUILD)/cts.stamp \
+	  --in $(TOP_BUILD)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_ROUTE_COMMON) \
+	       flow/scripts/top_cts.tcl flow/scripts/top_cts_hold.tcl flow/scripts/top_clock_report.tcl \
+	  --out $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/cts_timing.txt \
+	        $(TOP_BUILD)/clock_4_cts_slow.txt $(TOP_BUILD)/clock_4_cts_fast.txt \
+	  -- sh -c "$(call top_route_script,top_cts,4_1_cts) \
+	         && $(call top_route_script,top_cts_hold,4_2_cts_hold,HOLD_MARGIN=$(TOP_HOLD_MARGIN)) \
+	         && $(call top_clock_report,4_cts)"
+
+top-grt: top-cts
+	$(FLOW_STAGE) $(TOP_BUILD)/grt.stamp \
+	  --in $(TOP_BUILD)/4_cts.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_ROUTE_COMMON) \
+	       flow/scripts/top_global_route.tcl \
+	  --out $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/route.guide $(TOP_BUILD)/grt_timing.txt \
+	  -- $(call top_route_script,top_global_route,5_1_grt,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	       GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION))
+
+top-route: top-grt
+	$(FLOW_STAGE) $(TOP_BUILD)/route.stamp \
+	  --in $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/route.guide $(TOP_CONFIG) $(TOP_VIEW_FILES) $(TOP_ROUTE_COMMON) \
+	       flow/scripts/top_route.tcl \
+	  --out $(TOP_BUILD)/5_2_route.odb \
+	  -- $(call top_route_script,top_route,5_2_route,ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
+
+# Repair timing on the extracted wires and route the touched nets again
+top-eco: top-route
+	$(FLOW_STAGE) $(TOP_BUILD)/eco.stamp \
+	  --in $(TOP_BUILD)/5_2_route.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_ROUTE_COMMON) \
+	       flow/scripts/top_eco.tcl \
+	  --out $(TOP_BUILD)/5_3_eco.odb \
+	  -- $(call top_route_script,top_eco,5_3_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
+
+# Stream the top alone, with the copies left empty, from the folder of the
+# DEF, since the layer file names the LEFs relative to it
+TOP_FINAL := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_top.gds \
+             $(TOP_BUILD)/final_timing.txt $(TOP_BUILD)/routed.png \
+             $(TOP_BUILD)/clock_6_final_slow.txt $(TOP_BUILD)/clock_6_final_fast.txt
+TOP_GDS_ARGS := RESULTS_DIR=$(CURDIR)/$(TOP_BUILD)
+
+top-final: top-eco
+	$(FLOW_STAGE) $(TOP_BUILD)/final.stamp \
+	  --in $(TOP_BUILD)/5_3_eco.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_ROUTE_COMMON) \
+	       flow/scripts/top_final.tcl flow/scripts/top_routed_image.tcl flow/scripts/top_clock_report.tcl \
+	  --out $(TOP_FINAL) \
+	  -- sh -c "$(call top_route_script,top_final,6_final) \
+	         && $(TOP_ROUTE_ORFS) do-gds $(TOP_GDS_ARGS) GDS_ALLOW_EMPTY='fakeram.*|pdaf_part' \
+	              GDS_MERGED_FILE=$(CURDIR)/$(TOP_BUILD)/6_1_top.gds GDS_FINAL_FILE=$(CURDIR)/$(TOP_BUILD)/6_top.gds \
+	         && QT_QPA_PLATFORM=offscreen $(call top_route_script,top_routed_image,6_routed_image,OR_ARGS=-gui) \
+	         && $(call top_clock_report,6_final)"
+
+# Assemble the full GDS with the partition's layout in each copy. The
+# banks have no layout and stay empty.
+top-gds: top-final
+	$(FLOW_STAGE) $(TOP_BUILD)/gds.stamp \
+	  --in $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.odb $(TOP_PART_GDS) $(TOP_VIEW_FILES) $(TOP_CONFIG) \
+	  --out $(TOP_BUILD)/6_final.gds \
+	  -- $(TOP_ROUTE_ORFS) do-gds $(TOP_GDS_ARGS) ADDITIONAL_GDS=$(abspath $(TOP_PART_GDS)) GDS_ALLOW_EMPTY='fakeram.*'
