@@ -90,12 +90,21 @@ violations, most of them on M2 and M3:
    Recheck              9   3455      0   2246      0    533      0    103      0      7
    [INFO DRT-0267] cpu time = 04:52:16, elapsed time = 00:42:16, memory = 17101.18 (MB), peak = 19152.56 (MB)
 
-The second iteration was at 60% with 15,791 violations after 33 minutes. The
-global route left M2 and M3 at a 22% adjustment, which is less than the cells'
-pin access needs at 60% utilization with 7,244 ``HB4xp67`` hold cells, most of
-them on the scan shift paths. Both are the next things to change: larger
-adjustments on M2 and M3 in the global route, and fewer hold cells on the
-chains, judged at global route before detailed routing starts again.
+The second iteration was at 70% with 15,791 violations after 43 minutes,
+when the run was stopped and started again with ``ROUTE_END_ITER=1`` as a
+time box, so that a routed database could reach sign-off however many
+violations it kept. The router counts that limit inclusively and ran two
+iterations. The first gave the same 24,560 violations in 57.5 minutes, and
+the second had reached 80% with 11,333 violations after 48.5 minutes when
+the session's time ran out, so no routed database was written.
+
+The global route left M2 and M3 at a 22% adjustment, which is less than the
+cells' pin access needs at 60% utilization with 7,244 ``HB4xp67`` hold cells,
+most of them on the scan shift paths. These are the next things to change:
+a partition outline that holds 54% after hold repair (about 170.5 um, see
+doc/plan.rst, RTL freeze), larger adjustments on M2 and M3 in the global
+route, and fewer hold cells on the chains, each judged at global route before
+detailed routing starts again.
 
 Not run or not judged
 ---------------------
