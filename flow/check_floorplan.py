@@ -72,6 +72,10 @@ def check_settings(check, settings):
                  "pin layers in the settings", settings.get("PIN_LAYERS", "unset"))
     check.expect(settings.get("POWER_PIN_LAYER") == POWER_PIN_LAYER,
                  "supply pin layer in the settings", settings.get("POWER_PIN_LAYER", "unset"))
+    outline = float(settings.get("PART_OUTLINE", "0"))
+    periods = (outline - 0.024) / 0.192
+    check.expect(outline > 0 and abs(periods - round(periods)) < 1e-6, "outline setting on the track period",
+                 settings.get("PART_OUTLINE", "unset"))
     check.expect(float(settings.get("CORE_UTILIZATION", "0")) == UTILIZATION_PCT,
                  "utilization setting", settings.get("CORE_UTILIZATION", "unset"))
     check.expect(settings.get("SCAN_CHAINS") == str(SCAN_CHAINS),
@@ -87,8 +91,10 @@ def check_utilization(check, facts):
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu2
     macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in facts["macros"]) / dbu2
     used = 100.0 * (facts["cell_area"] / dbu2 + macro_area) / core_area
-    check.expect(abs(used - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, "utilization",
-                 f"{used:.1f}% of {core_area:.0f} um2, target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f}")
+    ceiling = UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+    check.expect(used <= ceiling, "utilization before the clock tree",
+                 f"{used:.1f}% of {core_area:.0f} um2, at most {ceiling:.0f}; "
+                 f"the routed partition is held to {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOLERANCE_PCT:.0f} by make utilization")
 
 
 def check_keepouts(check, facts, halo_um):
@@ -197,6 +203,11 @@ def main():
     check_settings(check, settings)
     facts = dump(options.odb)
     check_utilization(check, facts)
+    die = facts["die"]
+    outline = float(settings.get("PART_OUTLINE", "0"))
+    sides = [(die[2] - die[0]) / facts["dbu"], (die[3] - die[1]) / facts["dbu"]]
+    check.expect(all(abs(side - outline) < 1e-6 for side in sides), "outline",
+                 f"{sides[0]:.3f} x {sides[1]:.3f} um, set {outline:.3f} um")
     check_keepouts(check, facts, float(settings.get("MACRO_HALO", "0")))
     check_macros(check, facts)
     check_pins(check, facts)

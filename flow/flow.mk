@@ -1,8 +1,11 @@
 # Physical flow targets
 
 # The platform assigns DONT_USE_CELLS after the design's settings, so the
-# list goes on make's command line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# list goes on make's command line. DFFHQx4 has no scan twin. OA211x2,
+# AO221x1 and AO32x1 stood beside 5 to 11 times the average count of
+# detailed-route violations per um of cell width (run part-route-2).
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+  OA211x2_ASAP7* AO221x1_ASAP7* AO32x1_ASAP7*
 FLOW_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_STAGE := flow/stage.sh
 FLOW_COMMON := flow/stage.sh flow/scripts/session.tcl

@@ -8,9 +8,11 @@ ROUTE_SDC := flow/constraints/pdaf_part_func.sdc flow/constraints/pdaf_part_shif
 
 # Pin the router's and repairs' threads, so that runs repeat exactly. The
 # platform assigns DONT_USE_CELLS after the design's settings, so the list
-# goes on make's command line.
+# goes on make's command line, with the cells that synthesis is kept from
+# for their pin access.
 ROUTE_THREADS := 8
-ROUTE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ROUTE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+  OA211x2_ASAP7* AO221x1_ASAP7* AO32x1_ASAP7*
 PART_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(ROUTE_CONFIG) NUM_CORES=$(ROUTE_THREADS)
 
@@ -86,3 +88,19 @@ part-views: part-final
 	  -- sh -c "$(call route_script,part_views,6_views_slow,VIEW_CORNER=WC) \
 	         && $(call route_script,part_views,6_views_typ,VIEW_CORNER=TC) \
 	         && $(call route_script,part_views,6_views_fast,VIEW_CORNER=BC)"
+
+# Views of the globally routed partition, with estimated wires, so that the
+# top's clock tree can start while the partition is in detailed routing.
+# They are not the signed-off views.
+PART_GRT_VIEWS := $(ROUTE_BUILD)/views_grt/pdaf_part.lef $(ROUTE_BUILD)/views_grt/pdaf_part_slow.lib \
+                  $(ROUTE_BUILD)/views_grt/pdaf_part_typ.lib $(ROUTE_BUILD)/views_grt/pdaf_part_fast.lib
+GRT_VIEW_ARGS := VIEW_SOURCE=5_1_grt VIEW_FOLDER=$(CURDIR)/$(ROUTE_BUILD)/views_grt
+
+.PHONY: part-views-grt
+part-views-grt: part-grt
+	$(ROUTE_STAGE) $(ROUTE_BUILD)/views_grt.stamp \
+	  --in $(ROUTE_BUILD)/5_1_grt.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) flow/scripts/part_views.tcl \
+	  --out $(PART_GRT_VIEWS) \
+	  -- sh -c "$(call route_script,part_views,6_views_grt_slow,VIEW_CORNER=WC $(GRT_VIEW_ARGS)) \
+	         && $(call route_script,part_views,6_views_grt_typ,VIEW_CORNER=TC $(GRT_VIEW_ARGS)) \
+	         && $(call route_script,part_views,6_views_grt_fast,VIEW_CORNER=BC $(GRT_VIEW_ARGS))"

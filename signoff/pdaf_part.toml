@@ -1,10 +1,14 @@
 include = "signoff/pdaf_part.limits.toml"
 design = "designs/pdaf_part.json"
 
+# The flow's folder, which a trial of an older layout can replace
+[vars]
+part_build = "build/flow/pdaf_part"
+
 [files]
-synth = "build/flow/pdaf_part/1_synth.v"
-odb = "build/flow/pdaf_part/6_final.odb"
-gds = "build/flow/pdaf_part/6_final.gds"
+synth = "$part_build/1_synth.v"
+odb = "$part_build/6_final.odb"
+gds = "$part_build/6_final.gds"
 
 [[mode]]
 name = "func"

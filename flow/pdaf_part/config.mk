@@ -38,7 +38,9 @@ export SYNTH_CANONICALIZE_TCL  = $(PROJECT_ROOT)/flow/scripts/synth_arrays.tcl
 export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS    = 8
 
-# Floorplan
+# Floorplan. The outline is fixed, and sized so that the core holds 54%
+# once the clock tree and hold repair are in (doc/plan.rst, RTL freeze).
+export PART_OUTLINE        = 172.632
 export CORE_UTILIZATION    = 54
 export CORE_MARGIN         = 1.08
 export MACRO_HALO          = 2.16
@@ -59,7 +61,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Placement
-export PLACE_DENSITY = 0.62
+# Spread the cells over the larger core. At 0.62 the logic stood in
+# clusters beside empty rows, and the router's violations were where the
+# clusters were densest (run part-route-2).
+export PLACE_DENSITY = 0.56
 export SCAN_CHAINS   = 4
 export SCAN_PORT_EDGE = east
 export SCAN_EXCLUDE  =

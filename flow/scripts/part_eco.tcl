@@ -148,7 +148,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses 
     -output_drc [build_path 5_eco_drc.rpt] \
     -droute_end_iter $::env(ROUTE_END_ITER) \
     -verbose 1
-  filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+  filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
   global_connect
   check_placement -verbose
   if {![design_is_routed]} {

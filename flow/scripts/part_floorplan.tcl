@@ -40,19 +40,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a square partition for the target utilization. Its side is 0.024 um
-# above a multiple of the track period, so that a copy flipped about the
-# channel has its pins on the same tracks as an upright one, and the core
-# holds whole rows.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# Take the outline from the settings. Its side is 0.024 um above a multiple
+# of the track period, so that a copy flipped about the channel has its pins
+# on the same tracks as an upright one, and the core holds whole rows.
 set row 0.27
 set margin $::env(CORE_MARGIN)
-set target [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set die [expr {ceil(($target + 2 * $margin - 0.024) / $::track_period) * $::track_period + 0.024}]
-set die [format %.3f $die]
+set die [format %.3f $::env(PART_OUTLINE)]
+set periods [expr {($die - 0.024) / $::track_period}]
+if {abs($periods - round($periods)) > 1e-6} {
+  error "partition outline $die um is not 0.024 um above a multiple of $::track_period um"
+}
 set side [format %.3f [expr {floor(($die - 2 * $margin) / $row + 1e-6) * $row}]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($side * $side)}]
 puts [format "Scan cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
-puts [format "Core %.2f um square at %d%%, die %.3f um square" $side $::env(CORE_UTILIZATION) $die]
+puts [format "Core %.2f um square at %.1f%% after synthesis, die %.3f um square" $side $utilization $die]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die $die] \

@@ -21,9 +21,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 25% adjustment, six edges by the pins stayed one track over after 50
 # rounds, while the layers were 22% used. At 22% twelve edges stayed over,
 # all on M4 to M6 at the east pin zone, and the router asked for 12%.
-# M2 and M3, which carry the cells' pin access, keep 22%.
+# M2 and M3 carry the cells' pin access. At 22% on them the detailed
+# router's first pass left 24,560 violations, most on M2 and M3, so they
+# are held back further.
 source $::env(FASTROUTE_TCL)
-set_global_routing_layer_adjustment M2-M3 0.22
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M6 0.12
 set route_args [list -congestion_iterations $::env(GRT_ITERATIONS) -verbose \
   -congestion_report_file [build_path congestion.rpt]]

@@ -19,9 +19,10 @@ report_stage_time "detailed routing" $start
 # Check antennas by the technology LEF's rules
 check_antennas -report_file [build_path route_antennas.log]
 
-# Fill every gap in the rows with plain fillers. Decap cells placed after
+# Fill every gap in the rows with plain fillers of every threshold
+# voltage, since each row takes only its own. Decap cells placed after
 # routing can break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 

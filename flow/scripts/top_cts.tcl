@@ -167,8 +167,9 @@ proc delay_ahead {iterm gap name} {
 
 # Bring each clock gate's registers up to the mean arrival of core_clk.
 # The tree builder balances the gated branches against the free tree only
-# coarsely, and in the first run the gates' groups were spread from 330 to
-# 424 ps at SS, which cost the filter 50 ps of setup. A delay buffer goes
+# coarsely: in the first run the gates' groups were spread from 330 to
+# 424 ps at SS, and setup before repair was -51.7 ps against -41.3 ps once
+# the groups were evened out. A delay buffer goes
 # ahead of each gate whose group is early, a round at a time. A late gate
 # is moved once onto the net that feeds its driving buffer, a level up the
 # tree, and padded in the next rounds if that makes it early.

@@ -12,9 +12,10 @@ foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(PARTITION_DIR)/pdaf_part_fa
 }
 read_db [build_path 5_3_eco.odb]
 
-# Fill every gap in the rows with plain fillers. Decap cells placed after
-# routing can break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Fill every gap in the rows with plain fillers of each threshold voltage,
+# since a row takes only its own. Decap cells placed after routing can
+# break spacing to the wires.
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {
