@@ -65,6 +65,8 @@ export MAX_ROUTING_LAYER = M6
 # clusters beside empty rows, and the router's violations were where the
 # clusters were densest (run part-route-2).
 export PLACE_DENSITY = 0.56
+export PIN_ZONE_DEPTH   = 12
+export PIN_ZONE_DENSITY = 60
 export SCAN_CHAINS   = 4
 export SCAN_PORT_EDGE = east
 export SCAN_EXCLUDE  =

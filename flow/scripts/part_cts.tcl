@@ -79,6 +79,7 @@ foreach net [$block getNets] {
   }
 }
 puts "Found [llength $leaves] leaf nets"
+set bank_buffers {}
 foreach bank $bank_clocks {
   lassign $bank iterm root
   lassign [$iterm getAvgXY] found x y
@@ -106,6 +107,16 @@ foreach bank $bank_clocks {
   $iterm connect $best
   puts [format "Hung %s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
     [expr {$best_distance / double([$block getDefUnits])}]]
+
+  # Drive the bank's 25 fF clock pin from a buffer of its own beside it.
+  # Hung straight on the leaf, it slowed the leaf's edges to 79 ps at TT,
+  # over the 60 ps limit.
+  set dbu [$block getDefUnits]
+  set bank [[$iterm getInst] getName]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $bank/clk] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clk_bank_[llength $bank_buffers] -net_name clk_bank_net_[llength $bank_buffers]
+  lappend bank_buffers $bank
 }
 
 # Legalize the tree's buffers
