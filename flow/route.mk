@@ -56,9 +56,11 @@ part-route: part-grt
 # Repair what the extracted wires show, as a script on the routed database
 part-eco: part-route
 	$(ROUTE_STAGE) $(ROUTE_BUILD)/eco.stamp \
-	  --in $(ROUTE_BUILD)/5_route.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) flow/scripts/part_eco.tcl \
+	  --in $(ROUTE_BUILD)/5_route.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) \
+	       flow/scripts/extract.tcl flow/scripts/part_eco.tcl \
 	  --out $(ROUTE_BUILD)/5_3_eco.odb \
-	  -- $(call route_script,part_eco,5_3_eco,HOLD_MARGIN=$(PART_HOLD_MARGIN) ROUTE_END_ITER=$(ROUTE_END_ITER))
+	  -- sh -c "$(call route_script,extract,5_route_extract,EXTRACT_STAGE=5_route) \
+	         && $(call route_script,part_eco,5_3_eco,HOLD_MARGIN=$(PART_HOLD_MARGIN) ROUTE_END_ITER=$(ROUTE_END_ITER))"
 
 # Stream from the folder of the DEF, since the layer file names the LEFs
 # relative to it. The banks have no layout and stay empty in the GDS.

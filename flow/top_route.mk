@@ -59,9 +59,10 @@ top-route: top-grt
 top-eco: top-route
 	$(FLOW_STAGE) $(TOP_BUILD)/eco.stamp \
 	  --in $(TOP_BUILD)/5_2_route.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_ROUTE_COMMON) \
-	       flow/scripts/top_eco.tcl \
+	       flow/scripts/extract.tcl flow/scripts/top_eco.tcl \
 	  --out $(TOP_BUILD)/5_3_eco.odb \
-	  -- $(call top_route_script,top_eco,5_3_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
+	  -- sh -c "$(call top_route_script,extract,5_2_route_extract,EXTRACT_STAGE=5_2_route) \
+	         && $(call top_route_script,top_eco,5_3_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))"
 
 # Stream the top alone, with the copies left empty, from the folder of the
 # DEF, since the layer file names the LEFs relative to it

@@ -16,12 +16,10 @@ read_sdc $::env(SDC_FILE)
 set_wire_parasitics
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extract the routed wires at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [build_path 5_eco_before.spef]
-read_spef -corner slow [build_path 5_eco_before.spef]
-read_spef -corner fast [build_path 5_eco_before.spef]
+# Read the routed wires, extracted in a session of their own, at both
+# corners
+read_spef -corner slow [build_path 5_route.spef]
+read_spef -corner fast [build_path 5_route.spef]
 
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
@@ -140,14 +138,32 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses 
       incr wires
     }
   }
-  puts "Changed or new cells: [expr {[dict size $after] - [dict size $before]}] added; wires of $wires nets removed"
+  set added 0
+  foreach name [dict keys $after] {
+    if {![dict exists $before $name]} {
+      incr added
+    }
+  }
+  puts "New cells: $added; wires of $wires nets removed"
 
   global_route -end_incremental -congestion_report_file [build_path congestion_eco.rpt]
+  # The router can stop on a pin that it can't reach, on nets the repair
+  # never touched (DRT-1231). Every wire is then taken off and the route
+  # run again on the kept guides.
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route \
+  set route_args [list \
     -output_drc [build_path 5_eco_drc.rpt] \
     -droute_end_iter $::env(ROUTE_END_ITER) \
-    -verbose 1
+    -verbose 1]
+  if {[catch {detailed_route {*}$route_args} message]} {
+    puts "WARNING detailed routing stopped: $message"
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+  }
   filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
   global_connect
   check_placement -verbose

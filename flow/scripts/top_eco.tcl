@@ -15,11 +15,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extract the routed wires and read them at each corner, since a single
-# read annotates one corner alone
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [build_path 5_2_route.spef]
+# Read the routed wires, extracted in a session of their own, at each
+# corner, since a single read annotates one corner alone
 read_spef -corner slow [build_path 5_2_route.spef]
 read_spef -corner fast [build_path 5_2_route.spef]
 
