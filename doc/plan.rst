@@ -361,11 +361,18 @@ Floorplan
 ---------
 
 The partition content is 6,340 um2 of SRAM (four 16.72 x 84.0 um strip banks
-and two 16.72 x 21.6 um history banks) and 7,385 um2 of cells, counted with
-every flip-flop at the area of its scan twin. At 54% utilization the core is
-159.3 um square, and with the margin for the power ring the partition is
-161.688 um square. Its side is 0.024 um above a multiple of the M4 and M6 track
-period, so a copy mirrored about the channel keeps its pins on the same tracks.
+and two 16.72 x 21.6 um history banks) and 7,649 um2 of cells after
+synthesis, counted with every flip-flop at the area of its scan twin. The
+clock tree, the port-register balancing and hold repair add about 1,100 um2,
+most of it hold cells on the scan chains and the input ports. The outline is
+fixed at 172.632 um square (``PART_OUTLINE``), which gives a 170.370 um
+square core inside the 1.08 um margin for the power ring, at 48% after
+synthesis, 50% after placement and 53.2% after global and detailed
+routing (run part-route-3). Its side is 0.024 um above a multiple of the 0.192 um M4 and
+M6 track period, so a copy mirrored about the channel keeps its pins on the
+same tracks. The outline is one of the specification's limits from the RTL
+freeze on, so a change of synthesis or repair that no longer fits it must be
+undone rather than grow the partition.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -373,13 +380,13 @@ period, so a copy mirrored about the channel keeps its pins on the same tracks.
    * - Item
      - Size
    * - partition (each of four)
-     - 161.688 x 161.688 um
+     - 172.632 x 172.632 um
    * - spine
      - 59.994 um wide
    * - north-south channel
      - 6.120 um
    * - die
-     - 383.370 x 329.496 um
+     - 405.258 x 351.384 um
    * - notch (sensor receiver PHY)
      - 30.0 um wide, 60.21 um deep, centred on the south edge
 
@@ -409,9 +416,12 @@ that shows it goes in ``runs/``. Changes of synthesis, layout and constraints
 go on under the same rule of a written reason, and do not count as RTL
 changes.
 
-The partition built from the frozen RTL (run part-route-2) came out at
-161.880 um square, because the floorplan sizes the core from the synthesized
-cell area at 54%. ``make utilization`` reports it:
+The first partition built from the frozen RTL (run part-route-2) was sized
+from its synthesized area and came out at 161.880 um square. After the clock
+tree and hold repair its core held 60.8k cells at 60.0%, and the router's
+first pass left 24,560 violations. The outline has since been fixed at
+172.632 um, and ``make utilization`` reports the routed figures of run
+part-route-3 against the specification's limits:
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -420,13 +430,13 @@ cell area at 54%. ``make utilization`` reports it:
      - Measured
      - Limit
    * - partition outline
-     - 161.880 x 161.880 um, core 159.570 um square
-     - \-
+     - 172.632 x 172.632 um, core 170.370 um square
+     - 172.632 um, fixed
    * - (cells + macros) over the core
-     - 55.2% (7,726.7 um2 of cells and 6,340.2 um2 of SRAM)
+     - 53.2% on the routed database (sign-off's own count: 53.6%)
      - 54%, within 3 points
    * - die
-     - 383.370 x 329.496 um, with copies of 161.688 um
+     - 405.258 x 351.384 um
      - \-
    * - notch
      - 30.000 x 60.210 um, centred on the south edge
@@ -434,17 +444,6 @@ cell area at 54%. ``make utilization`` reports it:
    * - north-south channel
      - 6.120 um on each side of the spine
      - 10 um
-
-The top in the table was placed from the partition's earlier 161.688 um
-abstract, so its copies are 0.192 um smaller than the partition now is. The
-54% above is counted at placement. After the clock tree and hold repair the
-same core holds 60.8k cells at 60.0%, and the router's first pass left 24,560
-violations, mostly on M2 and M3 (run part-route-2). Held to 54% with those
-cells, the core grows to about 168.2 um and the outline to about 170.5 um,
-and the die by about 17 um in each direction. The outline is therefore not
-final at this freeze and is not yet among the specification's limits. It is
-to be fixed in the partition's floorplan settings, with the hold cells
-reduced first, and the top placed again around it.
 
 Power
 -----
