@@ -115,3 +115,26 @@ start the ECO repaired 4 slew misses with 3 buffers, put 110 hold buffers on
 247 endpoints under the 10 ps margin, stepped hold cells down 27 times on 9
 failing setup paths, and removed the wires of 641 nets. Its router's first
 iteration then left 2,412 violations.
+
+Scan flush of the routed partition
+----------------------------------
+
+``make scan-flush-part`` on the routed database that sign-off judged
+(``SCAN_FLUSH_PART_ODB`` set to that copy):
+
+::
+
+   chain  0 PASS  scan_in[0] -> scan_out[0]  length 2453  inverting  observed 2453 inverted
+   chain  1 PASS  scan_in[1] -> scan_out[1]  length 2453  inverting  observed 2453 inverted
+   chain  2 PASS  scan_in[2] -> scan_out[2]  length 2453  inverting  observed 2453 inverted
+   chain  3 PASS  scan_in[3] -> scan_out[3]  length 2454  non-inverting  observed 2454
+   SCAN FLUSH PASS pdaf_part: 4 chains, longest 2454, 5164 cycles, 95 s
+
+The broken copy failed on chains 1 to 3, as the target requires.
+
+Not run or not judged
+---------------------
+
+The ECO stage's result, and the partition's final stage and views from it:
+the sign-off run and the top took the route stage's database and the global
+route's views instead.

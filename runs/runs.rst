@@ -190,6 +190,36 @@ figure.
      - 0
      - 18,569 after the first iteration
      - 24.3% of routing resources
+   * - part-route-3
+     - 311c122, flow 91691b3
+     - partition
+     - detailed route clean; ECO stopped in its router
+     - +0.3 (routed, flow's own timing)
+     - 0
+     - +1.9
+     - 0
+     - 0 after six iterations
+     - 172.632 um square, 53.2%
+   * - signoff-part-1
+     - 311c122, flow 91691b3
+     - partition
+     - full sign-off of the route stage's database
+     - -6.65
+     - -21.6
+     - +1.9
+     - \-
+     - 0 (deck on 65 of 324 windows)
+     - FAIL: slack, electrical, clocks, ir
+   * - top-route-4
+     - 311c122, flow 91691b3
+     - top
+     - detailed route, 16 violations after six iterations (not finished)
+     - -1.8 (global route)
+     - -3.0
+     - +1.1
+     - 0
+     - 16 when landed
+     - 405.258 x 351.384 um die, 23.4% of routing resources
    * - scan-flush-1
      - ffd241d
      - both

@@ -11,41 +11,52 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Placed top level: four partitions around the spine, the notch at the south](doc/images/pdaf_top_placed.png)
 
-**Status: not signed off.** The RTL is frozen at commit `311c122`. Both
-levels are placed with clock trees and hold repair, and both were routed
-globally without overflow. Detailed routing, the GDS and the full sign-off
-runs are not complete at either level; see "What is closed and what is open"
-below. Sign-off is the installed `signoff` command, which the project needs
-and does not contain; only its SIGNOFF PASS counts as signed off.
+![Routed partition (run part-route-3): strip banks on the north edge, history banks at the south, pins on the east edge's south half](doc/images/pdaf_part_routed.png)
 
-The partition's flow figures below come from run part-route-2 (RTL of
-commit `311c122`, flow of commit `10a67af`), the top's from runs top-place-3,
-top-route-2 and top-route-3 (RTL of commit `2009584`, which differs from the
-frozen RTL only in assertion code), and the bench, latency and mutant figures
-from commit `311c122`. The partition's layout predates the synthesis change
-of commit `ef36d1f`.
+**Status: not signed off.** The RTL is frozen at commit `311c122`. The
+partition is routed with no violation, streamed to GDS and taken through a
+full sign-off run (run signoff-part-1). Its verdict is FAIL on slack, data
+and clock slew and IR drop, each listed in `signoff/pending`. The top is
+placed again around the fixed outline, clocked, and routed globally without
+overflow, and its detailed route was down to 16 violations when this
+landing was made (run top-route-4). The ECO stage on the routed
+partition did not finish, and no full sign-off run of the top has been made;
+see "What is closed and what is open" below. Sign-off is the installed
+`signoff` command, which the project needs and does not contain; only its
+SIGNOFF PASS counts as signed off.
+
+The partition's figures come from runs part-route-3 and signoff-part-1 (RTL of
+commit `311c122`, flow of commit `91691b3`), the top's from run top-route-4
+(same commits), and the bench, latency and mutant figures from commit
+`311c122`. The sign-off run of the partition judged the routed database of
+the route stage, filled and streamed without the ECO.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner | 1.0 GHz | partition: +9.2 ps after the clock tree before hold repair, -37.2 ps at global route after repair (input ports), +3.9 ps after the hold-cell trim on the clock-tree database | `part-route-2` |
-| Setup and hold with extracted parasitics, SS and FF, both modes | no negative slack | not run: no routed layout has reached sign-off | open |
-| Port registers at the mean clock arrival | 5% or 30 ps | partition -16.1 to +36.3 ps at SS with estimated wires | `part-route-2` |
+| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup -6.65 ps on 9 of 20,387 endpoints (input port paths with hold cells); top: -1.8 ps at global route | `signoff-part-1`, `top-route-4` |
+| Hold, FF corner, with extracted parasitics | no negative slack | partition: +1.9 ps in both modes; top: +1.1 ps at global route | `signoff-part-1`, `top-route-4` |
+| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 38.4 ps (sign-off's limit 50 ps, passes) | `signoff-part-1` |
+| Clock slew | 60 ps | partition: 74.0 ps at TT on 5 pins of one leaf (miss) | `signoff-part-1` |
+| Data slew | 0.32 ns | partition: 0.369 ns on 115 pins at SS (miss) | `signoff-part-1` |
+| Routing violations, DRC, LVS | none | partition: 0, 0 and clean; top: 16 router violations after six iterations, route not finished | `part-route-3`, `signoff-part-1`, `top-route-4` |
 | Read latency, lane to bank | 15 cycles or fewer, one count for all 64 | 12 cycles in all 64 entries, writer idle and running | `make latency` |
 | Row completion after its last line pair | 2,048 cycles | 1,517 cycles | `make latency` |
 | Frame loop, last beat to lens target | 4,096 cycles | 1,775 cycles (`bench_frame_cycles`) | bench `workload` |
 | Stream stalls at full rate | 0 | 0 (`bench_stream_stall_cycles`) | bench `workload` |
-| Partition utilization | 54% | 55.2% placed and 60.0% after hold repair, of a 159.570 um square core (outline 161.880 um) | `make utilization`, `part-route-2` |
+| Partition outline and utilization | 54% | 172.632 um square (fixed), 53.2% routed (sign-off counts 53.6%) | `make utilization`, `part-route-3` |
+| Die and notch | plan | 405.258 x 351.384 um, notch 30.000 x 60.210 um | `make utilization` |
 | North-south channel | 10 um at most | 6.120 um | `make utilization` |
-| SLVT share of cells | 35% at each level | partition 13.0% placed, 9.9% after hold repair; spine 15.8% placed | `make slvt-share`, `part-route-2` |
-| Cells, partition | 48,000 ceiling | 51,143 at synthesis (miss) | `part-route-2` |
-| Cells, spine | 32,000 ceiling | 41,884 (miss) | synthesis |
-| Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow | `top-route-2` |
-| Static IR drop | 0.5% partition, 2.5% top | not run | open |
-| Mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 19 of 20; partition 30 of 30 and 19 of 20 | sign-off `mutants` |
+| SLVT share of cells | 35% at each level | partition 10.9% routed; spine 14.1% after global route | `make slvt-share` |
+| Cells, partition | 48,000 ceiling | 52,065 at synthesis (miss) | `part-route-3` |
+| Cells, spine | 32,000 ceiling | 41,387 at synthesis (miss) | `top-route-4` |
+| Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow (earlier placement) | `top-route-2` |
+| Static IR drop | 0.5% partition, 2.5% top | partition VSS 0.511% (miss), VDD within; top not run | `signoff-part-1` |
+| Power on the workload | \- | partition 46.9 mW | `signoff-part-1` |
+| Mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 19 of 20; partition 100% and 95% | `mutants-3`, `signoff-part-1` |
 | Coverage | 90% lines and branches | top 97.0% lines, 96.1% branches; partition 99.1% and 99.0% | sign-off `coverage`, in CI |
-| Scan chains flushed | every chain, both levels | partition 4 of 4, top 20 of 20 (placed databases) | `make scan-flush` |
+| Scan chains flushed | every chain, both levels | partition 4 of 4 on the routed database; top 20 of 20 on an earlier placed database | `make scan-flush`, `part-route-3`, `scan-flush-1` |
 
 ## Building and testing
 
@@ -71,6 +82,7 @@ of failures.
 |---|---|
 | `make part-place` | partition: synthesis, floorplan and power grid, placement, scan, detailed placement |
 | `make part-abstract` | partition LEF and timing views from placement, for the top's synthesis and placement |
+| `make part-views-grt` | partition views from the global route, with estimated wires, so that the top's clock tree can start early (not the signed-off views) |
 | `make part-views` | partition clock tree, global and detailed routing, ECO, final database and GDS, and its views for the top, one session per corner |
 | `make top-place` | top: synthesis, floorplan with the four copies and the notch, placement |
 | `make top-gds` | top clock tree, routing, ECO, final database and the GDS with the four copies |
@@ -102,23 +114,31 @@ Closed: the specification and interface, the reference model, the full RTL at
 both levels, frozen at `311c122`, the top-level bench (eight runs, all passing
 on the RTL at both levels), the latency table, mutants and coverage in CI, the
 constraints with the partition's port budgets, scan stitching and the scan
-flush at both levels, placement and clock trees of both levels, and a global
-route without overflow at both levels.
+flush at both levels, the partition's fixed outline (172.632 um, 53.2% routed),
+its detailed route without violation and its GDS, and the partition's first
+full sign-off run, in which routing, DRC, LVS, equivalence, the RTL match,
+gate-level simulation, power and the port-register skew pass.
 
 Open:
 
-- Detailed routing has not finished at either level, so there is no routed
-  database, GDS, full sign-off run or flat timing report yet. At the
-  partition the router's first iteration left 24,560 violations, mostly on M2
-  and M3, and each later iteration took about an hour (run part-route-2).
-- Deliverables of the first full pass not reached: the ECO stage on a routed
-  database, the assembled GDS and the routed pictures, IR drop, DRC and LVS,
-  and `make signoff` from a clean checkout.
-- The partition's `rtl` check fails on register names, because synthesis
-  widens the lanes' arrays into single memory words (listed in
-  `signoff/pending`).
-- The partition's outline follows the synthesized area; it must be held fixed
-  before the top is placed again (doc/plan.rst, RTL freeze).
+- The top's detailed route had not finished when this landing was made
+  (16 violations after six iterations, run top-route-4), so the top has no
+  routed database, ECO, GDS, assembled GDS, full sign-off run, flat timing
+  report or IR figure yet. Its clock tree was balanced to the partition's
+  views from global routing, not from the routed partition.
+- `make signoff` has not been run through from a clean checkout. Its
+  rebuild of both levels takes more than five hours on this machine, judged
+  from the stage times of runs part-route-3 and top-route-4.
+- The partition's ECO stage: its first start extracted the wires in the
+  session that then routed, which breaks the routed wires (now fixed by
+  extracting in a session of its own); on the second start the router's
+  first iteration left 2,412 violations after 113 new cells and its second
+  iteration stalled, so it was stopped (run part-route-3). The partition
+  sign-off therefore judged the route stage's database.
+- Partition sign-off misses (run signoff-part-1, each in `signoff/pending`):
+  setup -6.65 ps on 9 input port paths, data slew 0.369 ns against 0.32 ns
+  on 115 pins, clock slew 74 ps against 60 ps on one leaf, and VSS drop
+  0.511% against 0.5%.
 - Cell counts above the specification's ceilings at both levels, listed in
   `signoff/pending`.
 - A history bank counts 2.819 mW in power and IR drop against the
