@@ -213,7 +213,7 @@ figure.
    * - top-route-4
      - 311c122, flow 91691b3
      - top
-     - detailed route, 16 violations after six iterations (not finished)
+     - detailed route, 16 violations after five iterations (not finished)
      - -1.8 (global route)
      - -3.0
      - +1.1

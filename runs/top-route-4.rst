@@ -49,7 +49,7 @@ partition's routing, ECO and sign-off:
    [INFO DRT-0199]   Number of violations = 3159.    (1st, 62.5 min)
    [INFO DRT-0199]   Number of violations = 2373.    (2nd, 42.2 min)
    [INFO DRT-0199]   Number of violations = 99.      (3rd, 23.9 min)
-   [INFO DRT-0199]   Number of violations = 16.      (5th)
+   [INFO DRT-0199]   Number of violations = 16.      (4th)
 
 The router was still working on the last 16 violations when the work of
 this session was landed, so the stage had not yet written its database.

@@ -40,7 +40,7 @@ the route stage, filled and streamed without the ECO.
 | Port registers at the mean clock arrival | 5% or 30 ps | partition: within 38.4 ps (sign-off's limit 50 ps, passes) | `signoff-part-1` |
 | Clock slew | 60 ps | partition: 74.0 ps at TT on 5 pins of one leaf (miss) | `signoff-part-1` |
 | Data slew | 0.32 ns | partition: 0.369 ns on 115 pins at SS (miss) | `signoff-part-1` |
-| Routing violations, DRC, LVS | none | partition: 0, 0 and clean; top: 16 router violations after six iterations, route not finished | `part-route-3`, `signoff-part-1`, `top-route-4` |
+| Routing violations, DRC, LVS | none | partition: 0, 0 and clean; top: 16 router violations after five iterations, route not finished | `part-route-3`, `signoff-part-1`, `top-route-4` |
 | Read latency, lane to bank | 15 cycles or fewer, one count for all 64 | 12 cycles in all 64 entries, writer idle and running | `make latency` |
 | Row completion after its last line pair | 2,048 cycles | 1,517 cycles | `make latency` |
 | Frame loop, last beat to lens target | 4,096 cycles | 1,775 cycles (`bench_frame_cycles`) | bench `workload` |
@@ -122,7 +122,7 @@ gate-level simulation, power and the port-register skew pass.
 Open:
 
 - The top's detailed route had not finished when this landing was made
-  (16 violations after six iterations, run top-route-4), so the top has no
+  (16 violations after five iterations, run top-route-4), so the top has no
   routed database, ECO, GDS, assembled GDS, full sign-off run, flat timing
   report or IR figure yet. Its clock tree was balanced to the partition's
   views from global routing, not from the routed partition.
