@@ -213,12 +213,12 @@ figure.
    * - top-route-4
      - 311c122, flow 91691b3
      - top
-     - detailed route, 16 violations after five iterations (not finished)
-     - -1.8 (global route)
-     - -3.0
-     - +1.1
+     - detailed route clean, final and GDS without the ECO
+     - -12.8 (final, flow's own timing)
+     - -24.5
+     - see flat-timing-1
      - 0
-     - 16 when landed
+     - 0 after nine iterations
      - 405.258 x 351.384 um die, 23.4% of routing resources
    * - scan-flush-1
      - ffd241d

@@ -50,15 +50,42 @@ partition's routing, ECO and sign-off:
    [INFO DRT-0199]   Number of violations = 2373.    (2nd, 42.2 min)
    [INFO DRT-0199]   Number of violations = 99.      (3rd, 23.9 min)
    [INFO DRT-0199]   Number of violations = 16.      (4th)
+   [INFO DRT-0199]   Number of violations = 0.       (8th, 201.5 min in all)
 
-The router was still working on the last 16 violations when the work of
-this session was landed, so the stage had not yet written its database.
+Final database and GDS
+----------------------
+
+The ECO stage was not run, for want of time. The route stage's database was
+filled and taken through the final stage's scripts outside the flow's
+folders (``flow/scripts/top_final.tcl``, the top's GDS, the picture and the
+clock report), with the partition's views and GDS from the route stage's
+database of run part-route-3, the ones that sign-off judged in run
+signoff-part-1. The assembled GDS holds the four copies.
+
+The flow's own timing of that session gives setup -12.8 ps at SS. Its hold
+report at FF shows -233.4 ps on paths from ``scan_in`` to ``axil_clk``
+registers, where ``axil_clk`` arrives at 531 ps: the session loads both
+corners, and a divided clock then takes the slow corner's latency up to its
+divider at the fast corner too. That figure is not a sign-off figure; the
+flat timing below times each corner in a session of its own.
+
+The clock report on the final database, with the routed partition's views,
+at SS:
+
+::
+
+   group                      registers     mean      min      max     skew
+   spine core_clk                  7787    548.6    526.5    616.4     89.9
+   spine axil_clk                    98    556.9    547.2    559.5     12.3
+   Partition registers: pin arrival plus the view's insertion delay of 241.6 to 395.7 ps
+   u_part_nw                     -59.5   (offset from the spine's core_clk mean)
+
+The routed partition's tree is about 30 ps shorter than the global route's
+views gave, so the partitions' registers now sit 59 ps before the spine's
+mean. The top's tree must be built again against the routed views.
 
 Not run or not judged
 ---------------------
 
-The ECO, the final database, the GDS with the four copies, the picture of
-the routed top, the full sign-off run of the top, flat timing across the
-hierarchy and the top's IR drop. The top's tree must also be balanced again
-against the routed partition's views once they are written from a final
-database.
+The ECO, the full sign-off run of the top (so its DRC, LVS, timing, power
+and IR drop are not judged by sign-off), and the top's IR drop.

@@ -13,13 +13,15 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Routed partition (run part-route-3): strip banks on the north edge, history banks at the south, pins on the east edge's south half](doc/images/pdaf_part_routed.png)
 
+![Routed top (run top-route-4): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
+
 **Status: not signed off.** The RTL is frozen at commit `311c122`. The
 partition is routed with no violation, streamed to GDS and taken through a
 full sign-off run (run signoff-part-1). Its verdict is FAIL on slack, data
 and clock slew and IR drop, each listed in `signoff/pending`. The top is
-placed again around the fixed outline, clocked, and routed globally without
-overflow, and its detailed route was down to 16 violations when this
-landing was made (run top-route-4). The ECO stage on the routed
+placed again around the fixed outline, clocked, and routed with no
+violation, and its final database and GDS were written from the route
+stage's database without the ECO (run top-route-4). The ECO stage on the routed
 partition did not finish, and no full sign-off run of the top has been made;
 see "What is closed and what is open" below. Sign-off is the installed
 `signoff` command, which the project needs and does not contain; only its
@@ -40,7 +42,7 @@ the route stage, filled and streamed without the ECO.
 | Port registers at the mean clock arrival | 5% or 30 ps | partition: within 38.4 ps (sign-off's limit 50 ps, passes) | `signoff-part-1` |
 | Clock slew | 60 ps | partition: 74.0 ps at TT on 5 pins of one leaf (miss) | `signoff-part-1` |
 | Data slew | 0.32 ns | partition: 0.369 ns on 115 pins at SS (miss) | `signoff-part-1` |
-| Routing violations, DRC, LVS | none | partition: 0, 0 and clean; top: 16 router violations after five iterations, route not finished | `part-route-3`, `signoff-part-1`, `top-route-4` |
+| Routing violations, DRC, LVS | none | partition: 0, 0 and clean; top: 0 router violations after nine iterations; DRC and LVS not run | `part-route-3`, `signoff-part-1`, `top-route-4` |
 | Read latency, lane to bank | 15 cycles or fewer, one count for all 64 | 12 cycles in all 64 entries, writer idle and running | `make latency` |
 | Row completion after its last line pair | 2,048 cycles | 1,517 cycles | `make latency` |
 | Frame loop, last beat to lens target | 4,096 cycles | 1,775 cycles (`bench_frame_cycles`) | bench `workload` |
@@ -121,11 +123,13 @@ gate-level simulation, power and the port-register skew pass.
 
 Open:
 
-- The top's detailed route had not finished when this landing was made
-  (16 violations after five iterations, run top-route-4), so the top has no
-  routed database, ECO, GDS, assembled GDS, full sign-off run, flat timing
-  report or IR figure yet. Its clock tree was balanced to the partition's
-  views from global routing, not from the routed partition.
+- The top was routed with no violation (run top-route-4), but its ECO stage
+  was not run and no full sign-off run of the top was made, so its DRC, LVS,
+  timing and IR drop are not judged by sign-off. Its final database and GDS
+  come from the route stage's database, through the final stage's scripts.
+  Its clock tree was balanced to the partition's views from global routing:
+  against the routed partition's views the partitions' registers sit 59 ps
+  before the spine's mean at SS, so the top must be clocked again.
 - `make signoff` has not been run through from a clean checkout. Its
   rebuild of both levels takes more than five hours on this machine, judged
   from the stage times of runs part-route-3 and top-route-4.
