@@ -220,6 +220,16 @@ figure.
      - 0
      - 0 after nine iterations
      - 405.258 x 351.384 um die, 23.4% of routing resources
+   * - flat-timing-1
+     - 311c122, flow 91691b3
+     - both, flat
+     - flat timing of the routed top and four routed partitions
+     - -150.8
+     - -472.3
+     - -59.2 (563 endpoints)
+     - \-
+     - \-
+     - farthest-bank path setup +320.7 at worst, hold -23.1
    * - scan-flush-1
      - ffd241d
      - both

@@ -28,8 +28,8 @@ see "What is closed and what is open" below. Sign-off is the installed
 SIGNOFF PASS counts as signed off.
 
 The partition's figures come from runs part-route-3 and signoff-part-1 (RTL of
-commit `311c122`, flow of commit `91691b3`), the top's from run top-route-4
-(same commits), and the bench, latency and mutant figures from commit
+commit `311c122`, flow of commit `91691b3`), the top's from runs top-route-4
+and flat-timing-1 (same commits), and the bench, latency and mutant figures from commit
 `311c122`. The sign-off run of the partition judged the routed database of
 the route stage, filled and streamed without the ECO.
 
@@ -37,8 +37,8 @@ the route stage, filled and streamed without the ECO.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup -6.65 ps on 9 of 20,387 endpoints (input port paths with hold cells); top: -1.8 ps at global route | `signoff-part-1`, `top-route-4` |
-| Hold, FF corner, with extracted parasitics | no negative slack | partition: +1.9 ps in both modes; top: +1.1 ps at global route | `signoff-part-1`, `top-route-4` |
+| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup -6.65 ps on 9 of 20,387 endpoints (input port paths with hold cells); flat across the hierarchy: -150.8 ps on 10 `scan_in` paths, the farthest-bank path +320.7 ps at its worst stage | `signoff-part-1`, `flat-timing-1` |
+| Hold, FF corner, with extracted parasitics | no negative slack | partition: +1.9 ps in both modes; flat: -59.2 ps on 563 endpoints (`scan_in` paths, and -23.1 ps on partition read data into the crossbar) | `signoff-part-1`, `flat-timing-1` |
 | Port registers at the mean clock arrival | 5% or 30 ps | partition: within 38.4 ps (sign-off's limit 50 ps, passes) | `signoff-part-1` |
 | Clock slew | 60 ps | partition: 74.0 ps at TT on 5 pins of one leaf (miss) | `signoff-part-1` |
 | Data slew | 0.32 ns | partition: 0.369 ns on 115 pins at SS (miss) | `signoff-part-1` |
@@ -130,6 +130,10 @@ Open:
   Its clock tree was balanced to the partition's views from global routing:
   against the routed partition's views the partitions' registers sit 59 ps
   before the spine's mean at SS, so the top must be clocked again.
+- Flat timing across the hierarchy (run flat-timing-1, in `signoff/pending`):
+  setup -150.8 ps and hold -59.2 ps, most of it on `scan_in` port paths that
+  the top's ECO is to repair, and -23.1 ps hold on the partitions' read data
+  into the crossbar, from the 59 ps clock offset above.
 - `make signoff` has not been run through from a clean checkout. Its
   rebuild of both levels takes more than five hours on this machine, judged
   from the stage times of runs part-route-3 and top-route-4.
