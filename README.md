@@ -119,7 +119,9 @@ constraints with the partition's port budgets, scan stitching and the scan
 flush at both levels, the partition's fixed outline (172.632 um, 53.2% routed),
 its detailed route without violation and its GDS, and the partition's first
 full sign-off run, in which routing, DRC, LVS, equivalence, the RTL match,
-gate-level simulation, power and the port-register skew pass.
+gate-level simulation, power and the port-register skew pass. The top is
+placed around the fixed outline and routed without violation, and its GDS is
+assembled with the four copies.
 
 Open:
 
