@@ -22,6 +22,16 @@ route_script = $(PART_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl
 # Hold margin in ps, for the flat timing of the top
 PART_HOLD_MARGIN := 10
 
+# The ECO's aims in ps: clock slew at SS for sign-off's 60 ps at TT, and the
+# setup slack under which an input path's hold cells are stepped down
+PART_CLOCK_SLEW_SS_PS := 64
+PART_TRIM_SETUP_PS := 20
+
+# The partition's ECO routes with six threads, so that it fits in memory
+# beside the top's: at eight, the two routers side by side took more than
+# the machine's 48 GB and one was stopped
+PART_ECO_THREADS := 6
+
 # Rounds against global-route overflow, and whether a run that keeps some
 # overflow still writes its database
 GRT_ITERATIONS ?= 30
@@ -60,7 +70,8 @@ part-eco: part-route
 	       flow/scripts/extract.tcl flow/scripts/part_eco.tcl \
 	  --out $(ROUTE_BUILD)/5_3_eco.odb \
 	  -- sh -c "$(call route_script,extract,5_route_extract,EXTRACT_STAGE=5_route) \
-	         && $(call route_script,part_eco,5_3_eco,HOLD_MARGIN=$(PART_HOLD_MARGIN) ROUTE_END_ITER=$(ROUTE_END_ITER))"
+	         && $(call route_script,part_eco,5_3_eco,HOLD_MARGIN=$(PART_HOLD_MARGIN) ROUTE_END_ITER=$(ROUTE_END_ITER) \
+	              NUM_CORES=$(PART_ECO_THREADS) CLOCK_SLEW_SS_PS=$(PART_CLOCK_SLEW_SS_PS) TRIM_SETUP_PS=$(PART_TRIM_SETUP_PS))"
 
 # Stream from the folder of the DEF, since the layer file names the LEFs
 # relative to it. The banks have no layout and stay empty in the GDS.

@@ -7,6 +7,12 @@ TOP_ROUTE_COMMON := flow/stage.sh flow/scripts/session.tcl flow/scripts/top_cloc
 # clock tree paths zeroed.
 TOP_PART_VIEWS ?= build/flow/pdaf_part/views
 TOP_VIEW_FILES := $(addprefix $(TOP_PART_VIEWS)/,pdaf_part.lef pdaf_part_slow.lib pdaf_part_typ.lib pdaf_part_fast.lib)
+# Views for the ECO and the final stage. A top whose tree was built against
+# earlier views (TOP_PART_VIEWS) is repaired against these.
+TOP_ECO_VIEWS ?= $(TOP_PART_VIEWS)
+TOP_ECO_VIEW_FILES := $(addprefix $(TOP_ECO_VIEWS)/,pdaf_part.lef pdaf_part_slow.lib pdaf_part_typ.lib pdaf_part_fast.lib)
+TOP_FINAL_VIEWS ?= $(TOP_ECO_VIEWS)
+TOP_FINAL_VIEW_FILES := $(addprefix $(TOP_FINAL_VIEWS)/,pdaf_part.lef pdaf_part_slow.lib pdaf_part_typ.lib pdaf_part_fast.lib)
 TOP_PART_GDS ?= build/flow/pdaf_part/6_final.gds
 
 # Pin the threads as the partition does. The views come in through the
@@ -16,10 +22,25 @@ TOP_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) NUM_CORES=$(ROUTE_THREADS) \
   PARTITION_DIR=$(abspath $(TOP_PART_VIEWS))
 top_route_script = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
+TOP_ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) NUM_CORES=$(ROUTE_THREADS) \
+  PARTITION_DIR=$(abspath $(TOP_ECO_VIEWS))
+top_eco_script = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
+TOP_FINAL_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) NUM_CORES=$(ROUTE_THREADS) \
+  PARTITION_DIR=$(abspath $(TOP_FINAL_VIEWS))
+top_final_script = $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
+
+# Link a stage's database to the partition's LEF of the views in use:
+# $(call top_relink,SCRIPT MACRO,IN,OUT)
+top_relink = $(call $(1),top_relink,$(2)_relink,RELINK_IN=$(2) RELINK_OUT=$(3))
 
 # Clock arrival report of a stage's database at SS and at FF, one corner a session
 top_clock_report = $(call top_route_script,top_clock_report,$(1)_clock_slow,CLOCK_STAGE=$(1) CLOCK_CORNER=WC) \
   && $(call top_route_script,top_clock_report,$(1)_clock_fast,CLOCK_STAGE=$(1) CLOCK_CORNER=BC)
+
+top_final_clock_report = $(call top_final_script,top_clock_report,$(1)_clock_slow,CLOCK_STAGE=$(1) CLOCK_CORNER=WC) \
+  && $(call top_final_script,top_clock_report,$(1)_clock_fast,CLOCK_STAGE=$(1) CLOCK_CORNER=BC)
 
 # Hold margin in ps, as in the partition
 TOP_HOLD_MARGIN := $(PART_HOLD_MARGIN)
@@ -55,14 +76,18 @@ top-route: top-grt
 	  --out $(TOP_BUILD)/5_2_route.odb \
 	  -- $(call top_route_script,top_route,5_2_route,ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
 
-# Repair timing on the extracted wires and route the touched nets again
+# Repair timing on the extracted wires and route the touched nets again:
+# slew, setup and hold at SS in one session, hold at FF and the route in another
 top-eco: top-route
 	$(FLOW_STAGE) $(TOP_BUILD)/eco.stamp \
-	  --in $(TOP_BUILD)/5_2_route.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_ROUTE_COMMON) \
-	       flow/scripts/extract.tcl flow/scripts/top_eco.tcl \
+	  --in $(TOP_BUILD)/5_2_route.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_ECO_VIEW_FILES) $(TOP_ROUTE_COMMON) \
+	       flow/scripts/extract.tcl flow/scripts/top_relink.tcl flow/scripts/eco_common.tcl \
+	       flow/scripts/top_eco_setup.tcl flow/scripts/top_eco.tcl \
 	  --out $(TOP_BUILD)/5_3_eco.odb \
-	  -- sh -c "$(call top_route_script,extract,5_2_route_extract,EXTRACT_STAGE=5_2_route) \
-	         && $(call top_route_script,top_eco,5_3_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))"
+	  -- sh -c "$(call top_eco_script,extract,5_2_route_extract,EXTRACT_STAGE=5_2_route) \
+	         && $(call top_relink,top_eco_script,5_2_route,5_2_route_linked) \
+	         && $(call top_eco_script,top_eco_setup,5_3_eco_setup,HOLD_MARGIN=$(TOP_HOLD_MARGIN)) \
+	         && $(call top_eco_script,top_eco,5_3_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))"
 
 # Stream the top alone, with the copies left empty, from the folder of the
 # DEF, since the layer file names the LEFs relative to it
@@ -73,19 +98,21 @@ TOP_GDS_ARGS := RESULTS_DIR=$(CURDIR)/$(TOP_BUILD)
 
 top-final: top-eco
 	$(FLOW_STAGE) $(TOP_BUILD)/final.stamp \
-	  --in $(TOP_BUILD)/5_3_eco.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_ROUTE_COMMON) \
-	       flow/scripts/top_final.tcl flow/scripts/top_routed_image.tcl flow/scripts/top_clock_report.tcl \
+	  --in $(TOP_BUILD)/5_3_eco.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) $(TOP_ROUTE_COMMON) \
+	       flow/scripts/top_relink.tcl flow/scripts/top_final.tcl flow/scripts/top_routed_image.tcl \
+	       flow/scripts/top_clock_report.tcl \
 	  --out $(TOP_FINAL) \
-	  -- sh -c "$(call top_route_script,top_final,6_final) \
-	         && $(TOP_ROUTE_ORFS) do-gds $(TOP_GDS_ARGS) GDS_ALLOW_EMPTY='fakeram.*|pdaf_part' \
+	  -- sh -c "$(call top_relink,top_final_script,5_3_eco,5_3_eco_linked) \
+	         && $(call top_final_script,top_final,6_final) \
+	         && $(TOP_FINAL_ORFS) do-gds $(TOP_GDS_ARGS) GDS_ALLOW_EMPTY='fakeram.*|pdaf_part' \
 	              GDS_MERGED_FILE=$(CURDIR)/$(TOP_BUILD)/6_1_top.gds GDS_FINAL_FILE=$(CURDIR)/$(TOP_BUILD)/6_top.gds \
-	         && QT_QPA_PLATFORM=offscreen $(call top_route_script,top_routed_image,6_routed_image,OR_ARGS=-gui) \
-	         && $(call top_clock_report,6_final)"
+	         && QT_QPA_PLATFORM=offscreen $(call top_final_script,top_routed_image,6_routed_image,OR_ARGS=-gui) \
+	         && $(call top_final_clock_report,6_final)"
 
 # Assemble the full GDS with the partition's layout in each copy. The
 # banks have no layout and stay empty.
 top-gds: top-final
 	$(FLOW_STAGE) $(TOP_BUILD)/gds.stamp \
-	  --in $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.odb $(TOP_PART_GDS) $(TOP_VIEW_FILES) $(TOP_CONFIG) \
+	  --in $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.odb $(TOP_PART_GDS) $(TOP_FINAL_VIEW_FILES) $(TOP_CONFIG) \
 	  --out $(TOP_BUILD)/6_final.gds \
-	  -- $(TOP_ROUTE_ORFS) do-gds $(TOP_GDS_ARGS) ADDITIONAL_GDS=$(abspath $(TOP_PART_GDS)) GDS_ALLOW_EMPTY='fakeram.*'
+	  -- $(TOP_FINAL_ORFS) do-gds $(TOP_GDS_ARGS) ADDITIONAL_GDS=$(abspath $(TOP_PART_GDS)) GDS_ALLOW_EMPTY='fakeram.*'

@@ -5,11 +5,15 @@ design = "designs/pdaf_top.json"
 # routed partition (-D part_views=build/flow/pdaf_part/views) for sign-off
 [vars]
 part_views = "build/flow/pdaf_part"
+# The folders of the top's and the partition's layouts, so that a database
+# kept aside can be judged too (-D top_build=... -D part_build=...)
+top_build = "build/flow/pdaf_top"
+part_build = "build/flow/pdaf_part"
 
 [files]
 synth = "build/flow/pdaf_top/1_synth.v"
-odb = "build/flow/pdaf_top/6_final.odb"
-gds = "build/flow/pdaf_top/6_final.gds"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,7 +34,7 @@ model = ["sim/fakeram7_128x64.v"]
 [[macro]]
 name = "pdaf_part"
 lef = "$part_views/pdaf_part.lef"
-gds = "build/flow/pdaf_part/6_final.gds"
+gds = "$part_build/6_final.gds"
 lib = { slow = "$part_views/pdaf_part_slow.lib", typical = "$part_views/pdaf_part_typ.lib", fast = "$part_views/pdaf_part_fast.lib" }
 
 # The spine's own chains are stitched after placement on bits 3 to 0. Bits
@@ -105,7 +109,9 @@ output_ns = [0.0, 0.45]
 
 # Supply feed points on the M9 straps under each bump pad, with one bump of
 # each rail every 50 um. The top's power grid step writes this list, so copy
-# it again when the die or the grid changes. The notch has no VSS bump.
+# it again when the die or the grid changes (this copy is of the 405.258 x
+# 351.384 um die, whose notch holds no bump: sign-off run signoff-top-1 found
+# an older copy's VDD point at 217.5, 12.5 um on no strap).
 [power.sources]
 VDD = [
   ["M9", 17.500, 12.500], ["M9", 7.500, 12.500], ["M9", 17.500, 62.500], ["M9", 7.500, 62.500],
@@ -122,41 +128,48 @@ VDD = [
   ["M9", 167.500, 62.500], ["M9", 157.500, 62.500], ["M9", 167.500, 112.500], ["M9", 157.500, 112.500],
   ["M9", 167.500, 162.500], ["M9", 157.500, 162.500], ["M9", 167.500, 212.500], ["M9", 157.500, 212.500],
   ["M9", 167.500, 262.500], ["M9", 157.500, 262.500], ["M9", 167.500, 312.500], ["M9", 157.500, 312.500],
-  ["M9", 217.500, 12.500], ["M9", 217.500, 62.500], ["M9", 207.500, 62.500], ["M9", 217.500, 112.500],
-  ["M9", 207.500, 112.500], ["M9", 217.500, 162.500], ["M9", 207.500, 162.500], ["M9", 217.500, 212.500],
-  ["M9", 207.500, 212.500], ["M9", 217.500, 262.500], ["M9", 207.500, 262.500], ["M9", 217.500, 312.500],
-  ["M9", 207.500, 312.500], ["M9", 267.500, 12.500], ["M9", 257.500, 12.500], ["M9", 267.500, 62.500],
-  ["M9", 257.500, 62.500], ["M9", 267.500, 112.500], ["M9", 257.500, 112.500], ["M9", 267.500, 162.500],
-  ["M9", 257.500, 162.500], ["M9", 267.500, 212.500], ["M9", 257.500, 212.500], ["M9", 267.500, 262.500],
-  ["M9", 257.500, 262.500], ["M9", 267.500, 312.500], ["M9", 257.500, 312.500], ["M9", 317.500, 12.500],
-  ["M9", 307.500, 12.500], ["M9", 317.500, 62.500], ["M9", 307.500, 62.500], ["M9", 317.500, 112.500],
-  ["M9", 307.500, 112.500], ["M9", 317.500, 162.500], ["M9", 307.500, 162.500], ["M9", 317.500, 212.500],
-  ["M9", 307.500, 212.500], ["M9", 317.500, 262.500], ["M9", 307.500, 262.500], ["M9", 317.500, 312.500],
-  ["M9", 307.500, 312.500], ["M9", 367.500, 12.500], ["M9", 357.500, 12.500], ["M9", 367.500, 62.500],
-  ["M9", 357.500, 62.500], ["M9", 367.500, 112.500], ["M9", 357.500, 112.500], ["M9", 367.500, 162.500],
-  ["M9", 357.500, 162.500], ["M9", 367.500, 212.500], ["M9", 357.500, 212.500], ["M9", 367.500, 262.500],
-  ["M9", 357.500, 262.500], ["M9", 367.500, 312.500], ["M9", 357.500, 312.500],
+  ["M9", 217.500, 62.500], ["M9", 207.500, 62.500], ["M9", 217.500, 112.500], ["M9", 207.500, 112.500],
+  ["M9", 217.500, 162.500], ["M9", 207.500, 162.500], ["M9", 217.500, 212.500], ["M9", 207.500, 212.500],
+  ["M9", 217.500, 262.500], ["M9", 207.500, 262.500], ["M9", 217.500, 312.500], ["M9", 207.500, 312.500],
+  ["M9", 267.500, 12.500], ["M9", 257.500, 12.500], ["M9", 267.500, 62.500], ["M9", 257.500, 62.500],
+  ["M9", 267.500, 112.500], ["M9", 257.500, 112.500], ["M9", 267.500, 162.500], ["M9", 257.500, 162.500],
+  ["M9", 267.500, 212.500], ["M9", 257.500, 212.500], ["M9", 267.500, 262.500], ["M9", 257.500, 262.500],
+  ["M9", 267.500, 312.500], ["M9", 257.500, 312.500], ["M9", 317.500, 12.500], ["M9", 307.500, 12.500],
+  ["M9", 317.500, 62.500], ["M9", 307.500, 62.500], ["M9", 317.500, 112.500], ["M9", 307.500, 112.500],
+  ["M9", 317.500, 162.500], ["M9", 307.500, 162.500], ["M9", 317.500, 212.500], ["M9", 307.500, 212.500],
+  ["M9", 317.500, 262.500], ["M9", 307.500, 262.500], ["M9", 317.500, 312.500], ["M9", 307.500, 312.500],
+  ["M9", 367.500, 12.500], ["M9", 357.500, 12.500], ["M9", 367.500, 62.500], ["M9", 357.500, 62.500],
+  ["M9", 367.500, 112.500], ["M9", 357.500, 112.500], ["M9", 367.500, 162.500], ["M9", 357.500, 162.500],
+  ["M9", 367.500, 212.500], ["M9", 357.500, 212.500], ["M9", 367.500, 262.500], ["M9", 357.500, 262.500],
+  ["M9", 367.500, 312.500], ["M9", 357.500, 312.500],
 ]
 VSS = [
   ["M9", 42.500, 37.500], ["M9", 32.500, 37.500], ["M9", 42.500, 87.500], ["M9", 32.500, 87.500],
   ["M9", 42.500, 137.500], ["M9", 32.500, 137.500], ["M9", 42.500, 187.500], ["M9", 32.500, 187.500],
   ["M9", 42.500, 237.500], ["M9", 32.500, 237.500], ["M9", 42.500, 287.500], ["M9", 32.500, 287.500],
-  ["M9", 92.500, 37.500], ["M9", 82.500, 37.500], ["M9", 92.500, 87.500], ["M9", 82.500, 87.500],
-  ["M9", 92.500, 137.500], ["M9", 82.500, 137.500], ["M9", 92.500, 187.500], ["M9", 82.500, 187.500],
-  ["M9", 92.500, 237.500], ["M9", 82.500, 237.500], ["M9", 92.500, 287.500], ["M9", 82.500, 287.500],
+  ["M9", 42.500, 337.500], ["M9", 32.500, 337.500], ["M9", 92.500, 37.500], ["M9", 82.500, 37.500],
+  ["M9", 92.500, 87.500], ["M9", 82.500, 87.500], ["M9", 92.500, 137.500], ["M9", 82.500, 137.500],
+  ["M9", 92.500, 187.500], ["M9", 82.500, 187.500], ["M9", 92.500, 237.500], ["M9", 82.500, 237.500],
+  ["M9", 92.500, 287.500], ["M9", 82.500, 287.500], ["M9", 92.500, 337.500], ["M9", 82.500, 337.500],
   ["M9", 142.500, 37.500], ["M9", 132.500, 37.500], ["M9", 142.500, 87.500], ["M9", 132.500, 87.500],
   ["M9", 142.500, 137.500], ["M9", 132.500, 137.500], ["M9", 142.500, 187.500], ["M9", 132.500, 187.500],
   ["M9", 142.500, 237.500], ["M9", 132.500, 237.500], ["M9", 142.500, 287.500], ["M9", 132.500, 287.500],
-  ["M9", 192.500, 87.500], ["M9", 182.500, 87.500], ["M9", 192.500, 137.500], ["M9", 182.500, 137.500],
-  ["M9", 192.500, 187.500], ["M9", 182.500, 187.500], ["M9", 192.500, 237.500], ["M9", 182.500, 237.500],
-  ["M9", 192.500, 287.500], ["M9", 182.500, 287.500], ["M9", 242.500, 37.500], ["M9", 232.500, 37.500],
-  ["M9", 242.500, 87.500], ["M9", 232.500, 87.500], ["M9", 242.500, 137.500], ["M9", 232.500, 137.500],
-  ["M9", 242.500, 187.500], ["M9", 232.500, 187.500], ["M9", 242.500, 237.500], ["M9", 232.500, 237.500],
-  ["M9", 242.500, 287.500], ["M9", 232.500, 287.500], ["M9", 292.500, 37.500], ["M9", 282.500, 37.500],
-  ["M9", 292.500, 87.500], ["M9", 282.500, 87.500], ["M9", 292.500, 137.500], ["M9", 282.500, 137.500],
-  ["M9", 292.500, 187.500], ["M9", 282.500, 187.500], ["M9", 292.500, 237.500], ["M9", 282.500, 237.500],
-  ["M9", 292.500, 287.500], ["M9", 282.500, 287.500], ["M9", 342.500, 37.500], ["M9", 332.500, 37.500],
-  ["M9", 342.500, 87.500], ["M9", 332.500, 87.500], ["M9", 342.500, 137.500], ["M9", 332.500, 137.500],
-  ["M9", 342.500, 187.500], ["M9", 332.500, 187.500], ["M9", 342.500, 237.500], ["M9", 332.500, 237.500],
-  ["M9", 342.500, 287.500], ["M9", 332.500, 287.500],
+  ["M9", 142.500, 337.500], ["M9", 132.500, 337.500], ["M9", 182.500, 37.500], ["M9", 192.500, 87.500],
+  ["M9", 182.500, 87.500], ["M9", 192.500, 137.500], ["M9", 182.500, 137.500], ["M9", 192.500, 187.500],
+  ["M9", 182.500, 187.500], ["M9", 192.500, 237.500], ["M9", 182.500, 237.500], ["M9", 192.500, 287.500],
+  ["M9", 182.500, 287.500], ["M9", 192.500, 337.500], ["M9", 182.500, 337.500], ["M9", 242.500, 37.500],
+  ["M9", 232.500, 37.500], ["M9", 242.500, 87.500], ["M9", 232.500, 87.500], ["M9", 242.500, 137.500],
+  ["M9", 232.500, 137.500], ["M9", 242.500, 187.500], ["M9", 232.500, 187.500], ["M9", 242.500, 237.500],
+  ["M9", 232.500, 237.500], ["M9", 242.500, 287.500], ["M9", 232.500, 287.500], ["M9", 242.500, 337.500],
+  ["M9", 232.500, 337.500], ["M9", 292.500, 37.500], ["M9", 282.500, 37.500], ["M9", 292.500, 87.500],
+  ["M9", 282.500, 87.500], ["M9", 292.500, 137.500], ["M9", 282.500, 137.500], ["M9", 292.500, 187.500],
+  ["M9", 282.500, 187.500], ["M9", 292.500, 237.500], ["M9", 282.500, 237.500], ["M9", 292.500, 287.500],
+  ["M9", 282.500, 287.500], ["M9", 292.500, 337.500], ["M9", 282.500, 337.500], ["M9", 342.500, 37.500],
+  ["M9", 332.500, 37.500], ["M9", 342.500, 87.500], ["M9", 332.500, 87.500], ["M9", 342.500, 137.500],
+  ["M9", 332.500, 137.500], ["M9", 342.500, 187.500], ["M9", 332.500, 187.500], ["M9", 342.500, 237.500],
+  ["M9", 332.500, 237.500], ["M9", 342.500, 287.500], ["M9", 332.500, 287.500], ["M9", 342.500, 337.500],
+  ["M9", 332.500, 337.500], ["M9", 392.500, 37.500], ["M9", 382.500, 37.500], ["M9", 392.500, 87.500],
+  ["M9", 382.500, 87.500], ["M9", 392.500, 137.500], ["M9", 382.500, 137.500], ["M9", 392.500, 187.500],
+  ["M9", 382.500, 187.500], ["M9", 392.500, 237.500], ["M9", 382.500, 237.500], ["M9", 392.500, 287.500],
+  ["M9", 382.500, 287.500], ["M9", 392.500, 337.500], ["M9", 382.500, 337.500],
 ]

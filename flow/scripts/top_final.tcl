@@ -10,12 +10,81 @@ foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(PARTITION_DIR)/pdaf_part_sl
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(PARTITION_DIR)/pdaf_part_fast.lib] {
   read_liberty -corner fast $lib
 }
-read_db [build_path 5_3_eco.odb]
+read_db [build_path 5_3_eco_linked.odb]
+
+# The grid's rails on the die's bottom and top edges lie half outside the
+# die, and the grid builder puts no via on them: where the spine's rows
+# reach the bottom edge beside the notch, sign-off found 261 pins and shapes
+# on VSS cut off (run signoff-top-1), all of them the edge rails, their end
+# caps and fill. Those row pieces hold no logic, so the unfed rails come off
+# with every cell on them. A logic cell on such a rail stops the stage.
+proc clear_unfed_edge_rails {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set edges [list [$die yMin] [$die yMax]]
+  set spans {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set fed {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+          if {$y in $edges} {
+            lappend fed $x $y
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni {M1 M2}} {
+          continue
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y ni $edges} {
+          continue
+        }
+        set reached 0
+        foreach {x vy} $fed {
+          if {$vy == $y && $x >= [$box xMin] && $x <= [$box xMax]} {
+            set reached 1
+            break
+          }
+        }
+        if {!$reached} {
+          lappend spans [list $name [$box xMin] [$box xMax] $y]
+          odb::dbSBox_destroy $box
+        }
+      }
+    }
+  }
+  set cells 0
+  foreach span $spans {
+    lassign $span name x0 x1 y
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || ([$box yMin] != $y && [$box yMax] != $y)} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(FILLER|TAPCELL|DECAP)} $master] && ![string match PHY_EDGE* [$inst getName]]} {
+        error "logic cell [$inst getName] ($master) sits on an unfed $name rail at y [expr {$y / 1000.0}] um"
+      }
+      odb::dbInst_destroy $inst
+      incr cells
+    }
+    puts [format "Unfed %s rail at y %.3f um from x %.3f to %.3f um removed" $name \
+      [expr {$y / 1000.0}] [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}]]
+  }
+  puts "[llength $spans] unfed edge rail shapes and $cells cells on them removed"
+}
 
 # Fill every gap in the rows with plain fillers of each threshold voltage,
 # since a row takes only its own. Decap cells placed after routing can
 # break spacing to the wires.
 filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+clear_unfed_edge_rails
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {
