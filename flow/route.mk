@@ -27,11 +27,6 @@ PART_HOLD_MARGIN := 10
 PART_CLOCK_SLEW_SS_PS := 64
 PART_TRIM_SETUP_PS := 20
 
-# The partition's ECO routes with six threads, so that it fits in memory
-# beside the top's: at eight, the two routers side by side took more than
-# the machine's 48 GB and one was stopped
-PART_ECO_THREADS := 6
-
 # Rounds against global-route overflow, and whether a run that keeps some
 # overflow still writes its database
 GRT_ITERATIONS ?= 30
@@ -67,11 +62,11 @@ part-route: part-grt
 part-eco: part-route
 	$(ROUTE_STAGE) $(ROUTE_BUILD)/eco.stamp \
 	  --in $(ROUTE_BUILD)/5_route.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) \
-	       flow/scripts/extract.tcl flow/scripts/part_eco.tcl \
+	       flow/scripts/extract.tcl flow/scripts/eco_common.tcl flow/scripts/part_eco.tcl \
 	  --out $(ROUTE_BUILD)/5_3_eco.odb \
 	  -- sh -c "$(call route_script,extract,5_route_extract,EXTRACT_STAGE=5_route) \
 	         && $(call route_script,part_eco,5_3_eco,HOLD_MARGIN=$(PART_HOLD_MARGIN) ROUTE_END_ITER=$(ROUTE_END_ITER) \
-	              NUM_CORES=$(PART_ECO_THREADS) CLOCK_SLEW_SS_PS=$(PART_CLOCK_SLEW_SS_PS) TRIM_SETUP_PS=$(PART_TRIM_SETUP_PS))"
+	              CLOCK_SLEW_SS_PS=$(PART_CLOCK_SLEW_SS_PS) TRIM_SETUP_PS=$(PART_TRIM_SETUP_PS))"
 
 # Stream from the folder of the DEF, since the layer file names the LEFs
 # relative to it. The banks have no layout and stay empty in the GDS.

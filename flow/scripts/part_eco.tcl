@@ -1,6 +1,7 @@
 # Partition timing ECO on the routed database
 
 source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
 set start [stage_clock]
 
 define_corners slow fast
@@ -27,14 +28,6 @@ puts [format "Before the ECO: setup %.1f ps at SS, hold %.1f ps at FF" \
   [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}]]
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-proc instance_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $places
-}
 
 # Hold repair at FF puts HB4 cells on the input port paths, where the
 # minimum input delay of 0 and the clock's 5% derates call for about 60 ps,
@@ -208,76 +201,34 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses 
   set_dont_use $::env(DONT_USE_CELLS)
   trim_hold_cells 2.0 $::env(TRIM_SETUP_PS)
 
-  # Legalize new, resized and moved cells alone: every other cell is locked,
-  # so that no untouched wire loses its pins
-  set block [ord::get_db_block]
-  set locked {}
-  dict for {name place} [instance_places] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
-      set inst [$block findInst $name]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Destroy the wires of every net on a new, moved or resized cell, so that
-  # the router connects them afresh
-  set after [instance_places]
-  set nets {}
-  set changed 0
-  dict for {name place} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
-      continue
-    }
-    incr changed
-    foreach term [[$block findInst $name] getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  set wires 0
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr wires
-    }
-  }
+  # Legalize new, resized and moved cells alone, every other cell locked
+  legalize_changed $before
+  set changed [changed_cells $before]
   set added 0
-  foreach name [dict keys $after] {
+  foreach name $changed {
     if {![dict exists $before $name]} {
       incr added
     }
   }
-  puts "New cells: $added; new, moved or resized: $changed; wires of $wires nets removed"
-
+  puts "New cells: $added; new, moved or resized: [llength $changed]; wires of [destroy_wires_of $changed] nets removed"
   global_route -end_incremental -congestion_report_file [build_path congestion_eco.rpt]
-  # The router can stop on a pin that it can't reach, on nets the repair
-  # never touched (DRT-1231). Every wire is then taken off and the route
-  # run again on the kept guides.
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set route_args [list \
-    -output_drc [build_path 5_eco_drc.rpt] \
-    -droute_end_iter $::env(ROUTE_END_ITER) \
-    -verbose 1]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    puts "WARNING detailed routing stopped: $message"
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+
+  # Route every net again on the kept guides. With the untouched wires kept,
+  # the router's first pass left 999 violations and its second 443, among
+  # them 165 metal spacing violations on M1 and 273 on M2 that neither pass
+  # reduced, and the run was stopped in its third (run part-eco-1); the route
+  # stage reached 0 from the same guides in six passes.
+  set wires 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
     }
-    detailed_route {*}$route_args
   }
+  puts "Wires of all $wires routed nets removed"
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc [build_path 5_eco_drc.rpt] -drc_report_iter_step 1 \
+    -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
   filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
   global_connect
   check_placement -verbose

@@ -18,10 +18,14 @@ if {$old eq "NULL"} {
   error "no pdaf_part master in [build_path $::env(RELINK_IN).odb]"
 }
 
-# The library takes the file's name, which must differ from the old one's
-set lef [build_path pdaf_part_$::env(RELINK_OUT).lef]
+# The library takes the file's name, which must differ from the old one's.
+# The copy is removed once read: KLayout's DEF reader takes every LEF beside
+# the DEF and stops on a second pdaf_part.
+file mkdir [build_path relink]
+set lef [build_path relink/pdaf_part_$::env(RELINK_OUT).lef]
 file copy -force $::env(PARTITION_DIR)/pdaf_part.lef $lef
 read_lef -library $lef
+file delete $lef
 set new [[$db findLib [file rootname [file tail $lef]]] findMaster pdaf_part]
 
 set swapped 0
