@@ -46,12 +46,25 @@ puts [format "At FF after the hold repair: worst hold slack %.1f ps" \
 
 legalize_changed $before
 
-# Route again every net of a cell added, moved or resized in either session
+# Route every net again on the kept guides. With the untouched wires kept,
+# the router's passes left 2,648 and then about 800 violations, among them
+# 334 metal spacing violations on M1 and 345 on M2 that no pass reduced
+# (run top-eco-1); the partition's ECO, routed again whole on its guides,
+# behaved as its route stage did (run part-eco-2).
 set changed [changed_cells $routed]
-set wires [destroy_wires_of $changed]
-puts "[llength $changed] cells added, moved or resized; wires of $wires nets removed"
+puts "[llength $changed] cells added, moved or resized; wires of [destroy_wires_of $changed] nets removed"
 global_route -end_incremental -congestion_report_file [build_path congestion_eco.rpt]
-route_eco [build_path 5_3_eco_drc.rpt]
+set wires 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+puts "Wires of all $wires routed nets removed"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc [build_path 5_3_eco_drc.rpt] -drc_report_iter_step 1 \
+  -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 
 check_antennas -report_file [build_path eco_antennas.log]
 if {![design_is_routed]} {
