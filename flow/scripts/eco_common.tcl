@@ -85,23 +85,3 @@ proc destroy_wires_of {names} {
   }
   return $wires
 }
-
-# Detailed routing of an ECO. The router can stop on a pin that it can't
-# reach, on nets the repair never touched (DRT-1231): every wire is then
-# taken off and the route run again on the kept guides.
-proc route_eco {drc_report} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set route_args [list \
-    -output_drc $drc_report \
-    -droute_end_iter $::env(ROUTE_END_ITER) \
-    -verbose 1]
-  if {[catch {detailed_route {*}$route_args} message]} {
-    puts "WARNING detailed routing stopped: $message"
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route {*}$route_args
-  }
-}
