@@ -240,5 +240,65 @@ figure.
      - \-
      - \-
      - partition 4 of 4 chains, top 20 of 20
+   * - part-eco-1
+     - 311c122, flow c0cab71
+     - partition
+     - ECO repairs; incremental route stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 443 after the second pass (M1/M2 spacing)
+     - 225 cells changed
+   * - top-eco-1
+     - 311c122, flow c0cab71
+     - top
+     - ECO repairs at SS and FF; incremental route stopped
+     - -16.2 after hold repair at SS
+     - \-
+     - +10.0 at FF, +10.4 at SS
+     - \-
+     - about 800 after the second pass
+     - 640 cells changed
+   * - signoff-top-1
+     - 311c122, flow 818c8c8
+     - top
+     - full sign-off of the route stage's database, stopped at 28 min (out of memory)
+     - -16.2
+     - \-
+     - -103.0 at SS
+     - \-
+     - not run
+     - no verdict; grid, ir, macros, electrical, slack failed
+   * - part-eco-2
+     - 311c122, flow 818c8c8
+     - partition
+     - ECO, every net routed again, final, views
+     - +2.5 (flow's own timing)
+     - 0
+     - +7.8
+     - 0
+     - 0 after seven passes
+     - 101.6 min in the router
+   * - signoff-top-2
+     - 311c122, flow c0cab71
+     - top
+     - full sign-off of the route stage's database, relinked, without the ECO
+     - -16.2
+     - \-
+     - -103.0 at SS, -40.9 at FF
+     - \-
+     - not known (run finished, verdict lost)
+     - fail: electrical, slack, lvs, routing; drc, ir not known
+   * - signoff-part-2
+     - 311c122, flow 818c8c8
+     - partition
+     - full sign-off of the ECO'd database
+     - +2.4
+     - \-
+     - +7.8
+     - \-
+     - not known (verdict lost)
+     - figures from runs/signoff.csv only
 
 Records of the runs that changed the design are in this folder.

@@ -1,15 +1,30 @@
 name,figure,value
 pdaf_part,bench_frame_cycles,1775
 pdaf_part,bench_stream_stall_cycles,0
-pdaf_part,cell_area_um2,9089.07
+pdaf_part,cell_area_um2,9097.32
 pdaf_part,core_area_um2,29025.9
 pdaf_part,die_area_um2,29801.8
 pdaf_part,excepted_endpoints,0
 pdaf_part,exceptions,3
-pdaf_part,hold_slack_ns,0.001949
+pdaf_part,hold_slack_ns,0.007801
 pdaf_part,period_ns,1
-pdaf_part,power_mw,46.8688
-pdaf_part,setup_slack_ns,-0.00665
+pdaf_part,power_mw,46.8775
+pdaf_part,setup_slack_ns,0.002395
 pdaf_part,synth_cells,52065
 pdaf_part,timed_endpoints,41493
-pdaf_part,wire_length_um,332997
+pdaf_part,wire_length_um,333133
+pdaf_top,bench_frame_cycles,1775
+pdaf_top,bench_stream_stall_cycles,0
+pdaf_top,cell_area_um2,7208
+pdaf_top,core_area_um2,142340
+pdaf_top,die_area_um2,142401
+pdaf_top,excepted_endpoints,8
+pdaf_top,exceptions,5
+pdaf_top,hold_slack_ns,-0.103046
+pdaf_top,max_delays_ns,1
+pdaf_top,period_ns,1
+pdaf_top,power_mw,202.852
+pdaf_top,setup_slack_ns,-0.016201
+pdaf_top,synth_cells,41387
+pdaf_top,timed_endpoints,35452
+pdaf_top,wire_length_um,471308
