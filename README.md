@@ -33,6 +33,19 @@ and flat-timing-1 (same commits), and the bench, latency and mutant figures from
 `311c122`. The sign-off run of the partition judged the routed database of
 the route stage, filled and streamed without the ECO.
 
+**Since then (runs in `runs/`, commits up to `2cb7739`):** the partition's
+ECO routed every net again with no violation (run part-eco-2: setup +2.5 ps,
+hold +7.8 ps by the flow's own timing) and its second full sign-off run
+finished (signoff-part-2: setup +2.4 ps, hold +7.8 ps recorded in
+`runs/signoff.csv`; the verdict and the other checks' results were lost with
+the machine's build folder). The top's first finished full sign-off run
+(signoff-top-2, without the top's ECO) failed electrical, slack, lvs and
+routing, each in `signoff/pending`; its drc and ir results are not known.
+The top's ECO (run top-eco-1) repaired hold, slew and port buffers but its
+incremental route did not converge, and is to route every net again. The
+build folder was lost with the machine; a rebuild was started and is not
+finished. CI (`.ci/run`) passed on commit `48efbc8` in 41 minutes.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
