@@ -112,3 +112,23 @@ part-views-grt: part-grt
 	  -- sh -c "$(call route_script,part_views,6_views_grt_slow,VIEW_CORNER=WC $(GRT_VIEW_ARGS)) \
 	         && $(call route_script,part_views,6_views_grt_typ,VIEW_CORNER=TC $(GRT_VIEW_ARGS)) \
 	         && $(call route_script,part_views,6_views_grt_fast,VIEW_CORNER=BC $(GRT_VIEW_ARGS))"
+
+# Views of the routed partition before its ECO, from wires extracted in a
+# stage of their own, so that the top's clock tree can start while the ECO
+# routes again. The ECO moves a few clock buffers; the top's ECO and final
+# stage read the final views (TOP_ECO_VIEWS). They are not the signed-off
+# views.
+PART_ROUTE_VIEWS := $(ROUTE_BUILD)/views_route/pdaf_part.lef $(ROUTE_BUILD)/views_route/pdaf_part_slow.lib \
+                    $(ROUTE_BUILD)/views_route/pdaf_part_typ.lib $(ROUTE_BUILD)/views_route/pdaf_part_fast.lib
+ROUTE_VIEW_ARGS := VIEW_SOURCE=5_route VIEW_SPEF=5_route_views.spef VIEW_FOLDER=$(CURDIR)/$(ROUTE_BUILD)/views_route
+
+.PHONY: part-views-route
+part-views-route: part-route
+	$(ROUTE_STAGE) $(ROUTE_BUILD)/views_route.stamp \
+	  --in $(ROUTE_BUILD)/5_route.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) \
+	       flow/scripts/extract.tcl flow/scripts/part_views.tcl \
+	  --out $(PART_ROUTE_VIEWS) \
+	  -- sh -c "$(call route_script,extract,5_route_views_extract,EXTRACT_STAGE=5_route EXTRACT_SPEF=5_route_views.spef) \
+	         && $(call route_script,part_views,6_views_route_slow,VIEW_CORNER=WC $(ROUTE_VIEW_ARGS)) \
+	         && $(call route_script,part_views,6_views_route_typ,VIEW_CORNER=TC $(ROUTE_VIEW_ARGS)) \
+	         && $(call route_script,part_views,6_views_route_fast,VIEW_CORNER=BC $(ROUTE_VIEW_ARGS))"

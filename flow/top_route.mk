@@ -55,10 +55,16 @@ top-cts: top-place
 	$(FLOW_STAGE) $(TOP_BUILD)/cts.stamp \
 	  --in $(TOP_BUILD)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_ROUTE_COMMON) \
 	       flow/scripts/top_cts.tcl flow/scripts/top_cts_hold.tcl flow/scripts/top_clock_report.tcl \
+	       flow/scripts/top_cts_corner_hold.tcl flow/scripts/top_ports.tcl \
 	  --out $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/cts_timing.txt \
+	        $(TOP_BUILD)/cts_hold_slow.txt $(TOP_BUILD)/cts_hold_fast.txt \
 	        $(TOP_BUILD)/clock_4_cts_slow.txt $(TOP_BUILD)/clock_4_cts_fast.txt \
 	  -- sh -c "$(call top_route_script,top_cts,4_1_cts) \
 	         && $(call top_route_script,top_cts_hold,4_2_cts_hold,HOLD_MARGIN=$(TOP_HOLD_MARGIN)) \
+	         && $(call top_route_script,top_cts_corner_hold,4_3_cts_hold_slow,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	              HOLD_CORNER=WC HOLD_IN=4_2_cts_hold.odb HOLD_OUT=4_3_cts_hold_slow.odb) \
+	         && $(call top_route_script,top_cts_corner_hold,4_4_cts_hold_fast,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	              HOLD_CORNER=BC HOLD_IN=4_3_cts_hold_slow.odb HOLD_OUT=4_cts.odb) \
 	         && $(call top_clock_report,4_cts)"
 
 top-grt: top-cts
@@ -82,12 +88,13 @@ top-eco: top-route
 	$(FLOW_STAGE) $(TOP_BUILD)/eco.stamp \
 	  --in $(TOP_BUILD)/5_2_route.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_ECO_VIEW_FILES) $(TOP_ROUTE_COMMON) \
 	       flow/scripts/extract.tcl flow/scripts/top_relink.tcl flow/scripts/eco_common.tcl \
-	       flow/scripts/top_eco_setup.tcl flow/scripts/top_eco.tcl \
+	       flow/scripts/top_eco_setup.tcl flow/scripts/top_eco.tcl flow/scripts/top_ports.tcl \
 	  --out $(TOP_BUILD)/5_3_eco.odb \
 	  -- sh -c "$(call top_eco_script,extract,5_2_route_extract,EXTRACT_STAGE=5_2_route) \
 	         && $(call top_relink,top_eco_script,5_2_route,5_2_route_linked) \
 	         && $(call top_eco_script,top_eco_setup,5_3_eco_setup,HOLD_MARGIN=$(TOP_HOLD_MARGIN)) \
-	         && $(call top_eco_script,top_eco,5_3_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))"
+	         && $(call top_eco_script,top_eco,5_3_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) \
+	              ROUTE_LEF=$(abspath $(TOP_PART_VIEWS))/pdaf_part.lef)"
 
 # Stream the top alone, with the copies left empty, from the folder of the
 # DEF, since the layer file names the LEFs relative to it

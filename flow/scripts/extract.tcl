@@ -9,4 +9,10 @@ source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
 read_db [build_path $::env(EXTRACT_STAGE).odb]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [build_path $::env(EXTRACT_STAGE).spef]
+# The stage's own SPEF, or another name where a second reader must not
+# share the file with a stage that may run beside it
+if {[info exists ::env(EXTRACT_SPEF)]} {
+  write_spef [build_path $::env(EXTRACT_SPEF)]
+} else {
+  write_spef [build_path $::env(EXTRACT_STAGE).spef]
+}

@@ -187,7 +187,8 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses 
   }
   lower_bank_clock_buffers 10
 
-  repair_design -slew_margin 5
+  # The full route that follows lengthens some nets again (run part-eco-2)
+  repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]

@@ -41,8 +41,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair slew, load and fanout on the routed wires
-repair_design
+# Repair slew, load and fanout on the routed wires, with a margin: the
+# detailed route lengthens some nets, and data slew on u_min_search inputs
+# came out at up to 335.7 ps against Liberty's 320 ps after the ECO's full
+# route (run part-eco-2), from under the limit at global route
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [build_path congestion_repair_design.rpt]

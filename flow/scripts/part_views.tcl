@@ -7,9 +7,10 @@ set view [dict get {WC slow TC typ BC fast} $corner]
 set folder [expr {[info exists ::env(VIEW_FOLDER)] ? $::env(VIEW_FOLDER) : [build_path views]}]
 file mkdir $folder
 
-# Read the final database and its extracted wires. A database before
-# detailed routing can stand in with estimated wires, so that the top's
-# clock tree can start early; such views are not the signed-off ones.
+# Read the final database and its extracted wires. The routed database
+# before the ECO, with its own extracted wires, or one before detailed
+# routing with estimated wires, can stand in so that the top's clock tree
+# can start early; such views are not the signed-off ones.
 set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
 read_db [build_path $source.odb]
 read_libraries $corner
@@ -18,6 +19,8 @@ set ::pdaf_views 1
 read_sdc $::env(SDC_FILE)
 if {$source eq "6_final"} {
   read_spef [build_path 6_final.spef]
+} elseif {[info exists ::env(VIEW_SPEF)]} {
+  read_spef [build_path $::env(VIEW_SPEF)]
 } else {
   set_wire_parasitics
   estimate_parasitics -placement

@@ -46,10 +46,11 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-write_stage 4_cts.odb
+write_stage 4_2_cts_hold.odb
 
 # Report timing at both corners. Note that axil_clk's figures mix the
-# corners here; the clock report reads each corner alone.
+# corners here; the clock report reads each corner alone, and the next two
+# sessions (top_cts_corner_hold.tcl) repair hold one corner at a time.
 sta::redirect_file_begin [build_path cts_timing.txt]
 report_tns
 report_wns

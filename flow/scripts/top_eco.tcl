@@ -46,12 +46,31 @@ puts [format "At FF after the hold repair: worst hold slack %.1f ps" \
 
 legalize_changed $before
 
+# Keep the routed wires where neither session changed a cell and the top
+# was routed against the same partition LEF as the one it is now linked to
+set changed [changed_cells $routed]
+set lef_same [expr {[file exists $::env(ROUTE_LEF)]
+  && [exec sha256sum $::env(ROUTE_LEF) | cut -d { } -f1] eq
+     [exec sha256sum $::env(PARTITION_DIR)/pdaf_part.lef | cut -d { } -f1]}]
+if {[llength $changed] == 0 && $lef_same} {
+  global_route -end_incremental
+  puts "Nothing changed and the partition LEF is the routed one: the routed wires are kept"
+  check_antennas -report_file [build_path eco_antennas.log]
+  if {![design_is_routed]} {
+    error "the top has unrouted nets"
+  }
+  write_stage 5_3_eco.odb
+  report_design_area
+  report_stage_time "ECO at FF, no route needed" $start
+  return
+}
+puts "[llength $changed] cells changed; partition LEF as routed: $lef_same"
+
 # Route every net again on the kept guides. With the untouched wires kept,
 # the router's passes left 2,648 and then about 800 violations, among them
 # 334 metal spacing violations on M1 and 345 on M2 that no pass reduced
 # (run top-eco-1); the partition's ECO, routed again whole on its guides,
 # behaved as its route stage did (run part-eco-2).
-set changed [changed_cells $routed]
 puts "[llength $changed] cells added, moved or resized; wires of [destroy_wires_of $changed] nets removed"
 global_route -end_incremental -congestion_report_file [build_path congestion_eco.rpt]
 set wires 0

@@ -10,6 +10,7 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/top_ports.tcl
 set start [stage_clock]
 
 foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(PARTITION_DIR)/pdaf_part_slow.lib] {
@@ -38,44 +39,10 @@ puts [format "Routed, at SS: worst setup slack %.1f ps; %d slew and %d capacitan
 
 remove_fillers
 
-# Ports that meet logic with no buffer between: the spine's chains are
-# stitched after the ports were buffered, so scan_in[3:0] drive their first
-# flops directly (sign-off's electrical check, run signoff-top-1). Each such
-# port gets a buffer beside it.
-set port_buffers 0
-foreach port [get_ports -filter "direction == input"] {
-  if {[get_name $port] in {core_clk}} {
-    continue
-  }
-  # The top's port nets carry their ports' names
-  set net [get_nets -quiet [get_name $port]]
-  if {$net eq ""} {
-    error "no net named after the port [get_name $port]"
-  }
-  set bare 0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    # Buffers and delay cells count as buffers, as in sign-off
-    if {![regexp {^(BUF|HB[1-4]xp67)} [get_name [get_property [get_cells -of_objects $pin] liberty_cell]]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    set bterm [[ord::get_db_block] findBTerm [get_name $port]]
-    if {$bterm eq "NULL"} {
-      error "no block terminal for the port [get_name $port]"
-    }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set dbu [[ord::get_db_block] getDefUnits]
-    insert_buffer -net [get_full_name $net] -buffer_cell BUFx4_ASAP7_75t_R \
-      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
-    puts "Buffer port_buffer_$port_buffers after [get_name $port]"
-    incr port_buffers
-  }
-}
-puts "$port_buffers input ports given a buffer"
+# Ports still without a buffer, should the clock tree stage have left any
+buffer_bare_inputs port_buffer
 
-repair_design -slew_margin 5
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Hold at SS as well: the scan_in ports' paths into the axil_clk registers

@@ -34,8 +34,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair slew, load and fanout on the routed wires
-repair_design
+# Repair slew, load and fanout on the routed wires, with a margin: data
+# slew reached 0.378 ns against Liberty's 0.32 ns on 109 crossbar pins once
+# detailed routing had lengthened the nets (run signoff-top-2)
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [build_path congestion_repair_design.rpt]
