@@ -33,12 +33,18 @@ report_worst_slack -min
 puts [format "At FF before the hold repair: worst hold slack %.1f ps" \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+# Repair hold at FF only where the extracted wires show a miss, since a
+# repair makes this session route every net again
 global_route -start_incremental
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5} message]} {
-  puts "WARNING hold repair stopped: $message"
+if {[sta::worst_slack_cmd min] < 0} {
+  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5} message]} {
+    puts "WARNING hold repair stopped: $message"
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+} else {
+  puts "Nothing to repair at FF"
 }
-set_dont_use $::env(DONT_USE_CELLS)
 report_tns -min
 report_worst_slack -min
 puts [format "At FF after the hold repair: worst hold slack %.1f ps" \
@@ -49,12 +55,50 @@ legalize_changed $before
 # Keep the routed wires where neither session changed a cell and the top
 # was routed against the same partition LEF as the one it is now linked to
 set changed [changed_cells $routed]
+# The routed LEF serves if it equals the linked one line for line, except
+# that an obstruction may be larger in the routed one: the top's wires then
+# keep clear of the partition's real shapes. The partition's route stage
+# and its ECO route differ only there (0.211 to 171.959 um in y against
+# 0.256 to 171.923 um, this flow's runs of both).
+proc lef_obstructions_within {routed linked} {
+  set a [split [string trim [read_file $routed]] \n]
+  set b [split [string trim [read_file $linked]] \n]
+  if {[llength $a] != [llength $b]} {
+    return 0
+  }
+  set in_obs 0
+  foreach x $a y $b {
+    set x [string trim $x]
+    set y [string trim $y]
+    if {$x eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $x eq "END"} {
+      set in_obs 0
+    }
+    if {$x eq $y} {
+      continue
+    }
+    if {!$in_obs || ![regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $x -> ax1 ay1 ax2 ay2]
+        || ![regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $y -> bx1 by1 bx2 by2]} {
+      return 0
+    }
+    if {$bx1 < $ax1 || $by1 < $ay1 || $bx2 > $ax2 || $by2 > $ay2} {
+      return 0
+    }
+  }
+  return 1
+}
+proc read_file {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
 set lef_same [expr {[file exists $::env(ROUTE_LEF)]
-  && [exec sha256sum $::env(ROUTE_LEF) | cut -d { } -f1] eq
-     [exec sha256sum $::env(PARTITION_DIR)/pdaf_part.lef | cut -d { } -f1]}]
+  && [lef_obstructions_within $::env(ROUTE_LEF) $::env(PARTITION_DIR)/pdaf_part.lef]}]
 if {[llength $changed] == 0 && $lef_same} {
   global_route -end_incremental
-  puts "Nothing changed and the partition LEF is the routed one: the routed wires are kept"
+  puts "Nothing changed and the routed partition LEF covers the linked one: the routed wires are kept"
   check_antennas -report_file [build_path eco_antennas.log]
   if {![design_is_routed]} {
     error "the top has unrouted nets"
@@ -64,7 +108,7 @@ if {[llength $changed] == 0 && $lef_same} {
   report_stage_time "ECO at FF, no route needed" $start
   return
 }
-puts "[llength $changed] cells changed; partition LEF as routed: $lef_same"
+puts "[llength $changed] cells changed; routed partition LEF covers the linked one: $lef_same"
 
 # Route every net again on the kept guides. With the untouched wires kept,
 # the router's passes left 2,648 and then about 800 violations, among them

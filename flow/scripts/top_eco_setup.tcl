@@ -37,26 +37,42 @@ puts [format "Routed, at SS: worst setup slack %.1f ps; %d slew and %d capacitan
   [expr {[sta::worst_slack_cmd max] * 1e12}] [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count]]
 
+# Repair only what the extracted wires show, as the partition's ECO does:
+# a repair makes the second session route every net again. Hold at SS
+# counts the scan shift paths too.
+set setup_ss [sta::worst_slack_cmd max]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set hold_ss [sta::worst_slack_cmd min]
+read_sdc $::env(SDC_FILE)
+puts [format "Routed, at SS: hold %.1f ps with shift paths" [expr {$hold_ss * 1e12}]]
+
 remove_fillers
 
 # Ports still without a buffer, should the clock tree stage have left any
 buffer_bare_inputs port_buffer
 
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+if {$setup_ss >= 0 && $hold_ss >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+  puts "Nothing to repair at SS"
+} else {
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -repair_tns 100
 
-# Hold at SS as well: the scan_in ports' paths into the axil_clk registers
-# missed hold by 103 ps at SS against 41 ps at FF (run signoff-top-1), since
-# the divided clock's branch is slower there. Shift paths count too.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-report_worst_slack -min
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5} message]} {
-  puts "WARNING hold repair at SS stopped: $message"
+  # Hold at SS as well: the scan_in ports' paths into the axil_clk registers
+  # missed hold by 103 ps at SS against 41 ps at FF (run signoff-top-1), since
+  # the divided clock's branch is slower there. Shift paths count too.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  report_worst_slack -min
+  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5} message]} {
+    puts "WARNING hold repair at SS stopped: $message"
+  }
+  read_sdc $::env(SDC_FILE)
+  set_dont_use $::env(DONT_USE_CELLS)
 }
-read_sdc $::env(SDC_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
 
 report_tns
 report_worst_slack -max
