@@ -300,5 +300,35 @@ figure.
      - \-
      - not known (verdict lost)
      - figures from runs/signoff.csv only
+   * - part-route-4
+     - 311c122, flow 6ebce02
+     - partition
+     - rebuilt from synthesis to ECO, final, GDS and views
+     - +9.9 (flow's own timing)
+     - 0
+     - +4.9
+     - 0
+     - 0 after seven passes, and 0 after the ECO's five
+     - 53.2%, 61,002 cells; route 53.5 min, ECO 50.0 min
+   * - signoff-part-3
+     - 311c122, flow 6ebce02
+     - partition
+     - full sign-off
+     - +9.864
+     - \-
+     - +4.916
+     - \-
+     - 0
+     - FAIL only on three stale pending rows (ir, clocks, electrical)
+   * - signoff-part-4
+     - 311c122, flow 6ebce02
+     - partition
+     - full sign-off, stale rows removed
+     - +9.864
+     - \-
+     - +4.916
+     - \-
+     - 0
+     - SIGNOFF PASS, 27 passed
 
 Records of the runs that changed the design are in this folder.

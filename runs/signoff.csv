@@ -1,18 +1,18 @@
 name,figure,value
 pdaf_part,bench_frame_cycles,1775
 pdaf_part,bench_stream_stall_cycles,0
-pdaf_part,cell_area_um2,9097.32
+pdaf_part,cell_area_um2,9112.51
 pdaf_part,core_area_um2,29025.9
 pdaf_part,die_area_um2,29801.8
 pdaf_part,excepted_endpoints,0
 pdaf_part,exceptions,3
-pdaf_part,hold_slack_ns,0.007801
+pdaf_part,hold_slack_ns,0.004916
 pdaf_part,period_ns,1
-pdaf_part,power_mw,46.8775
-pdaf_part,setup_slack_ns,0.002395
+pdaf_part,power_mw,46.886
+pdaf_part,setup_slack_ns,0.009864
 pdaf_part,synth_cells,52065
 pdaf_part,timed_endpoints,41493
-pdaf_part,wire_length_um,333133
+pdaf_part,wire_length_um,333209
 pdaf_top,bench_frame_cycles,1775
 pdaf_top,bench_stream_stall_cycles,0
 pdaf_top,cell_area_um2,7208
