@@ -49,3 +49,12 @@ load_ff = 4
 # is already above its 1 mW, so it takes nothing.
 [power.macro_mw]
 fakeram_256x128 = 1.181
+
+# The top bench cannot see a second answer to a held history request, since
+# the spine has dropped its request by then; this bench drives the
+# partition's history ports alone (the survivor u_history.answered_tag_q
+# inverted, run signoff-part-4)
+[[extra_bench]]
+top = "pdaf_part_history_tb"
+files = ["tb/pdaf_part_history_tb.sv"]
+plusargs = ["+test=history_handshake"]
