@@ -330,5 +330,25 @@ figure.
      - \-
      - 0
      - SIGNOFF PASS, 27 passed
+   * - mutants-4
+     - 220db31
+     - partition
+     - sign-off mutants with the history bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30 of 30, 20 of 20 caught
+   * - top-route-5
+     - 311c122, flow 6ebce02 and e912df0
+     - top
+     - route stage, ECO stopped on 24 unrouted nets; final stage by hand on the route stage's database
+     - +10.2 (flow's own timing, extracted)
+     - 0
+     - +11.5 at SS, +2.9 at FF (flow's own timing)
+     - 0
+     - 0 after ten passes
+     - 41,387 cells at synthesis; route 88 min
 
 Records of the runs that changed the design are in this folder.

@@ -16,62 +16,48 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 ![Routed top (run top-route-4): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit `311c122`. The
-partition is routed with no violation, streamed to GDS and taken through a
-full sign-off run (run signoff-part-1). Its verdict is FAIL on slack, data
-and clock slew and IR drop, each listed in `signoff/pending`. The top is
-placed again around the fixed outline, clocked, and routed with no
-violation, and its final database and GDS were written from the route
-stage's database without the ECO (run top-route-4). The ECO stage on the routed
-partition did not finish, and no full sign-off run of the top has been made;
-see "What is closed and what is open" below. Sign-off is the installed
-`signoff` command, which the project needs and does not contain; only its
-SIGNOFF PASS counts as signed off.
+partition is signed off: its full sign-off run gives SIGNOFF PASS with all 27
+checks passing (run signoff-part-4, database of run part-route-4, flow of
+commit `6ebce02`). The top is routed against the routed partition and has no
+full sign-off run with a verdict yet; see "What is closed and what is open"
+below. Sign-off is the installed `signoff` command, which the project needs
+and does not contain. Only its SIGNOFF PASS counts as signed off.
 
-The partition's figures come from runs part-route-3 and signoff-part-1 (RTL of
-commit `311c122`, flow of commit `91691b3`), the top's from runs top-route-4
-and flat-timing-1 (same commits), and the bench, latency and mutant figures from commit
-`311c122`. The sign-off run of the partition judged the routed database of
-the route stage, filled and streamed without the ECO.
-
-**Since then (runs in `runs/`, commits up to `2cb7739`):** the partition's
-ECO routed every net again with no violation (run part-eco-2: setup +2.5 ps,
-hold +7.8 ps by the flow's own timing) and its second full sign-off run
-finished (signoff-part-2: setup +2.4 ps, hold +7.8 ps recorded in
-`runs/signoff.csv`; the verdict and the other checks' results were lost with
-the machine's build folder). The top's first finished full sign-off run
-(signoff-top-2, without the top's ECO) failed electrical, slack, lvs and
-routing, each in `signoff/pending`; its drc and ir results are not known.
-The top's ECO (run top-eco-1) repaired hold, slew and port buffers but its
-incremental route did not converge, and is to route every net again. The
-build folder was lost with the machine; a rebuild was started and is not
-finished. CI (`.ci/run`) passed on commit `48efbc8` in 41 minutes.
+The partition's figures come from runs part-route-4 and signoff-part-4 (RTL
+of commit `311c122`, flow of commit `6ebce02`). The top's come from run
+top-route-5 (same commits and `e912df0`), and flat timing from run
+flat-timing-1, which judged older layouts. The bench, latency and mutant
+figures of the partition from commit `220db31` (run mutants-4), and the
+latency figures from commit `311c122`. The build folder was lost twice with the
+machine, and every database was rebuilt from committed files in this
+session's runs.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup -6.65 ps on 9 of 20,387 endpoints (input port paths with hold cells); flat across the hierarchy: -150.8 ps on 10 `scan_in` paths, the farthest-bank path +320.7 ps at its worst stage | `signoff-part-1`, `flat-timing-1` |
-| Hold, FF corner, with extracted parasitics | no negative slack | partition: +1.9 ps in both modes; flat: -59.2 ps on 563 endpoints (`scan_in` paths, and -23.1 ps on partition read data into the crossbar) | `signoff-part-1`, `flat-timing-1` |
-| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 38.4 ps (sign-off's limit 50 ps, passes) | `signoff-part-1` |
-| Clock slew | 60 ps | partition: 74.0 ps at TT on 5 pins of one leaf (miss) | `signoff-part-1` |
-| Data slew | 0.32 ns | partition: 0.369 ns on 115 pins at SS (miss) | `signoff-part-1` |
-| Routing violations, DRC, LVS | none | partition: 0, 0 and clean; top: 0 router violations after nine iterations; DRC and LVS not run | `part-route-3`, `signoff-part-1`, `top-route-4` |
+| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +9.86 ps in func, +3,159.9 ps in shift; flat across the hierarchy (older layouts): -150.8 ps on 10 `scan_in` paths, the farthest-bank path +320.7 ps at its worst stage | `signoff-part-4`, `flat-timing-1` |
+| Hold, FF corner, with extracted parasitics | no negative slack | partition: +4.92 ps in both modes; flat (older layouts): -59.2 ps on 563 endpoints (`scan_in` paths, and -23.1 ps on partition read data into the crossbar) | `signoff-part-4`, `flat-timing-1` |
+| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 29.4 ps at SS, 20.4 ps at TT, 14.6 ps at FF (sign-off's limit 50 ps) | `signoff-part-4` |
+| Clock slew | 60 ps | partition: 44.5 ps at TT | `signoff-part-4` |
+| Data slew | 0.32 ns | partition: 0.291 ns at SS | `signoff-part-4` |
+| Routing violations, DRC, LVS | none | partition: 0, 0 on 65 of 324 windows, clean; top: 0 router violations, DRC and LVS not yet judged | `signoff-part-4`, `top-route-5` |
 | Read latency, lane to bank | 15 cycles or fewer, one count for all 64 | 12 cycles in all 64 entries, writer idle and running | `make latency` |
 | Row completion after its last line pair | 2,048 cycles | 1,517 cycles | `make latency` |
 | Frame loop, last beat to lens target | 4,096 cycles | 1,775 cycles (`bench_frame_cycles`) | bench `workload` |
 | Stream stalls at full rate | 0 | 0 (`bench_stream_stall_cycles`) | bench `workload` |
-| Partition outline and utilization | 54% | 172.632 um square (fixed), 53.2% routed (sign-off counts 53.6%) | `make utilization`, `part-route-3` |
+| Partition outline and utilization | 54% | 172.632 um square (fixed), 53.2% routed (sign-off counts 53.6%) | `make utilization`, `part-route-4` |
 | Die and notch | plan | 405.258 x 351.384 um, notch 30.000 x 60.210 um | `make utilization` |
 | North-south channel | 10 um at most | 6.120 um | `make utilization` |
-| SLVT share of cells | 35% at each level | partition 10.9% routed; spine 14.1% after global route | `make slvt-share` |
-| Cells, partition | 48,000 ceiling | 52,065 at synthesis (miss) | `part-route-3` |
-| Cells, spine | 32,000 ceiling | 41,387 at synthesis (miss) | `top-route-4` |
+| SLVT share of cells | 35% at each level | partition 10.9% routed; spine 16.2% placed | `make slvt-share`, `part-route-4`, `top-route-5` |
+| Cells, partition | 48,000 ceiling | 52,065 at synthesis (miss) | `part-route-4` |
+| Cells, spine | 32,000 ceiling | 41,387 at synthesis (miss) | `top-route-5` |
 | Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow (earlier placement) | `top-route-2` |
-| Static IR drop | 0.5% partition, 2.5% top | partition VSS 0.511% (miss), VDD within; top not run | `signoff-part-1` |
-| Power on the workload | \- | partition 46.9 mW | `signoff-part-1` |
-| Mutants caught | 85% of 30, 70% of 20 control | top 27 of 30 and 19 of 20; partition 100% and 95% | `mutants-3`, `signoff-part-1` |
+| Static IR drop | 0.5% partition, 2.5% top | partition VSS 0.472%, VDD 0.469%; top not yet judged | `signoff-part-4` |
+| Power on the workload | \- | partition 46.9 mW | `signoff-part-4` |
+| Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20 with the history bench (95% control by the top bench alone); top 27 of 30 and 19 of 20 | `mutants-4`, `mutants-3` |
 | Coverage | 90% lines and branches | top 97.0% lines, 96.1% branches; partition 99.1% and 99.0% | sign-off `coverage`, in CI |
-| Scan chains flushed | every chain, both levels | partition 4 of 4 on the routed database; top 20 of 20 on an earlier placed database | `make scan-flush`, `part-route-3`, `scan-flush-1` |
+| Scan chains flushed | every chain, both levels | partition 4 of 4 on the routed database of run part-route-4; top 20 of 20 on an earlier placed database | `make scan-flush`, `scan-flush-1` |
 
 ## Building and testing
 
@@ -127,41 +113,35 @@ changes.
 
 Closed: the specification and interface, the reference model, the full RTL at
 both levels, frozen at `311c122`, the top-level bench (eight runs, all passing
-on the RTL at both levels), the latency table, mutants and coverage in CI, the
-constraints with the partition's port budgets, scan stitching and the scan
-flush at both levels, the partition's fixed outline (172.632 um, 53.2% routed),
-its detailed route without violation and its GDS, and the partition's first
-full sign-off run, in which routing, DRC, LVS, equivalence, the RTL match,
-gate-level simulation, power and the port-register skew pass. The top is
-placed around the fixed outline and routed without violation, and its GDS is
-assembled with the four copies.
+on the RTL at both levels) and the partition's history handshake bench, the
+latency table, mutants and coverage in CI, the constraints with the
+partition's port budgets, scan stitching and the scan flush at both levels,
+the partition's fixed outline (172.632 um, 53.2% routed), and the partition
+itself: routed, streamed to GDS and signed off with SIGNOFF PASS (run
+signoff-part-4). The top is placed around the fixed outline, clocked against
+the routed partition with hold repaired one corner at a time, routed without
+violation (run top-route-5), and its GDS is assembled with the four copies.
 
 Open:
 
-- The top was routed with no violation (run top-route-4), but its ECO stage
-  was not run and no full sign-off run of the top was made, so its DRC, LVS,
-  timing and IR drop are not judged by sign-off. Its final database and GDS
-  come from the route stage's database, through the final stage's scripts.
-  Its clock tree was balanced to the partition's views from global routing:
-  against the routed partition's views the partitions' registers sit 59 ps
-  before the spine's mean at SS, so the top must be clocked again.
-- Flat timing across the hierarchy (run flat-timing-1, in `signoff/pending`):
-  setup -150.8 ps and hold -59.2 ps, most of it on `scan_in` port paths that
-  the top's ECO is to repair, and -23.1 ps hold on the partitions' read data
-  into the crossbar, from the 59 ps clock offset above.
-- `make signoff` has not been run through from a clean checkout. Its
-  rebuild of both levels takes more than five hours on this machine, judged
-  from the stage times of runs part-route-3 and top-route-4.
-- The partition's ECO stage: its first start extracted the wires in the
-  session that then routed, which breaks the routed wires (now fixed by
-  extracting in a session of its own); on the second start the router's
-  first iteration left 2,412 violations after 113 new cells and its second
-  iteration stalled, so it was stopped (run part-route-3). The partition
-  sign-off therefore judged the route stage's database.
-- Partition sign-off misses (run signoff-part-1, each in `signoff/pending`):
-  setup -6.65 ps on 9 input port paths, data slew 0.369 ns against 0.32 ns
-  on 115 pins, clock slew 74 ps against 60 ps on one leaf, and VSS drop
-  0.511% against 0.5%.
+- The top's ECO (run top-route-5) repaired 61 data slew misses on crossbar
+  pins, routed every net again without violation and then stopped, since 24
+  new nets had no guides and stayed unrouted. The ECO now runs a full global
+  route after removing the wires and checks that every net has guides (the
+  global route was tried, the detailed route was not). The top's database
+  and GDS in this session come from the route stage without the ECO, taken
+  through the final stage's commands by hand.
+- The top has no full sign-off run with a verdict on its current layout.
+  Run signoff-top-3 judged the route stage's database without DRC, gate
+  simulation, equivalence, the RTL match, the bench, coverage and mutants,
+  for want of time; its failures are in `signoff/pending`.
+- Flat timing across the hierarchy (run flat-timing-1, in `signoff/pending`)
+  judged the older layouts of runs part-route-3 and top-route-4. It has not
+  been run on the layouts of this session.
+- `make signoff` has not been run through from a clean checkout. This
+  session's stage times, with nothing else routing, give about 2 hours for
+  the partition and 3.5 hours for the top (route 88 minutes, ECO route 79),
+  plus sign-off.
 - Cell counts above the specification's ceilings at both levels, listed in
   `signoff/pending`.
 - A history bank counts 2.819 mW in power and IR drop against the
@@ -171,3 +151,6 @@ Open:
 - A mutant caught by the `resets` run (a lane carry not cleared at reset)
   depends on the reset landing in one window; a change of lane timing by more
   than about eight cycles could let it survive while the test still passes.
+- The history handshake bench counts for sign-off's mutant and coverage
+  checks but not at a release, where the top bench alone binds (95% of the
+  control mutants).
