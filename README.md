@@ -57,7 +57,7 @@ session's runs.
 | Power on the workload | \- | partition 46.9 mW | `signoff-part-4` |
 | Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20 with the history bench (95% control by the top bench alone); top 27 of 30 and 19 of 20 | `mutants-4`, `mutants-3` |
 | Coverage | 90% lines and branches | top 97.0% lines, 96.1% branches; partition 99.1% and 99.0% | sign-off `coverage`, in CI |
-| Scan chains flushed | every chain, both levels | partition 4 of 4 on the routed database of run part-route-4; top 20 of 20 on an earlier placed database | `make scan-flush`, `scan-flush-1` |
+| Scan chains flushed | every chain, both levels | partition 4 of 4 on the routed database of run part-route-4; top 20 of 20 on the routed database of run top-route-5, without the ECO | `make scan-flush` |
 
 ## Building and testing
 
