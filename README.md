@@ -19,16 +19,18 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 partition is signed off: its full sign-off run gives SIGNOFF PASS with all 27
 checks passing (run signoff-part-4, database of run part-route-4, flow of
 commit `6ebce02`). The top is routed against the routed partition and has no
-full sign-off run with a verdict yet; see "What is closed and what is open"
+full sign-off run yet. A partial run on its route stage's database (run
+signoff-top-3, without DRC and the function checks) passes slack and clocks
+and fails data slew, routing, LVS and IR drop; see "What is closed and what is open"
 below. Sign-off is the installed `signoff` command, which the project needs
 and does not contain. Only its SIGNOFF PASS counts as signed off.
 
 The partition's figures come from runs part-route-4 and signoff-part-4 (RTL
-of commit `311c122`, flow of commit `6ebce02`). The top's come from run
-top-route-5 (same commits and `e912df0`), and flat timing from run
-flat-timing-1, which judged older layouts. The bench, latency and mutant
-figures of the partition from commit `220db31` (run mutants-4), and the
-latency figures from commit `311c122`. The build folder was lost twice with the
+of commit `311c122`, flow of commit `6ebce02`). The top's come from runs
+top-route-5 and signoff-top-3 (same commits and `e912df0`), and flat timing from run
+flat-timing-1, which judged older layouts. The partition's bench and mutant
+figures come from commit `220db31` (run mutants-4), and the latency figures
+from commit `311c122`. The build folder was lost twice with the
 machine, and every database was rebuilt from committed files in this
 session's runs.
 
@@ -36,12 +38,12 @@ session's runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +9.86 ps in func, +3,159.9 ps in shift; flat across the hierarchy (older layouts): -150.8 ps on 10 `scan_in` paths, the farthest-bank path +320.7 ps at its worst stage | `signoff-part-4`, `flat-timing-1` |
-| Hold, FF corner, with extracted parasitics | no negative slack | partition: +4.92 ps in both modes; flat (older layouts): -59.2 ps on 563 endpoints (`scan_in` paths, and -23.1 ps on partition read data into the crossbar) | `signoff-part-4`, `flat-timing-1` |
-| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 29.4 ps at SS, 20.4 ps at TT, 14.6 ps at FF (sign-off's limit 50 ps) | `signoff-part-4` |
-| Clock slew | 60 ps | partition: 44.5 ps at TT | `signoff-part-4` |
-| Data slew | 0.32 ns | partition: 0.291 ns at SS | `signoff-part-4` |
-| Routing violations, DRC, LVS | none | partition: 0, 0 on 65 of 324 windows, clean; top: 0 router violations, DRC and LVS not yet judged | `signoff-part-4`, `top-route-5` |
+| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +9.86 ps in func, +3,159.9 ps in shift; top alone: +10.2 ps (route stage's database, partial run); flat across the hierarchy (older layouts): -150.8 ps on 10 `scan_in` paths, the farthest-bank path +320.7 ps at its worst stage | `signoff-part-4`, `signoff-top-3`, `flat-timing-1` |
+| Hold, FF corner, with extracted parasitics | no negative slack | partition: +4.92 ps in both modes; top alone: +2.9 ps; flat (older layouts): -59.2 ps on 563 endpoints (`scan_in` paths, and -23.1 ps on partition read data into the crossbar) | `signoff-part-4`, `signoff-top-3`, `flat-timing-1` |
+| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 29.4 ps at SS, 20.4 ps at TT, 14.6 ps at FF (sign-off's limit 50 ps); top within 18.8 ps | `signoff-part-4`, `signoff-top-3` |
+| Clock slew | 60 ps | partition: 44.5 ps at TT; top 47.5 ps | `signoff-part-4`, `signoff-top-3` |
+| Data slew | 0.32 ns | partition: 0.291 ns at SS; top 0.357 ns on 61 crossbar pins at SS without the ECO (miss) | `signoff-part-4`, `signoff-top-3` |
+| Routing violations, DRC, LVS | none | partition: 0, 0 on 65 of 324 windows, clean; top: 0 at the router, 58 at sign-off at the copies' inner corners, DRC not run, 2 shorts (miss) | `signoff-part-4`, `signoff-top-3` |
 | Read latency, lane to bank | 15 cycles or fewer, one count for all 64 | 12 cycles in all 64 entries, writer idle and running | `make latency` |
 | Row completion after its last line pair | 2,048 cycles | 1,517 cycles | `make latency` |
 | Frame loop, last beat to lens target | 4,096 cycles | 1,775 cycles (`bench_frame_cycles`) | bench `workload` |
@@ -53,8 +55,8 @@ session's runs.
 | Cells, partition | 48,000 ceiling | 52,065 at synthesis (miss) | `part-route-4` |
 | Cells, spine | 32,000 ceiling | 41,387 at synthesis (miss) | `top-route-5` |
 | Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow (earlier placement) | `top-route-2` |
-| Static IR drop | 0.5% partition, 2.5% top | partition VSS 0.472%, VDD 0.469%; top not yet judged | `signoff-part-4` |
-| Power on the workload | \- | partition 46.9 mW | `signoff-part-4` |
+| Static IR drop | 0.5% partition, 2.5% top | partition VSS 0.472%, VDD 0.469%; top VSS 2.93%, VDD 2.80% (miss) | `signoff-part-4`, `signoff-top-3` |
+| Power on the workload | \- | partition 46.9 mW; top 202.9 mW | `signoff-part-4`, `signoff-top-3` |
 | Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20 with the history bench (95% control by the top bench alone); top 27 of 30 and 19 of 20 | `mutants-4`, `mutants-3` |
 | Coverage | 90% lines and branches | top 97.0% lines, 96.1% branches; partition 99.1% and 99.0% | sign-off `coverage`, in CI |
 | Scan chains flushed | every chain, both levels | partition 4 of 4 on the routed database of run part-route-4; top 20 of 20 on the routed database of run top-route-5, without the ECO | `make scan-flush` |
@@ -131,10 +133,15 @@ Open:
   global route was tried, the detailed route was not). The top's database
   and GDS in this session come from the route stage without the ECO, taken
   through the final stage's commands by hand.
-- The top has no full sign-off run with a verdict on its current layout.
-  Run signoff-top-3 judged the route stage's database without DRC, gate
+- The top has no full sign-off run on its current layout. Run
+  signoff-top-3 judged the route stage's database without DRC, gate
   simulation, equivalence, the RTL match, the bench, coverage and mutants,
-  for want of time; its failures are in `signoff/pending`.
+  for want of time. Slack, clocks, grid, power and the rest of what it ran
+  pass. It fails data slew (0.357 ns on 61 crossbar pins, which the ECO
+  repairs), routing and LVS (58 violations and 2 shorts of top wires against
+  the copies' shapes at their inner corners, cause not yet found), and IR
+  drop (VSS 2.93% and VDD 2.80% against 2.5%, peaks inside two copies).
+  Each is in `signoff/pending`.
 - Flat timing across the hierarchy (run flat-timing-1, in `signoff/pending`)
   judged the older layouts of runs part-route-3 and top-route-4. It has not
   been run on the layouts of this session.
