@@ -350,5 +350,25 @@ figure.
      - 0
      - 0 after ten passes
      - 41,387 cells at synthesis; route 88 min
+   * - signoff-top-3
+     - 311c122, flow e912df0
+     - top
+     - partial sign-off (no DRC, no function checks) of the route stage's database
+     - +10.2
+     - \-
+     - +2.9 at FF
+     - \-
+     - not run; 58 routing violations, 2 shorts
+     - fail: slew, routing, lvs, ir
+   * - flat-timing-2
+     - 311c122, flow e912df0
+     - both
+     - flat timing on the layouts of signoff-top-3 and signoff-part-4
+     - -85.4
+     - -492.3
+     - -1.5
+     - \-
+     - \-
+     - farthest-bank path +298.4 setup, +4.2 hold
 
 Records of the runs that changed the design are in this folder.

@@ -28,7 +28,7 @@ and does not contain. Only its SIGNOFF PASS counts as signed off.
 The partition's figures come from runs part-route-4 and signoff-part-4 (RTL
 of commit `311c122`, flow of commit `6ebce02`). The top's come from runs
 top-route-5 and signoff-top-3 (same commits and `e912df0`), and flat timing from run
-flat-timing-1, which judged older layouts. The partition's bench and mutant
+flat-timing-2 on the top's route stage database without the ECO. The partition's bench and mutant
 figures come from commit `220db31` (run mutants-4), and the latency figures
 from commit `311c122`. The build folder was lost twice with the
 machine, and every database was rebuilt from committed files in this
@@ -38,8 +38,8 @@ session's runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +9.86 ps in func, +3,159.9 ps in shift; top alone: +10.2 ps (route stage's database, partial run); flat across the hierarchy (older layouts): -150.8 ps on 10 `scan_in` paths, the farthest-bank path +320.7 ps at its worst stage | `signoff-part-4`, `signoff-top-3`, `flat-timing-1` |
-| Hold, FF corner, with extracted parasitics | no negative slack | partition: +4.92 ps in both modes; top alone: +2.9 ps; flat (older layouts): -59.2 ps on 563 endpoints (`scan_in` paths, and -23.1 ps on partition read data into the crossbar) | `signoff-part-4`, `signoff-top-3`, `flat-timing-1` |
+| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +9.86 ps in func, +3,159.9 ps in shift; top alone: +10.2 ps (route stage's database, partial run); flat across the hierarchy: -85.4 ps on 13 `scan_in` paths into the copies' scan inputs, the farthest-bank path +298.4 ps at its worst stage | `signoff-part-4`, `signoff-top-3`, `flat-timing-2` |
+| Hold, FF corner, with extracted parasitics | no negative slack | partition: +4.92 ps in both modes; top alone: +2.9 ps; flat: -1.5 ps on 1 endpoint (partition read data into the crossbar), the farthest-bank path +4.2 ps | `signoff-part-4`, `signoff-top-3`, `flat-timing-2` |
 | Port registers at the mean clock arrival | 5% or 30 ps | partition: within 29.4 ps at SS, 20.4 ps at TT, 14.6 ps at FF (sign-off's limit 50 ps); top within 18.8 ps | `signoff-part-4`, `signoff-top-3` |
 | Clock slew | 60 ps | partition: 44.5 ps at TT; top 47.5 ps | `signoff-part-4`, `signoff-top-3` |
 | Data slew | 0.32 ns | partition: 0.291 ns at SS; top 0.357 ns on 61 crossbar pins at SS without the ECO (miss) | `signoff-part-4`, `signoff-top-3` |
@@ -142,9 +142,10 @@ Open:
   the copies' shapes at their inner corners, cause not yet found), and IR
   drop (VSS 2.93% and VDD 2.80% against 2.5%, peaks inside two copies).
   Each is in `signoff/pending`.
-- Flat timing across the hierarchy (run flat-timing-1, in `signoff/pending`)
-  judged the older layouts of runs part-route-3 and top-route-4. It has not
-  been run on the layouts of this session.
+- Flat timing across the hierarchy (run flat-timing-2, in `signoff/pending`):
+  setup -85.4 ps on 13 `scan_in` paths into the copies' scan inputs in the
+  functional mode, and hold -1.5 ps on one partition read data path into the
+  crossbar, on the top's database without the ECO.
 - `make signoff` has not been run through from a clean checkout. This
   session's stage times, with nothing else routing, give about 2 hours for
   the partition and 3.5 hours for the top (route 88 minutes, ECO route 79),
