@@ -32,7 +32,9 @@ flat-timing-2 on the top's route stage database without the ECO. The partition's
 figures come from commit `220db31` (run mutants-4), and the latency figures
 from commit `311c122`. The build folder was lost twice with the
 machine, and every database was rebuilt from committed files in this
-session's runs.
+session's runs. A dry run of CI (`.ci/run` in a clean clone with an
+empty HOME) passed all 16 steps on commit `aaa6b7f` in 28 minutes. The
+commits after it change only run records, the README and `signoff/pending`.
 
 ## Targets and results
 
