@@ -55,11 +55,12 @@ top-cts: top-place
 	$(FLOW_STAGE) $(TOP_BUILD)/cts.stamp \
 	  --in $(TOP_BUILD)/3_place.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_ROUTE_COMMON) \
 	       flow/scripts/top_cts.tcl flow/scripts/top_cts_hold.tcl flow/scripts/top_clock_report.tcl \
-	       flow/scripts/top_cts_corner_hold.tcl flow/scripts/top_ports.tcl \
+	       flow/scripts/top_cts_corner_hold.tcl flow/scripts/top_ports.tcl flow/scripts/top_relink.tcl \
 	  --out $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/cts_timing.txt \
 	        $(TOP_BUILD)/cts_hold_slow.txt $(TOP_BUILD)/cts_hold_fast.txt \
 	        $(TOP_BUILD)/clock_4_cts_slow.txt $(TOP_BUILD)/clock_4_cts_fast.txt \
-	  -- sh -c "$(call top_route_script,top_cts,4_1_cts) \
+	  -- sh -c "$(call top_relink,top_route_script,3_place,3_place_linked) \
+	         && $(call top_route_script,top_cts,4_1_cts) \
 	         && $(call top_route_script,top_cts_hold,4_2_cts_hold,HOLD_MARGIN=$(TOP_HOLD_MARGIN)) \
 	         && $(call top_route_script,top_cts_corner_hold,4_3_cts_hold_slow,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	              HOLD_CORNER=WC HOLD_IN=4_2_cts_hold.odb HOLD_OUT=4_3_cts_hold_slow.odb) \

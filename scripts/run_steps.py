@@ -24,6 +24,10 @@ STEPS = {
                        " test $? -eq 1 && grep -q '^FAIL M7' build/ci/centre_line_bad.txt",
     "scan-flush": "make scan-flush-part SCAN_FLUSH_PART_ODB=build/flow/pdaf_part/3_scan.odb",
     "measure-bad": "make check-measure-bad",
+    "power-sources-bad": "mkdir -p build/ci && python3 flow/power_sources.py --check"
+                         " --build tests/cases/power_sources_bad/power_sources.toml"
+                         " --config tests/cases/power_sources_bad/pdaf_top.toml > build/ci/power_sources_bad.txt;"
+                         " test $? -eq 1 && grep -q '^FAIL VDD' build/ci/power_sources_bad.txt",
     "part-early": "signoff run signoff/pdaf_part.toml --early build/flow/pdaf_part/3_scan.odb",
     "top-synth": "make top-synth",
     "top-early": "signoff run signoff/pdaf_top.toml --early build/flow/pdaf_top/1_synth.v",
@@ -34,6 +38,7 @@ STEPS = {
 SIGNOFF_STEPS = {
     "part-build": "make part-views",
     "top-build": "make top-gds",
+    "power-sources": "python3 flow/power_sources.py --check",
     "part-signoff": "signoff run signoff/pdaf_part.toml",
     "top-signoff": "signoff run signoff/pdaf_top.toml -D part_views=build/flow/pdaf_part/views",
     "scan-flush": "make scan-flush",

@@ -54,6 +54,8 @@ export PIN_LAYERS        = M5 M7
 export POWER_PIN_LAYER = M9
 export BUMP_PITCH      = 50
 export BUMP_PAD        = 16
+# Spacing of the feed points along each M9 strap under a bump pad, in um
+export FEED_STEP       = 2.0
 
 # Routing; partitions are crossed on M7 alone
 export MIN_ROUTING_LAYER = M2

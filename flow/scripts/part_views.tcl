@@ -32,6 +32,34 @@ unset_timing_derate
 # Keep the clock tree paths: the top's tree allows for them
 set model [file join $folder pdaf_part_$view.lib]
 write_timing_model -library_name pdaf_part_$view -cell_name $::env(DESIGN_NAME) $model.partial
+
+# Give each input pin the cells' slew limit. The model's arcs are
+# characterised with sharp edges at the pins, and without a limit the top
+# left a 343 ps edge at SS on a copy's scan input, where two hold cells
+# behind the pin then took 100 ps more than the model allows for: flat
+# timing missed setup by 85 ps on 13 such paths (run flat-timing-2).
+set in [open $model.partial]
+set text [read $in]
+close $in
+# The cells' Liberty limit, 320 ps at every corner
+set input_slew_ps 320
+set count 0
+set lines {}
+foreach line [split $text \n] {
+  lappend lines $line
+  if {[string trim $line] eq "direction : input;"} {
+    regexp {^(\s*)} $line -> indent
+    lappend lines "${indent}max_transition : $input_slew_ps;"
+    incr count
+  }
+}
+set out [open $model.partial w]
+puts -nonewline $out [join $lines \n]
+close $out
+puts "Input pins given max_transition $input_slew_ps ps: $count"
+if {$count == 0} {
+  error "no input pin found in $model.partial"
+}
 file rename -force $model.partial $model
 puts "Wrote $model"
 

@@ -11,7 +11,14 @@ define_corners slow
 foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(PARTITION_DIR)/pdaf_part_slow.lib] {
   read_liberty -corner slow $lib
 }
-read_db [build_path 3_place.odb]
+# The placed database, linked to the partition LEF of the views in use. The
+# floorplan's LEF, from the partition's placement, leaves the strip between
+# the partition's core and its outline open (y 0 to 1.057 um), where the
+# routed partition has wires: the top's router used it, and sign-off found
+# 58 shorts and spacing misses at the copies' inner corners and 2 LVS shorts
+# (run signoff-top-3). From the tree on, every stage sees the routed
+# partition's obstructions.
+read_db [build_path 3_place_linked.odb]
 read_sdc $::env(SDC_FILE)
 set_wire_parasitics
 set_dont_use $::env(DONT_USE_CELLS)

@@ -34,10 +34,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair slew, load and fanout on the routed wires, with a margin: data
+# Repair slew, load and fanout on the routed wires, with a margin. Data
 # slew reached 0.378 ns against Liberty's 0.32 ns on 109 crossbar pins once
-# detailed routing had lengthened the nets (run signoff-top-2)
-repair_design -slew_margin 20 -cap_margin 10
+# detailed routing had lengthened the nets (run signoff-top-2), and with a
+# margin of 20% still 0.357 ns on 61 (run signoff-top-3), which the ECO
+# then repaired at the cost of routing every net again. On those 61 pins the
+# extracted slew was 1.10 to 1.63 times the global route's estimate (run
+# top-route-5's databases), so the margin leaves room for 1.65.
+repair_design -slew_margin 40 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [build_path congestion_repair_design.rpt]

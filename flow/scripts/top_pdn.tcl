@@ -17,8 +17,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+# M8 and M9 carry power alone: straps of 1.8 um (the deck's widest is 2 um)
+# with 1.2 um between the rails, so that each rail covers 30% of both
+# layers. At 1.6 um every 10 um (16%) the top dropped 2.93% on VSS against
+# its share of 2.5%, worst at the copies' supply pins (run signoff-top-3).
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -36,9 +40,11 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
-# List the bump feed points: for each bump, the M9 straps of its rail
-# under its pad. VDD bumps sit a quarter pitch in from the die's lower
-# left corner and VSS bumps three quarters, once in every pitch square.
+# List the bump feed points: for each bump, points along the M9 straps of
+# its rail under its pad, one every FEED_STEP um of the strap's length
+# under the pad, since the pad joins the strap over that whole length. VDD
+# bumps sit a quarter pitch in from the die's lower left corner and VSS
+# bumps three quarters, once in every pitch square.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -70,8 +76,17 @@ foreach {net_name offset} [list VDD 0.25 VSS 0.75] {
       foreach strap [dict get $straps $net_name] {
         lassign $strap center width low high
         set margin [expr {$width / 2.0 / $dbu}]
-        if {abs($center - $x) <= $half_pad - $margin && $y >= $low && $y <= $high} {
-          lappend points [format {["%s", %.3f, %.3f]} $::env(POWER_PIN_LAYER) $center $y]
+        if {abs($center - $x) > $half_pad - $margin} {
+          continue
+        }
+        # Points from one strap width inside the pad's lower edge to its
+        # upper edge, each on the strap
+        set edge [expr {$half_pad - $margin}]
+        for {set along [expr {-$edge}]} {$along <= $edge + 1e-6} {set along [expr {$along + $::env(FEED_STEP)}]} {
+          set point_y [expr {$y + $along}]
+          if {$point_y >= $low && $point_y <= $high} {
+            lappend points [format {["%s", %.3f, %.3f]} $::env(POWER_PIN_LAYER) $center $point_y]
+          }
         }
       }
     }
