@@ -370,5 +370,15 @@ figure.
      - \-
      - \-
      - farthest-bank path +298.4 setup, +4.2 hold
+   * - signoff-top-4
+     - 311c122, flow e912df0
+     - top
+     - first full sign-off, on the database of signoff-top-3
+     - +10.2
+     - \-
+     - +2.9 at FF
+     - \-
+     - 0 on 296 of 1,476 windows; 58 routing violations, 2 shorts
+     - open: slew, routing, lvs, ir; 25 checks pass
 
 Records of the runs that changed the design are in this folder.
