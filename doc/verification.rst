@@ -151,3 +151,35 @@ The sum of a line is the 32-bit sum of its 2,048 samples, left and right.
      - 0x4B0C4B52455B48F247C742F14A9946D5
    * - ``tdata`` of line 127, beat 255
      - 0x4BD6412C4CC048E84B5944834AAE4FF6
+
+Register probe
+--------------
+
+Three mutants of the top's sign-off draw survive the top-level bench (run
+signoff-top-4), because none changes a port in any run: the condition of
+``min_search``'s result load inverted for ``res_void_q`` (survivor 6), bit 1
+of the reset value of the line writer's ``row_frame_q`` (survivor 33), and
+``sums_void_q`` of one lane inverted (survivor 104, control draw). Sign-off's
+bench rules keep a bench from reaching inside ``dut``, so the answer is a
+test of the project's own, ``tests/probe/run.sh``, which runs in CI and does
+not count in sign-off's mutant check.
+
+It runs the top-level bench's ``lines`` run unchanged and checks, on every
+falling edge, by hierarchical reference:
+
+- ``min_search`` in each copy: the result registers load only on an edge with
+  ``start`` high, each with the picked lane's value, and hold otherwise;
+- each lane's window snapshot: it loads only with ``last_diff_q``, its point,
+  slot and void flag are those that the lane's inputs gave with the window's
+  last step, and it holds between loads (the sums are checked for holding
+  only, not for value);
+- the line writer's registers with a reset value hold it from reset until the
+  first step.
+
+Each check fails if it saw no event. ``run.sh --bad`` builds a scratch copy
+of the RTL with survivor 33 applied and must see the bench fail; CI runs both.
+Scratch copies with survivor 6 and with one lane's ``sums_void_q`` output
+inverted also failed it. That second copy is not sign-off's survivor 104,
+since the top-level bench catches it too (the ``resets``, ``history`` and
+``abandon`` runs): survivor 104's exact change in sign-off's netlist was not
+rebuilt, so whether the probe catches it is not known.

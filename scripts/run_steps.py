@@ -12,6 +12,8 @@ STEPS = {
     "top-bench": "signoff run signoff/pdaf_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-bench",
     "latency": "bash tests/latency/run.sh",
     "fourstate": "bash tests/fourstate/run.sh",
+    "probe": "bash tests/probe/run.sh",
+    "probe-bad": "bash tests/probe/run.sh --bad",
     "part-gpl": "make part-gpl-check",
     "part-scan": "make part-scan",
     "floorplan": "python3 flow/check_floorplan.py --odb build/flow/pdaf_part/3_scan.odb"
