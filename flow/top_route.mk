@@ -89,11 +89,12 @@ top-eco: top-route
 	$(FLOW_STAGE) $(TOP_BUILD)/eco.stamp \
 	  --in $(TOP_BUILD)/5_2_route.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_ECO_VIEW_FILES) $(TOP_ROUTE_COMMON) \
 	       flow/scripts/extract.tcl flow/scripts/top_relink.tcl flow/scripts/eco_common.tcl \
-	       flow/scripts/top_eco_setup.tcl flow/scripts/top_eco.tcl flow/scripts/top_ports.tcl \
+	       flow/scripts/top_eco_setup.tcl flow/scripts/top_eco_swaps.tcl flow/scripts/top_eco.tcl flow/scripts/top_ports.tcl \
 	  --out $(TOP_BUILD)/5_3_eco.odb \
 	  -- sh -c "$(call top_eco_script,extract,5_2_route_extract,EXTRACT_STAGE=5_2_route) \
 	         && $(call top_relink,top_eco_script,5_2_route,5_2_route_linked) \
 	         && $(call top_eco_script,top_eco_setup,5_3_eco_setup,HOLD_MARGIN=$(TOP_HOLD_MARGIN)) \
+	         && $(call top_eco_script,top_eco_swaps,5_3_eco_swaps) \
 	         && $(call top_eco_script,top_eco,5_3_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) \
 	              ROUTE_LEF=$(abspath $(TOP_PART_VIEWS))/pdaf_part.lef)"
 

@@ -31,14 +31,58 @@ proc read_places {path} {
   return $places
 }
 
-# Cells that are new, or whose place or master differ from before
-proc changed_cells {before} {
-  set changed {}
-  dict for {name place} [instance_places] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
-      lappend changed $name
+# A master's pins as a sorted list of name, layer and box
+proc master_pins {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend pins [list [$mterm getName] [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
+  return [lsort $pins]
+}
+
+# Whether a cell keeps its wires: the same place, and the same master or a
+# twin of it with the same outline and the same pins, such as ASAP7's R, L
+# and SL flavours of one cell, which differ in their implants alone
+proc place_kept {old new} {
+  if {$old eq $new} {
+    return 1
+  }
+  if {[lrange $old 0 1] ne [lrange $new 0 1]} {
+    return 0
+  }
+  set db [ord::get_db]
+  set a [$db findMaster [lindex $old 2]]
+  set b [$db findMaster [lindex $new 2]]
+  if {$a eq "NULL" || $b eq "NULL"} {
+    return 0
+  }
+  return [expr {[$a getWidth] == [$b getWidth] && [$a getHeight] == [$b getHeight]
+                && [master_pins $a] eq [master_pins $b]}]
+}
+
+# Cells that are new, or whose place or master differ from before, leaving
+# out a swap to a twin with the same outline and pins
+proc changed_cells {before} {
+  set changed {}
+  set twins 0
+  dict for {name place} [instance_places] {
+    if {![dict exists $before $name]} {
+      lappend changed $name
+    } elseif {[dict get $before $name] ne $place} {
+      if {[place_kept [dict get $before $name] $place]} {
+        incr twins
+      } else {
+        lappend changed $name
+      }
+    }
+  }
+  puts "$twins cells swapped to a twin with the same outline and pins; their wires stay"
   return $changed
 }
 
@@ -48,7 +92,7 @@ proc legalize_changed {before} {
   set block [ord::get_db_block]
   set locked {}
   dict for {name place} [instance_places] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} {
+    if {[dict exists $before $name] && [place_kept [dict get $before $name] $place]} {
       set inst [$block findInst $name]
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED

@@ -99,6 +99,20 @@ set lef_same [expr {[file exists $::env(ROUTE_LEF)]
 if {[llength $changed] == 0 && $lef_same} {
   global_route -end_incremental
   puts "Nothing changed and the routed partition LEF covers the linked one: the routed wires are kept"
+  # Threshold swaps come onto the routed wires in a step of their own
+  # (top_eco_swaps.tcl); a net without wires here is an error, since routing
+  # such nets among the kept wires left 733 spacing violations that no pass
+  # reduced (run top-route-6)
+  set bare {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [$net getWire] eq "NULL"} {
+      lappend bare [$net getName]
+    }
+  }
+  if {[llength $bare]} {
+    error "[llength $bare] nets have no wires although no cell changed: [lrange $bare 0 9]"
+  }
   check_antennas -report_file [build_path eco_antennas.log]
   if {![design_is_routed]} {
     error "the top has unrouted nets"
@@ -106,51 +120,50 @@ if {[llength $changed] == 0 && $lef_same} {
   write_stage 5_3_eco.odb
   report_design_area
   report_stage_time "ECO at FF, no route needed" $start
-  return
-}
-puts "[llength $changed] cells changed; routed partition LEF covers the linked one: $lef_same"
+} else {
+  puts "[llength $changed] cells changed; routed partition LEF covers the linked one: $lef_same"
 
-# Route every net again on new global routes. With the untouched wires kept,
-# the router's passes left 2,648 and then about 800 violations, among them
-# 334 metal spacing violations on M1 and 345 on M2 that no pass reduced (run
-# top-eco-1). The kept guides do not serve either: the nets of the buffers
-# that the first session adds get none, since that session has no
-# incremental global route, and 24 such nets were left unrouted (run
-# top-route-5).
-puts "[llength $changed] cells added, moved or resized; wires of [destroy_wires_of $changed] nets removed"
-global_route -end_incremental
-set wires 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
+  # Route every net again on new global routes. With the untouched wires kept,
+  # the router's passes left 2,648 and then about 800 violations, among them
+  # 334 metal spacing violations on M1 and 345 on M2 that no pass reduced (run
+  # top-eco-1). The kept guides did not serve either while the first session
+  # had no incremental global route: the nets of its new buffers got none, and
+  # 24 such nets were left unrouted (run top-route-5).
+  puts "[llength $changed] cells added, moved or resized; wires of [destroy_wires_of $changed] nets removed"
+  global_route -end_incremental
+  set wires 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
   }
-}
-puts "Wires of all $wires routed nets removed"
-source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -verbose -congestion_report_file [build_path congestion_eco.rpt]
+  puts "Wires of all $wires routed nets removed"
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30 -verbose -congestion_report_file [build_path congestion_eco.rpt]
 
-# Every net of two or more pins needs guides before the detailed route
-set unguided {}
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
-      && [llength [$net getGuides]] == 0} {
-    lappend unguided [$net getName]
+  # Every net of two or more pins needs guides before the detailed route
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+        && [llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
   }
-}
-if {[llength $unguided]} {
-  error "[llength $unguided] nets have no global route, e.g. [lrange $unguided 0 9]"
-}
+  if {[llength $unguided]} {
+    error "[llength $unguided] nets have no global route, e.g. [lrange $unguided 0 9]"
+  }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc [build_path 5_3_eco_drc.rpt] -drc_report_iter_step 1 \
-  -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc [build_path 5_3_eco_drc.rpt] -drc_report_iter_step 1 \
+    -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 
-write_stage 5_3_eco_routed.odb
-check_antennas -report_file [build_path eco_antennas.log]
-if {![design_is_routed]} {
-  error "the top has unrouted nets after the ECO (database kept as 5_3_eco_routed.odb)"
+  write_stage 5_3_eco_routed.odb
+  check_antennas -report_file [build_path eco_antennas.log]
+  if {![design_is_routed]} {
+    error "the top has unrouted nets after the ECO (database kept as 5_3_eco_routed.odb)"
+  }
+  write_stage 5_3_eco.odb
+  report_design_area
+  report_stage_time "ECO at FF and route" $start
 }
-write_stage 5_3_eco.odb
-report_design_area
-report_stage_time "ECO at FF and route" $start

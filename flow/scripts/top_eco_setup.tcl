@@ -51,28 +51,51 @@ puts [format "Routed, at SS: hold %.1f ps with shift paths" [expr {$hold_ss * 1e
 
 remove_fillers
 
+# Keep the global router's view of the nets current: a threshold swap with
+# no incremental global route open stopped the session (signal 11 in
+# grt::GlobalRouter::addDirtyNet, from swapMaster), and new buffers' nets
+# get guides for the second session's router
+global_route -start_incremental
+
 # Ports still without a buffer, should the clock tree stage have left any
 buffer_bare_inputs port_buffer
 
+# Each kind of miss is repaired alone, and only where it is: a margin
+# repaired where nothing missed put 7 slew buffers and 4 hold buffers into a
+# database whose one miss was a setup path of -7.4 ps, which a threshold
+# swap mended, and made the second session route every net again (run
+# top-route-6).
 if {$setup_ss >= 0 && $hold_ss >= 0 && $slew_misses == 0 && $cap_misses == 0} {
   puts "Nothing to repair at SS"
-} else {
+}
+if {$slew_misses > 0 || $cap_misses > 0} {
   repair_design -slew_margin 15 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+if {[sta::worst_slack_cmd max] < 0} {
+  # Threshold swaps first, which keep each cell's outline and pins and so
+  # its wires; the full repair only if they leave a miss
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+  puts [format "After threshold swaps, at SS: worst setup slack %.1f ps" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+  }
+}
 
-  # Hold at SS as well: the scan_in ports' paths into the axil_clk registers
-  # missed hold by 103 ps at SS against 41 ps at FF (run signoff-top-1), since
-  # the divided clock's branch is slower there. Shift paths count too.
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  report_worst_slack -min
+# Hold at SS as well: the scan_in ports' paths into the axil_clk registers
+# missed hold by 103 ps at SS against 41 ps at FF (run signoff-top-1), since
+# the divided clock's branch is slower there. Shift paths count too.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+report_worst_slack -min
+if {[sta::worst_slack_cmd min] < 0} {
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5} message]} {
     puts "WARNING hold repair at SS stopped: $message"
   }
-  read_sdc $::env(SDC_FILE)
-  set_dont_use $::env(DONT_USE_CELLS)
 }
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
 
 report_tns
 report_worst_slack -max
@@ -82,6 +105,7 @@ puts [format "Repaired, at SS: worst setup slack %.1f ps; %d slew and %d capacit
   [sta::max_capacitance_violation_count]]
 
 legalize_changed $before
+global_route -end_incremental -congestion_report_file [build_path congestion_eco_setup.rpt]
 puts "[llength [changed_cells $before]] cells added, moved or resized at SS"
 write_stage 5_3_eco_setup.odb
 report_stage_time "ECO at SS" $start
