@@ -12,8 +12,10 @@ proc result {line} {
   puts "RESULT $line"
 }
 
+# Three decimals, so that a slack of a few hundredths of a ps below zero
+# does not print as -0.0 and read as met
 proc ps {seconds} {
-  return [format %.1f [expr {$seconds * 1e12}]]
+  return [format %.3f [expr {$seconds * 1e12}]]
 }
 
 proc start_name {path_end} {
