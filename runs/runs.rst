@@ -380,5 +380,45 @@ figure.
      - \-
      - 0 on 296 of 1,476 windows; 58 routing violations, 2 shorts
      - open: slew, routing, lvs, ir; 25 checks pass
+   * - top-route-6
+     - 311c122, flow e35fd8d, d1b4036
+     - top
+     - GDS; ECO by one threshold swap, every wire kept
+     - +7.7 (flow's own timing, extracted)
+     - 0
+     - +7.0 at SS, +2.0 at FF (flow's own timing)
+     - 0
+     - 0 after eight passes
+     - route 81 min; 675 slew buffers at global route
+   * - signoff-top-5
+     - 311c122, flow d1b4036
+     - top
+     - full sign-off, stopped during DRC
+     - +8.9
+     - \-
+     - +2.0 at FF
+     - \-
+     - not finished
+     - every finished check met; four stale pending rows
+   * - signoff-top-6
+     - 311c122, flow d1b4036
+     - top
+     - full sign-off: SIGNOFF PASS
+     - +8.9
+     - \-
+     - +2.0 at FF
+     - \-
+     - 0 on 296 of 1,476 windows; 0 routing violations, LVS clean
+     - IR 1.71%, 203.0 mW, 29 checks pass
+   * - flat-timing-3
+     - 311c122, flow 403c403
+     - both
+     - flat timing on the layouts of signoff-top-5 and signoff-part-4
+     - -50.5
+     - -128.8
+     - -5.7
+     - \-
+     - \-
+     - farthest-bank path +228.9 setup, -0.019 hold
 
 Records of the runs that changed the design are in this folder.
