@@ -454,6 +454,14 @@ given to sign-off as feed points along the M9 straps under each 16 um pad. The
 because the two drops add. Each strip bank counts 4 mW and each history bank
 1 mW, 72 mW for the block's 24 SRAMs.
 
+The top's grid carries the supply on M8 and M9 straps of 1.8 um, one of each
+rail every 6 um (30% of each layer to each rail), over M7 straps of 0.544 um
+every 10.8 um that join the copies' M6 supply pins. Sign-off feeds each rail
+at a point every 2 um along each of its M9 straps under a pad, from one strap
+width inside the pad's edge (2 or 3 straps a pad). With straps of 1.6 um every
+10 um and one point a strap, the top dropped 2.93% (run signoff-top-3); with
+these, 1.71% (run signoff-top-6).
+
 The memory models charge a fixed energy for every clock edge. Both macros'
 Liberty files give 1.345 pJ for each rising and each falling edge of ``clk``,
 0.013 pJ for each transition of ``ce_in`` and ``we_in``, and 128.9 uW of
