@@ -35,9 +35,8 @@ written again at commit `e35fd8d`), and flat timing from run flat-timing-3
 commit `220db31` (run mutants-4), and the latency figures from commit
 `311c122`. The partition's ECO stage shares `flow/scripts/eco_common.tcl`,
 which changed after its run (commit `d1b4036`), so `make part-views` would
-run its ECO again. A dry run of CI (`.ci/run` in a clean clone with an empty
-HOME) passed all 16 steps on commit `aaa6b7f` in 28 minutes; see the CI note
-at the end for later commits.
+run its ECO again. A dry run of CI passed all 19 steps on commit `403c403`
+in 41 minutes (CI note at the end).
 
 ## Targets and results
 
@@ -170,6 +169,8 @@ Open:
 - DRC is judged on sign-off's draw of windows (296 of 1,476 at the top, 65 of
   324 in the partition); the rest of the die was not checked.
 
-CI note: the commits after `aaa6b7f` add two CI steps (the register probe
-and its bad case) and the feed point check's bad case; their CI dry run is
-recorded in the closing note of this session.
+CI note: a dry run of CI (`.ci/run` in a clean clone of commit `403c403`,
+empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, at the lowest
+priority beside the top's sign-off) passed all 19 steps in 41 minutes. The
+commits after it change only run records, `signoff/pending`, the README and
+the plan.
