@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Check runner"""
+import os
 import subprocess
 import sys
 import time
@@ -36,29 +37,85 @@ STEPS = {
 }
 
 
-# Full build and sign-off, from a clean checkout to GDS at both levels
+# Full build and sign-off, from a clean checkout to GDS at both levels.
+# name: (command, steps it needs, cores it takes). A step starts once the
+# steps it needs have passed and its cores are free; the partition's
+# sign-off runs beside the top's build.
 SIGNOFF_STEPS = {
-    "part-build": "make part-views",
-    "top-build": "make top-gds",
-    "power-sources": "python3 flow/power_sources.py --check",
-    "part-signoff": "signoff run signoff/pdaf_part.toml",
-    "top-signoff": "signoff run signoff/pdaf_top.toml -D part_views=build/flow/pdaf_part/views",
-    "scan-flush": "make scan-flush",
-    "fourstate": "bash tests/fourstate/run.sh",
-    "flat-timing": "make flat-timing",
-    "latency": "bash tests/latency/run.sh",
-    "utilization": "make utilization",
-    "slvt-share": "make slvt-share",
-    "ir-split": "make ir-split",
+    "part-build": ("make part-views", [], 8),
+    "fourstate": ("bash tests/fourstate/run.sh", [], 1),
+    "latency": ("bash tests/latency/run.sh", [], 1),
+    "top-build": ("make top-gds", ["part-build"], 8),
+    "part-signoff": ("signoff run signoff/pdaf_part.toml -j 6", ["part-build"], 6),
+    "power-sources": ("python3 flow/power_sources.py --check", ["top-build"], 1),
+    "top-signoff": ("signoff run signoff/pdaf_top.toml -j 13 -D part_views=build/flow/pdaf_part/views",
+                    ["top-build", "part-signoff"], 13),
+    "scan-flush": ("make scan-flush", ["top-build"], 1),
+    "utilization": ("make utilization", ["top-build"], 1),
+    "slvt-share": ("make slvt-share", ["top-build"], 1),
+    "flat-timing": ("make flat-timing", ["part-signoff", "top-signoff"], 2),
+    "ir-split": ("make ir-split", ["part-signoff", "top-signoff"], 1),
 }
+SIGNOFF_CORES = 15
+SIGNOFF_LOGS = "build/steps"
+
+
+def run_signoff(names):
+    """Run the sign-off steps, side by side where they allow, each into a log
+    of its own. A step whose needs failed does not run and counts as failed."""
+    os.makedirs(SIGNOFF_LOGS, exist_ok=True)
+    waiting = [name for name in SIGNOFF_STEPS if name in names]
+    running = {}
+    passed, failed = [], []
+    while waiting or running:
+        for name in list(waiting):
+            command, needs, cores = SIGNOFF_STEPS[name]
+            needs = [need for need in needs if need in names]
+            if any(need in failed for need in needs):
+                waiting.remove(name)
+                failed.append(name)
+                print(f"== {name}: FAIL, not run: needs " + ", ".join(n for n in needs if n in failed), flush=True)
+                continue
+            if not all(need in passed for need in needs):
+                continue
+            busy = sum(SIGNOFF_STEPS[other][2] for other in running)
+            if running and busy + cores > SIGNOFF_CORES:
+                continue
+            log = open(os.path.join(SIGNOFF_LOGS, name + ".log"), "w")
+            print(f"== {name}: {command} (log {log.name})", flush=True)
+            running[name] = (subprocess.Popen(command, shell=True, stdout=log, stderr=subprocess.STDOUT),
+                             time.time(), log)
+            waiting.remove(name)
+        time.sleep(5)
+        for name, (process, start, log) in list(running.items()):
+            if process.poll() is None:
+                continue
+            log.close()
+            del running[name]
+            seconds = time.time() - start
+            if process.returncode == 0:
+                passed.append(name)
+                print(f"== {name}: pass ({seconds:.0f} s)", flush=True)
+            else:
+                failed.append(name)
+                print(f"== {name}: FAIL, exit {process.returncode} ({seconds:.0f} s); last lines:", flush=True)
+                with open(log.name, errors="replace") as text:
+                    print("".join(text.readlines()[-15:]), flush=True)
+    if failed:
+        print("failed steps: " + ", ".join(failed))
+    print(f"{len(passed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
 
 
 def main():
     arguments = sys.argv[1:]
     steps = STEPS
     if arguments[:1] == ["--signoff"]:
-        steps = SIGNOFF_STEPS
-        arguments = arguments[1:]
+        unknown = [name for name in arguments[1:] if name not in SIGNOFF_STEPS]
+        if unknown:
+            print("unknown step: " + ", ".join(unknown))
+            return 2
+        return run_signoff(arguments[1:] or list(SIGNOFF_STEPS))
     names = arguments or list(steps)
     passed = []
     failed = []
