@@ -561,6 +561,31 @@ change the pin before the hold uncertainty of 10 ps has passed. The top does
 the same with its spine registers. Because the outside delay is never
 negative, the joined paths meet hold when both sides do.
 
+The top reads the partition through its timing views, and two of their limits
+showed in flat timing (run flat-timing-3), where the top alone had met both
+checks:
+
+- Each arc of a view is written once, with its max-delay figure. On the
+  routed partition alone at FF, the min-delay path from the clock pin to each
+  of the 360 outputs is 3.1 to 4.8% shorter than the max-delay path (median
+  4.1%; ``ln_req_bank[7]`` 241.5 ps against 250.1 ps). Paths launched in a
+  copy therefore met hold at the top by up to 10 ps more than the copy's cells
+  give, and flat timing missed hold by 5.7 ps on 52 of them. The top's hold
+  repairs before routing now derate the views' early delays by 0.90 in place
+  of the constraints' 0.95 (``TOP_VIEW_HOLD_DERATE``,
+  ``flow/scripts/top_hold.tcl``). Sign-off and the final stage keep 0.95.
+- A view gives each input one setup figure, taken at a sharp edge. Behind
+  each ``scan_in`` pin stand two hold cells whose delay grows fast with the
+  edge, and at an edge of 224 ps flat timing missed setup by 50.5 ps in the
+  functional mode. Views that took those figures at a 100 ps edge (32 to
+  37 ps stricter at SS) and limited the pins to it were tried: on the global
+  routes the far copies' scan inputs then missed setup by up to 119 ps, since
+  the route from the scan ports on the north edge and the two hold cells
+  (about 300 ps at SS) do not fit in the inside half of the 500 ps
+  functional budget. That budget is the project's own, not the
+  specification's, which sets the scan ports' budget in shift; it stays
+  open (``signoff/pending``, flat_setup).
+
 The share follows from the shortest parts. The partition's part is short,
 since its port registers sit at the pin edge. At placement, with ideal clocks
 and before timing repair, the longest output path of the partition took

@@ -1,6 +1,6 @@
 # Top clock tree, routing, final views and GDS
 
-TOP_ROUTE_COMMON := flow/stage.sh flow/scripts/session.tcl flow/scripts/top_clock_groups.tcl
+TOP_ROUTE_COMMON := flow/stage.sh flow/scripts/session.tcl flow/scripts/top_clock_groups.tcl flow/scripts/top_hold.tcl
 
 # Folder of the partition's views, written from its routed database. The
 # views from placement (build/flow/pdaf_part) serve until then, with their
@@ -44,6 +44,10 @@ top_final_clock_report = $(call top_final_script,top_clock_report,$(1)_clock_slo
 
 # Hold margin in ps, as in the partition
 TOP_HOLD_MARGIN := $(PART_HOLD_MARGIN)
+# Early cell derate on the partition views in the hold repairs before
+# routing: the constraints' 0.95, times 0.95 for the views' max-delay arcs
+# (flow/scripts/top_hold.tcl)
+TOP_VIEW_HOLD_DERATE := 0.90
 
 TOP_GRT_ITERATIONS ?= 30
 TOP_GRT_ALLOW_CONGESTION ?= 0
@@ -61,10 +65,10 @@ top-cts: top-place
 	        $(TOP_BUILD)/clock_4_cts_slow.txt $(TOP_BUILD)/clock_4_cts_fast.txt \
 	  -- sh -c "$(call top_relink,top_route_script,3_place,3_place_linked) \
 	         && $(call top_route_script,top_cts,4_1_cts) \
-	         && $(call top_route_script,top_cts_hold,4_2_cts_hold,HOLD_MARGIN=$(TOP_HOLD_MARGIN)) \
-	         && $(call top_route_script,top_cts_corner_hold,4_3_cts_hold_slow,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	         && $(call top_route_script,top_cts_hold,4_2_cts_hold,HOLD_MARGIN=$(TOP_HOLD_MARGIN) VIEW_HOLD_DERATE=$(TOP_VIEW_HOLD_DERATE)) \
+	         && $(call top_route_script,top_cts_corner_hold,4_3_cts_hold_slow,HOLD_MARGIN=$(TOP_HOLD_MARGIN) VIEW_HOLD_DERATE=$(TOP_VIEW_HOLD_DERATE) \
 	              HOLD_CORNER=WC HOLD_IN=4_2_cts_hold.odb HOLD_OUT=4_3_cts_hold_slow.odb) \
-	         && $(call top_route_script,top_cts_corner_hold,4_4_cts_hold_fast,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	         && $(call top_route_script,top_cts_corner_hold,4_4_cts_hold_fast,HOLD_MARGIN=$(TOP_HOLD_MARGIN) VIEW_HOLD_DERATE=$(TOP_VIEW_HOLD_DERATE) \
 	              HOLD_CORNER=BC HOLD_IN=4_3_cts_hold_slow.odb HOLD_OUT=4_cts.odb) \
 	         && $(call top_clock_report,4_cts)"
 
@@ -73,7 +77,7 @@ top-grt: top-cts
 	  --in $(TOP_BUILD)/4_cts.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_ROUTE_COMMON) \
 	       flow/scripts/top_global_route.tcl \
 	  --out $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/route.guide $(TOP_BUILD)/grt_timing.txt \
-	  -- $(call top_route_script,top_global_route,5_1_grt,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  -- $(call top_route_script,top_global_route,5_1_grt,HOLD_MARGIN=$(TOP_HOLD_MARGIN) VIEW_HOLD_DERATE=$(TOP_VIEW_HOLD_DERATE) \
 	       GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION))
 
 top-route: top-grt

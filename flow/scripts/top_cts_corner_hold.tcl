@@ -12,6 +12,7 @@
 # directly.
 
 source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/top_hold.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/top_ports.tcl
 set start [stage_clock]
 
@@ -40,10 +41,12 @@ puts [format "At %s before the hold repair: worst setup %.1f ps, worst hold %.1f
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 report_tns -min
 
+derate_views_for_hold
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5} message]} {
   puts "WARNING hold repair at $corner stopped: $message"
 }
+unset_timing_derate
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -1,6 +1,7 @@
 # Top global routing
 
 source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/top_hold.tcl
 set start [stage_clock]
 
 # Load the slow and fast views, so that hold is repaired where it binds
@@ -60,11 +61,13 @@ set_false_path -from [get_ports scan_en]
 set_false_path -hold -from [get_clocks axil_clk]
 set_false_path -hold -to [get_clocks axil_clk]
 
+derate_views_for_hold
 # Free the delay cells, which the platform's list bars, for hold alone
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30} message]} {
   puts "WARNING hold repair stopped: $message"
 }
+unset_timing_derate
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental

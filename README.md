@@ -85,8 +85,11 @@ points in `signoff/pdaf_top.toml` are those that its grid step wrote
 (`flow/power_sources.py`), runs `signoff run` on the
 partition and then on the top, and runs the project's own checks: scan
 flush, four-state run, flat timing, latency table, utilization and channel
-width, SLVT share and IR split. It prints each step's result and the number
-of failures.
+width, SLVT share and IR split. Steps run side by side where they allow
+(`scripts/run_steps.py`: the partition's sign-off beside the top's build,
+within 15 cores), each into its own log under `build/steps/`. It prints each
+step's result and the number of failures; a step whose inputs failed counts
+as failed.
 
 | Command | What it does |
 |---|---|
