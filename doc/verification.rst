@@ -178,8 +178,29 @@ falling edge, by hierarchical reference:
 
 Each check fails if it saw no event. ``run.sh --bad`` builds a scratch copy
 of the RTL with survivor 33 applied and must see the bench fail; CI runs both.
-Scratch copies with survivor 6 and with one lane's ``sums_void_q`` output
-inverted also failed it. That second copy is not sign-off's survivor 104,
-since the top-level bench catches it too (the ``resets``, ``history`` and
-``abandon`` runs): survivor 104's exact change in sign-off's netlist was not
-rebuilt, so whether the probe catches it is not known.
+A scratch copy with survivor 6 also failed it (not in CI).
+
+Survivor 104's exact change was read from sign-off's mutated netlist of run
+signoff-top-6: the output of ``sums_void_q`` in lane 1 of ``u_part_ne`` is
+inverted, and the register's hold path is fed from that inverted output, so
+between two loads the stored flag toggles on every edge. It is right an odd
+number of edges after a load. Only ``min_search`` reads it, once a window,
+and since both lanes of a copy step together and end every window in the same
+cycle, the search takes lane 1's flag 49 edges after the load, when it is
+right. A scratch copy of the RTL with exactly this change passed all eight
+runs of the top-level bench, and a random stress bench (outside the
+repository; 24 frames with pauses, short lines, abandoned frames, core resets
+of 4 to 43 cycles, lens back-pressure and 2,255 history reads) gave the same
+value on every output port in every cycle as the RTL, for two seeds. No test
+at the ports is known that catches it. The probe does: ``run.sh --bad-void``
+builds that scratch copy and must see the bench fail on lane 1's snapshot
+changing between loads; CI runs it too. A copy with the register's input
+inverted instead, so that the flag is wrong at every read, fails the
+top-level bench's ``resets``, ``history`` and ``abandon`` runs.
+
+The same stress bench once tripped ``sad_lane``'s own assertion "response
+with no reserved slot" in lane 1 of ``u_part_nw`` after a ``core_rst_n``
+pulse that spanned exactly one clock edge in mid-traffic (one of two seeds);
+pulses of 2 to 4 cycles did not in the few runs made. The cause is not
+known; the specification gives no minimum reset length. It is listed as open
+in the README.

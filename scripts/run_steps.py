@@ -15,6 +15,7 @@ STEPS = {
     "fourstate": "bash tests/fourstate/run.sh",
     "probe": "bash tests/probe/run.sh",
     "probe-bad": "bash tests/probe/run.sh --bad",
+    "probe-bad-void": "bash tests/probe/run.sh --bad-void",
     "part-gpl": "make part-gpl-check",
     "part-scan": "make part-scan",
     "floorplan": "python3 flow/check_floorplan.py --odb build/flow/pdaf_part/3_scan.odb"

@@ -8,9 +8,14 @@
 # check. It answers survivors 6 and 33 of the top's mutant draw (run
 # signoff-top-4), which change no port.
 #
-#   run.sh          the RTL as it is: must print BENCH PASS
-#   run.sh --bad    a scratch copy of the RTL with row_frame_q's reset value
-#                   bit 1 inverted (survivor 33): must print BENCH FAIL
+#   run.sh             the RTL as it is: must print BENCH PASS
+#   run.sh --bad       a scratch copy of the RTL with row_frame_q's reset
+#                      value bit 1 inverted (survivor 33): must print
+#                      BENCH FAIL
+#   run.sh --bad-void  a scratch copy with survivor 104 of run signoff-top-6:
+#                      the output of sums_void_q inverted in lane 1 of
+#                      u_part_ne, its hold path fed from that output, as in
+#                      sign-off's mutated netlist: must print BENCH FAIL
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -29,6 +34,41 @@ if [ "$mode" = "--bad" ]; then
     exit 1
   fi
   sed -i "s/      row_frame_q <= '0;/      row_frame_q <= 2'b10;/" "$rtl/line_writer.sv"
+fi
+if [ "$mode" = "--bad-void" ]; then
+  cp -r "$root/rtl" bad_rtl
+  rtl=$out/bad_rtl
+  if ! python3 - "$rtl/sad_lane.sv" <<'PATCH'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = """      sums_void_q <= pending_void_q;
+    end
+  end
+"""
+new = """    end
+  end
+
+  // scratch copy for the probe's bad case: survivor 104
+  logic sums_void_state_q;
+  assign sums_void_q = sums_void_state_q ^ ((LANE == 1) && (part_id == 2'd1));
+
+  always_ff @(posedge clk) begin
+    if (last_diff_q) begin
+      sums_void_state_q <= pending_void_q;
+    end else begin
+      sums_void_state_q <= sums_void_q;
+    end
+  end
+"""
+if text.count(old) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(old, new))
+PATCH
+  then
+    echo "probe: FAIL, the load of sums_void_q was not found once in sad_lane.sv, so no bad copy was made"
+    exit 1
+  fi
 fi
 
 files=$(python3 -c "import json; print(' '.join(f.split('/', 1)[1] for f in json.load(open('$root/designs/pdaf_top.json'))['files']))")
@@ -49,6 +89,14 @@ echo "probe: running +test=lines"
 status=$?
 tail -n 12 run.log
 verdict=$(grep -E '^BENCH (PASS|FAIL)' run.log | tail -n 1)
+if [ "$mode" = "--bad-void" ]; then
+  if [ "$verdict" = "BENCH FAIL" ] && grep -q 'u_part_ne.g_lane\[1\].u_lane snapshot changed' run.log; then
+    echo "probe --bad-void: PASS, the bench failed on u_part_ne lane 1's snapshot as it must"
+    exit 0
+  fi
+  echo "probe --bad-void: FAIL, the bench did not fail on the bad copy (last verdict: ${verdict:-none})"
+  exit 1
+fi
 if [ "$mode" = "--bad" ]; then
   if [ "$verdict" = "BENCH FAIL" ] && grep -q 'row_frame_q' run.log; then
     echo "probe --bad: PASS, the bench failed on row_frame_q as it must"

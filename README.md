@@ -73,7 +73,7 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the latency and four-state benches, the register probe bench
-(tests/probe, with its bad case), the partition flow through
+(tests/probe, with its two bad cases), the partition flow through
 global placement and scan stitching with the floorplan check and the scan
 flush, the top's synthesis, and `signoff run --early` at both levels. It
 needs the installed `signoff` command, ORFS at `$FLOW_HOME` with ASAP7 at
@@ -158,11 +158,19 @@ Open:
 - Two known limitations after an abandoned frame, given in doc/plan.rst,
   Frames and settings.
 - Three mutants of the top's draw survive the top bench (runs signoff-top-4
-  and signoff-top-6): survivors 6 and 33 change no port, and the register
-  probe (tests/probe, in CI, outside sign-off's mutant check since sign-off's
-  bench may not reach inside the design) catches scratch copies of both.
-  Survivor 104's exact change was not rebuilt, so whether any test catches
-  it is not known.
+  and signoff-top-6), and no test at the ports is known that catches them:
+  survivors 6 and 33 change no port, and survivor 104 (lane 1's void flag in
+  `u_part_ne` toggling between loads, read always on an odd edge) gave the
+  same ports in every cycle as the RTL in all eight runs and a random stress
+  (doc/verification.rst, Register probe). The register probe (tests/probe,
+  in CI with bad cases for 33 and 104, outside sign-off's mutant check since
+  sign-off's bench may not reach inside the design) catches scratch copies
+  of all three.
+- A `core_rst_n` pulse that spans exactly one clock edge in mid-traffic once
+  tripped `sad_lane`'s assertion "response with no reserved slot" in a
+  random stress bench outside the repository (one of two seeds). Its cause
+  is not known, no bench of the repository covers single-edge resets, and
+  the specification gives no minimum reset length.
 - A mutant caught by the `resets` run (a lane carry not cleared at reset)
   depends on the reset landing in one window; a change of lane timing by more
   than about eight cycles could let it survive while the test still passes.
