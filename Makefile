@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: test ci signoff model-test bench latency fourstate vectors help
+.PHONY: test ci signoff model-test bench latency fourstate reset-pulse vectors help
 
 help:
 	@echo "make test        checks run by CI"
@@ -12,6 +12,7 @@ help:
 	@echo "make bench       signoff function checks at both levels"
 	@echo "make latency     lane-to-bank latency table and row times"
 	@echo "make fourstate   four-state reset run in Icarus"
+	@echo "make reset-pulse core reset pulses in mid-traffic"
 	@echo "make vectors     regenerate tests/cases from the reference model"
 
 # CI
@@ -32,6 +33,9 @@ latency:
 
 fourstate:
 	python3 scripts/run_steps.py fourstate
+
+reset-pulse:
+	bash tests/reset_pulse/run.sh
 
 vectors:
 	python3 tests/gen_vectors.py

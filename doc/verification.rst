@@ -200,7 +200,35 @@ top-level bench's ``resets``, ``history`` and ``abandon`` runs.
 
 The same stress bench once tripped ``sad_lane``'s own assertion "response
 with no reserved slot" in lane 1 of ``u_part_nw`` after a ``core_rst_n``
-pulse that spanned exactly one clock edge in mid-traffic (one of two seeds);
-pulses of 2 to 4 cycles did not in the few runs made. The cause is not
-known; the specification gives no minimum reset length. It is listed as open
-in the README.
+pulse that spanned exactly one clock edge in mid-traffic (one of two seeds).
+The section below follows it up.
+
+Core reset pulses
+-----------------
+
+``tests/reset_pulse/run.sh`` (``make reset-pulse``) plays a frame after a
+power-up reset as the reference, then cuts a frame in mid-traffic, pulses
+``core_rst_n`` and plays the reference frame again; the lens target,
+``ZONE_LAST`` and all 512 history results must equal the reference. Its four
+cases: a glitch between two edges and a pulse over one edge and over two
+edges, each at four timings within the lanes' four-cycle step, and a 20-edge
+pulse with the next frame start accepted in the first cycle after the reset.
+On the RTL of commit ``311c122`` it fails three cases:
+
+- glitch: 2 of 4 timings give a wrong frame, every history result differs,
+  and the lanes' assertion "response with no reserved slot" fires;
+- one edge: 1 of 4 timings, the same way;
+- first beat: point 0's result is wrong (0x266806ec against 0x273506ec);
+  the lens target is right, since point 0 lies outside the default zone.
+
+The cause is the partitions' reset, which follows the spine's by three
+registers (``part_rst_n_q`` in ``pdaf_top``, ``rst_port_q`` and ``rst_n_q``
+in ``pdaf_part``). With a pulse over one edge or none, a lane's last read
+request before its reset reaches the crossbar after the spine has left
+reset, and its response arrives at a lane that no longer awaits it; the lane
+queue then stays one word off until the next reset. After any reset, a beat
+accepted in the spine's first free cycle is written while its partition is
+still in reset and is lost. The interface allows both (doc/interface.rst,
+Where requests meet). The top-level bench's ``resets`` run misses the second
+because every frame in its script uses the same scene, so the word left in
+the bank equals the lost one. This test is not in CI while it fails.

@@ -166,11 +166,13 @@ Open:
   in CI with bad cases for 33 and 104, outside sign-off's mutant check since
   sign-off's bench may not reach inside the design) catches scratch copies
   of all three.
-- A `core_rst_n` pulse that spans exactly one clock edge in mid-traffic once
-  tripped `sad_lane`'s assertion "response with no reserved slot" in a
-  random stress bench outside the repository (one of two seeds). Its cause
-  is not known, no bench of the repository covers single-edge resets, and
-  the specification gives no minimum reset length.
+- Core reset pulses (`make reset-pulse`, tests/reset_pulse, a listed miss,
+  not in CI): on the frozen RTL, a `core_rst_n` pulse over one clock edge or
+  none leaves the lanes one word off, and a stream beat accepted in the
+  first cycle after any core reset is lost, since the partitions leave reset
+  three edges after the spine (doc/verification.rst, Core reset pulses). The
+  fix holds the spine in reset until the partitions leave it; it changes
+  `pdaf_top.sv` alone and needs the top built and signed off again.
 - A mutant caught by the `resets` run (a lane carry not cleared at reset)
   depends on the reset landing in one window; a change of lane timing by more
   than about eight cycles could let it survive while the test still passes.
