@@ -420,5 +420,25 @@ figure.
      - \-
      - \-
      - farthest-bank path +228.9 setup, -0.019 hold
+   * - top-grt-7
+     - 311c122, flow 9b7ccd5 and trials
+     - top
+     - global route, three trials in a scratch clone
+     - -2.12, -30.77, -119.07
+     - \-
+     - +6.27, -17.34, +6.27
+     - 0
+     - \-
+     - view hold derate kept; scan input views at a 100 ps edge dropped
+   * - make-signoff-1
+     - 311c122, flow 9b7ccd5 then e024efd
+     - both
+     - partition to views and sign-off; top to route, stopped in its ECO
+     - partition +9.86; top -5.2 routed, +3.1 after slew repair and a swap
+     - \-
+     - partition +4.92; top -2.1 at FF before the ECO's hold repair
+     - 0
+     - partition 0 (sign-off); top route 0 violations
+     - clean checkout; partition identical to part-route-4; SIGNOFF PASS, 27 checks
 
 Records of the runs that changed the design are in this folder.
