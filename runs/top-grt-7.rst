@@ -1,5 +1,5 @@
 Top global route 7: view hold derate and scan input views, trials
-================================================================
+=================================================================
 
 Trial runs of the top's clock tree and global route in a scratch clone of
 commit ``9b7ccd5``, with a copy of the build of runs part-route-4 and

@@ -15,28 +15,41 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Routed top (run top-route-6): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
-**Status: both levels signed off; issue 3 open.** The RTL is frozen at
-commit `311c122`. The partition's full sign-off run gives SIGNOFF PASS with
-all 27 checks passing (run signoff-part-4, database of run part-route-4, flow
-of commit `6ebce02`). The top's full sign-off run gives SIGNOFF PASS with all
-29 checks passing (run signoff-top-6, database of run top-route-6, flow of
-commits `e35fd8d` and `d1b4036`). Flat timing across the hierarchy, which
-sign-off does not do, still misses setup by 50.5 ps on 6 paths and hold by
-5.7 ps on 52 (run flat-timing-3), and `make signoff` has not been run from a
-clean checkout; see "What is closed and what is open" below. Sign-off is the
-installed `signoff` command, which the project needs and does not contain.
-Only its SIGNOFF PASS counts as signed off.
+**Status: the partition signed off; the top signed off at the frozen RTL
+but not yet at the current one; issue 3 open.** The RTL was frozen at commit
+`311c122` and changed once since, at commit `99d94cd`: `pdaf_top.sv` now
+holds the spine in reset until the partitions leave it, because a new
+port-level test (`make reset-pulse`) found that a short core reset left the
+lanes one word off and that a beat taken in the first cycle after a reset
+was lost (doc/verification.rst, Core reset pulses). The partition's RTL is
+unchanged.
+
+- Partition: SIGNOFF PASS with all 27 checks (run signoff-part-4, database
+  of run part-route-4). `make signoff` from a clean checkout rebuilt it byte
+  for byte and signed it off again (run make-signoff-1).
+- Top: SIGNOFF PASS with all 29 checks at the frozen RTL (run signoff-top-6,
+  database of run top-route-6). It has not been built with the RTL change
+  or with the top's new hold derate on the partition views (commit
+  `e024efd`), so the current top has no signed-off database. Run
+  make-signoff-1 took the top from a clean checkout through routing with no
+  violation and was stopped in its ECO.
+- Flat timing across the hierarchy, which sign-off does not do, missed setup
+  by 50.5 ps on 6 paths and hold by 5.7 ps on 52 on the databases of
+  signoff-top-6 (run flat-timing-3); both are in `signoff/pending`.
+
+See "What is closed and what is open" below. Sign-off is the installed
+`signoff` command, which the project needs and does not contain. Only its
+SIGNOFF PASS counts as signed off.
 
 The partition's figures come from runs part-route-4 and signoff-part-4 (RTL
-of commit `311c122`, flow of commit `6ebce02`). The top's come from runs
-top-route-6 and signoff-top-6 (flow of commit `d1b4036`, partition views
-written again at commit `e35fd8d`), and flat timing from run flat-timing-3
-(commit `403c403`). The partition's bench and mutant figures come from
-commit `220db31` (run mutants-4), and the latency figures from commit
-`311c122`. The partition's ECO stage shares `flow/scripts/eco_common.tcl`,
-which changed after its run (commit `d1b4036`), so `make part-views` would
-run its ECO again. A dry run of CI passed all 19 steps on commit `403c403`
-in 41 minutes (CI note at the end).
+of commit `311c122`, flow of commit `6ebce02`), repeated by run
+make-signoff-1 (flow of commit `9b7ccd5`). The top's come from runs
+top-route-6 and signoff-top-6 (RTL of commit `311c122`, flow of commit
+`d1b4036`, partition views written again at commit `e35fd8d`), and flat
+timing from run flat-timing-3 (commit `403c403`). The partition's bench and
+mutant figures come from commit `220db31` (run mutants-4), and the latency
+figures from commit `311c122`, which the RTL change leaves as they were
+(`make latency` on commit `99d94cd`).
 
 ## Targets and results
 
@@ -124,33 +137,45 @@ changes.
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the full RTL at
-both levels, frozen at `311c122`, the top-level bench (eight runs, all passing
-on the RTL at both levels), the partition's history handshake bench and the
-top's register probe, the latency table, mutants and coverage in CI, the
-constraints with the partition's port budgets, scan stitching and the scan
-flush at both levels, the partition's fixed outline (172.632 um, 53.2%
-routed), the partition (routed, streamed to GDS, SIGNOFF PASS in run
-signoff-part-4), and the top: clocked against the routed partition, routed
-without violation, ECO by one threshold swap with every wire kept, its GDS
-assembled with the four copies, and SIGNOFF PASS in run signoff-top-6 with
-IR drop within its split at both levels.
+both levels (frozen at `311c122`, one change since at `99d94cd` with its
+reason in doc/plan.rst, RTL freeze), the top-level bench (eight runs, all
+passing on the RTL at both levels), the partition's history handshake bench,
+the top's register probe and the core reset pulse test, the latency table,
+mutants and coverage in CI, the constraints with the partition's port
+budgets, scan stitching and the scan flush at both levels, the partition's
+fixed outline (172.632 um, 53.2% routed), the partition (routed, streamed to
+GDS, SIGNOFF PASS in run signoff-part-4, rebuilt byte for byte from a clean
+checkout and signed off again in run make-signoff-1), and the top at the
+frozen RTL: clocked against the routed partition, routed without violation,
+ECO by one threshold swap with every wire kept, its GDS assembled with the
+four copies, and SIGNOFF PASS in run signoff-top-6 with IR drop within its
+split at both levels.
 
 Open:
 
+- The top at the current RTL (commit `99d94cd`) and flow (the view hold
+  derate of commit `e024efd`) has no signed-off database. `make signoff`
+  from a clean checkout (run make-signoff-1) built and signed off the
+  partition and routed the top with no violation; it was stopped in the
+  top's ECO, which had added 116 hold buffers and 3 slew buffers and so
+  routes every net again (about 80 minutes). What remains is the top's
+  ECO, final stage and GDS, its sign-off (about 40 minutes), and the scan
+  flush, flat timing, utilization, SLVT share and IR split on it.
 - Flat timing across the hierarchy (run flat-timing-3, two rows of
-  `signoff/pending`): setup -50.5 ps on 6 `scan_in` paths into the copies'
-  scan inputs in the functional mode, where the partition's two hold cells
-  behind the pin take more than the view's fixed setup value allows for; and
-  hold -5.7 ps on 52 paths from the copies' port registers into the
-  crossbar, the farthest-bank path's data input stage among them at -0.019
-  ps. The top alone meets both (+8.9 ps and +2.0 ps). Neither is fixed yet:
-  the hold needs about 6 ps more hold margin at the top on paths from the
-  copies, the setup a tighter budget or a faster route for those ports.
-- `make signoff` has not been run through from a clean checkout. This
-  session's stage times give about 2 hours for the partition and about 2.5
-  hours for the top (tree 13 minutes, global route 14, route 81, ECO 4,
-  final and GDS 6), plus 40 minutes for the top's sign-off and 24 for the
-  partition's.
+  `signoff/pending`): hold -5.7 ps on 52 paths from the copies' port
+  registers into the crossbar, the farthest-bank path's data input stage
+  among them at -0.019 ps, where the top alone met +2.0 ps. The cause is that
+  the partition's views give max-delay arcs, 3.1 to 4.8% longer than the
+  min-delay paths; the top's hold repairs now derate the views' early delays
+  to 0.90 (commit `e024efd`), which flat timing has yet to judge. Setup
+  -50.5 ps on 6 `scan_in` paths into the copies' scan inputs in the
+  functional mode, where the view's one setup figure is taken at a sharp
+  edge and two hold cells stand behind the pin. Views with that figure at a
+  100 ps edge left the far copies 119 ps short of the 500 ps functional
+  budget at global route (run top-grt-7). That budget is the project's
+  own, for ports that the functional mode does not sample, so the next step
+  is another budget or a setup exception with a proof that `scan_en` at 0
+  keeps every scan input out of the state.
 - Cell counts above the specification's ceilings at both levels, listed in
   `signoff/pending`.
 - A history bank counts 2.819 mW in power and IR drop against the
@@ -166,13 +191,9 @@ Open:
   in CI with bad cases for 33 and 104, outside sign-off's mutant check since
   sign-off's bench may not reach inside the design) catches scratch copies
   of all three.
-- Core reset pulses (`make reset-pulse`, tests/reset_pulse, a listed miss,
-  not in CI): on the frozen RTL, a `core_rst_n` pulse over one clock edge or
-  none leaves the lanes one word off, and a stream beat accepted in the
-  first cycle after any core reset is lost, since the partitions leave reset
-  three edges after the spine (doc/verification.rst, Core reset pulses). The
-  fix holds the spine in reset until the partitions leave it; it changes
-  `pdaf_top.sv` alone and needs the top built and signed off again.
+- The top-level bench's `resets` run plays the same scene in every frame,
+  so it did not see the lost first beat that the core reset pulse test
+  found; it was left as it is, and the reset pulse test covers that case.
 - A mutant caught by the `resets` run (a lane carry not cleared at reset)
   depends on the reset landing in one window; a change of lane timing by more
   than about eight cycles could let it survive while the test still passes.
@@ -184,6 +205,6 @@ Open:
 
 CI note: a dry run of CI (`.ci/run` in a clean clone of commit `403c403`,
 empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, at the lowest
-priority beside the top's sign-off) passed all 19 steps in 41 minutes. The
-commits after it change only run records, `signoff/pending`, the README and
-the plan.
+priority beside the top's sign-off) passed all 19 steps in 41 minutes. CI now
+has 21 steps: the register probe's bad case for survivor 104 and the core
+reset pulse test were added.
