@@ -378,4 +378,10 @@ Where requests meet
        output run on.
    * - First access after a reset ends
      - An AXI4-Lite transfer or stream beat in the first cycle after the
-       synchronized reset is released is accepted normally.
+       synchronized reset is released is accepted normally. The release
+       counts from the partitions' reset, which follows the core domain's
+       input synchronizer by three edges.
+   * - A ``core_rst_n`` pulse of any length, a glitch that spans no clock
+       edge included
+     - The whole core domain resets, the partitions with it, and the design
+       runs on from the reset state.

@@ -305,7 +305,11 @@ synchronous resets, because ASAP7 has no scan flip-flop with an asynchronous
 reset.
 
 ``core_rst_n`` resets the ``core_clk`` domain and the partitions (through
-``sync_rst_n``, pipelined). The divider stops and ``axil_clk`` has no edge
+``sync_rst_n``, pipelined). The partitions see the synchronized reset three
+edges after it leaves ``reset_sync``, so the spine takes it at once but is
+held in reset until the partitions leave it: the spine never accepts a
+request, response or stream beat that a partition still in reset would lose,
+whatever the length of the reset pulse. The divider stops and ``axil_clk`` has no edge
 until the reset ends, so an AXI4-Lite transfer in flight pauses and resumes.
 The register file keeps its contents, the active copies included; the active
 copy of the latest frame is the applied copy. Both active copies are loaded

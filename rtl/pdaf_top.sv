@@ -45,6 +45,8 @@ module pdaf_top (
   logic          core_reset_n;
   logic          axil_reset_n;
   logic [3:0]    part_rst_n_q;
+  logic [2:0]    part_follow_q;
+  logic          spine_reset_n;
 
   // Strip bank writes and lane steps
   logic [3:0]    wr_valid;
@@ -125,10 +127,21 @@ module pdaf_top (
     part_rst_n_q <= {4{core_reset_n}};
   end
 
+  // Hold the spine in reset until the partitions leave it
+  // The partitions see the reset three edges after the spine. A spine that
+  // enters reset at once and leaves it with the partitions never accepts a
+  // request, response or stream beat that a partition in reset would lose.
+  // Every stage is taken, so a reset shorter than the lag leaves no gap.
+  always_ff @(posedge core_clk) begin
+    part_follow_q <= {part_follow_q[1:0], core_reset_n};
+  end
+
+  assign spine_reset_n = core_reset_n & (&part_follow_q);
+
   // Divide the register clock
   clk_div u_clk_div (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (spine_reset_n),
     .scan_en    (scan_en),
     .axil_clk   (axil_clk),
     .axil_phase (axil_phase)
@@ -138,7 +151,7 @@ module pdaf_top (
   axil_regs u_axil_regs (
     .core_clk       (core_clk),
     .axil_clk       (axil_clk),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (spine_reset_n),
     .axil_rst_n     (axil_reset_n),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
@@ -180,7 +193,7 @@ module pdaf_top (
   // Stream writer and lane steps
   line_writer u_line_writer (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (spine_reset_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tuser  (s_axis_tuser),
@@ -210,7 +223,7 @@ module pdaf_top (
   // Read crossbar
   read_xbar u_read_xbar (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (spine_reset_n),
     .ln_req_valid  (ln_req_valid),
     .ln_req_bank   (ln_req_bank),
     .ln_req_addr   (ln_req_addr),
@@ -226,7 +239,7 @@ module pdaf_top (
   // Subject predictor
   zone_accum u_zone_accum (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (spine_reset_n),
     .res_valid     (res_valid),
     .res_point     (res_point),
     .res_defocus   (res_defocus),
@@ -246,7 +259,7 @@ module pdaf_top (
 
   kalman u_kalman (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (spine_reset_n),
     .zone_valid   (zone_valid),
     .zone_frame   (zone_frame),
     .zone_num     (zone_num),
