@@ -420,6 +420,23 @@ that shows it goes in ``runs/``. Changes of synthesis, layout and constraints
 go on under the same rule of a written reason, and do not count as RTL
 changes.
 
+RTL changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``99d94cd``
+     - ``pdaf_top.sv``: the spine is held in reset until the partitions
+       leave it (three flip-flops and an AND on the spine's synchronous
+       reset). The partition's RTL is unchanged.
+     - ``tests/reset_pulse`` failed on the frozen RTL: a ``core_rst_n`` pulse
+       over one edge or none left the lanes one word off, and a beat taken in
+       the first cycle after a reset was lost (doc/verification.rst, Core
+       reset pulses). Its record is run make-signoff-2 in ``runs/``.
+
 The first partition built from the frozen RTL (run part-route-2) was sized
 from its synthesized area and came out at 161.880 um square. After the clock
 tree and hold repair its core held 60.8k cells at 60.0%, and the router's

@@ -231,4 +231,9 @@ accepted in the spine's first free cycle is written while its partition is
 still in reset and is lost. The interface allows both (doc/interface.rst,
 Where requests meet). The top-level bench's ``resets`` run misses the second
 because every frame in its script uses the same scene, so the word left in
-the bank equals the lost one. This test is not in CI while it fails.
+the bank equals the lost one.
+
+The RTL change of commit ``99d94cd`` holds the spine in reset until the
+partitions leave it. With it all four cases pass, as do the top-level
+bench's eight runs, the four-state run, the latency table and the register
+probe, and the test runs in CI.

@@ -13,6 +13,7 @@ STEPS = {
     "top-bench": "signoff run signoff/pdaf_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-bench",
     "latency": "bash tests/latency/run.sh",
     "fourstate": "bash tests/fourstate/run.sh",
+    "reset-pulse": "bash tests/reset_pulse/run.sh",
     "probe": "bash tests/probe/run.sh",
     "probe-bad": "bash tests/probe/run.sh --bad",
     "probe-bad-void": "bash tests/probe/run.sh --bad-void",
