@@ -305,7 +305,11 @@ synchronous resets, because ASAP7 has no scan flip-flop with an asynchronous
 reset.
 
 ``core_rst_n`` resets the ``core_clk`` domain and the partitions (through
-``sync_rst_n``, pipelined). The divider stops and ``axil_clk`` has no edge
+``sync_rst_n``, pipelined). The partitions see the synchronized reset three
+edges after it leaves ``reset_sync``, so the spine takes it at once but is
+held in reset until the partitions leave it: the spine never accepts a
+request, response or stream beat that a partition still in reset would lose,
+whatever the length of the reset pulse. The divider stops and ``axil_clk`` has no edge
 until the reset ends, so an AXI4-Lite transfer in flight pauses and resumes.
 The register file keeps its contents, the active copies included; the active
 copy of the latest frame is the applied copy. Both active copies are loaded
@@ -415,6 +419,23 @@ reason from a report, a review or a failing test, and the record of the run
 that shows it goes in ``runs/``. Changes of synthesis, layout and constraints
 go on under the same rule of a written reason, and do not count as RTL
 changes.
+
+RTL changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``99d94cd``
+     - ``pdaf_top.sv``: the spine is held in reset until the partitions
+       leave it (three flip-flops and an AND on the spine's synchronous
+       reset). The partition's RTL is unchanged.
+     - ``tests/reset_pulse`` failed on the frozen RTL: a ``core_rst_n`` pulse
+       over one edge or none left the lanes one word off, and a beat taken in
+       the first cycle after a reset was lost (doc/verification.rst, Core
+       reset pulses). Its record is run make-signoff-2 in ``runs/``.
 
 The first partition built from the frozen RTL (run part-route-2) was sized
 from its synthesized area and came out at 161.880 um square. After the clock
