@@ -435,7 +435,8 @@ RTL changes after the freeze:
      - ``tests/reset_pulse`` failed on the frozen RTL: a ``core_rst_n`` pulse
        over one edge or none left the lanes one word off, and a beat taken in
        the first cycle after a reset was lost (doc/verification.rst, Core
-       reset pulses). Its record is run make-signoff-2 in ``runs/``.
+       reset pulses). The top has not yet been built or signed off with
+       this change.
 
 The first partition built from the frozen RTL (run part-route-2) was sized
 from its synthesized area and came out at 161.880 um square. After the clock

@@ -85,8 +85,9 @@ The test command, which CI runs, is
     make test
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
-at both levels, the latency and four-state benches, the register probe bench
-(tests/probe, with its two bad cases), the partition flow through
+at both levels, the latency, four-state and core reset pulse benches, the
+register probe bench (tests/probe, with its two bad cases), the partition
+flow through
 global placement and scan stitching with the floorplan check and the scan
 flush, the top's synthesis, and `signoff run --early` at both levels. It
 needs the installed `signoff` command, ORFS at `$FLOW_HOME` with ASAP7 at
@@ -115,6 +116,7 @@ as failed.
 | `make scan-flush` | scan shift simulation through every chain at both levels |
 | `make flat-timing`, `make utilization`, `make slvt-share`, `make ir-split` | the project's own measurements (doc/measurements.rst) |
 | `make latency` | lane-to-bank latency table and row times (build/latency/latency_table.txt) |
+| `make reset-pulse` | core reset pulses in mid-traffic, judged at the ports |
 | `make vectors` | expected values in tests/cases from the reference model |
 
 Build products go to `build/`. Stages rerun when the content of their inputs
