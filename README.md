@@ -205,8 +205,8 @@ Open:
 - DRC is judged on sign-off's draw of windows (296 of 1,476 at the top, 65 of
   324 in the partition); the rest of the die was not checked.
 
-CI note: a dry run of CI (`.ci/run` in a clean clone of commit `403c403`,
-empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, at the lowest
-priority beside the top's sign-off) passed all 19 steps in 41 minutes. CI now
-has 21 steps: the register probe's bad case for survivor 104 and the core
-reset pulse test were added.
+CI note: a dry run of CI (`.ci/run` in a clean clone of commit `49a6c21`,
+empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all 21
+steps in 22 minutes, with the register probe's bad case for survivor 104 and
+the core reset pulse test among them. The commit after it changes only the
+README.
