@@ -68,5 +68,11 @@ set_output_delay {*}$axil -min 0 $axil_out
 # Scan ports, half the period outside
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# Leave out the setup check from the scan inputs in this mode: scan_en is
+# held at 0 above, and each scan input reaches only the SI pins of scan
+# flops whose SE pin follows scan_en, so with SE at 0 no flop samples it.
+# flow/measure/scan_in_proof.py proves that on the routed netlists (make
+# scan-in-proof). The hold check stays, as on every clocked port.
+set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
