@@ -25,7 +25,7 @@ IR_TOP_REPORT ?= build/signoff/pdaf_top/report.json
 # Keep a log of each measurement: $(call measure_log,NAME,COMMAND)
 measure_log = set -o pipefail; mkdir -p $(CHECKS_BUILD); $(2) 2>&1 | tee $(CHECKS_BUILD)/$(1).log
 
-.PHONY: measure flat-timing utilization slvt-share ir-split flat-netlists-placed
+.PHONY: measure flat-timing utilization slvt-share ir-split flat-netlists-placed scan-in-proof
 
 measure: flat-timing utilization slvt-share ir-split
 
@@ -43,6 +43,15 @@ utilization:
 slvt-share:
 	$(call measure_log,slvt_share,python3 $(MEASURE)/slvt_share.py --part $(MEASURE_PART_ODB) --top $(MEASURE_TOP_ODB))
 
+# The proof behind the top's functional setup exception on the scan inputs,
+# on the routed netlists
+SCAN_IN_TOP_NETLIST ?= build/flow/pdaf_top/6_final.v
+SCAN_IN_PART_NETLIST ?= build/flow/pdaf_part/6_final.v
+
+scan-in-proof:
+	$(call measure_log,scan_in_proof,python3 $(MEASURE)/scan_in_proof.py --top-netlist $(SCAN_IN_TOP_NETLIST) \
+	  --part-netlist $(SCAN_IN_PART_NETLIST) --sdc flow/constraints/pdaf_top_func.sdc)
+
 ir-split:
 	$(call measure_log,ir_split,python3 $(MEASURE)/ir_split.py --part $(IR_PART_REPORT) --top $(IR_TOP_REPORT))
 
@@ -57,12 +66,12 @@ flat-netlists-placed:
 # Bad inputs: each target passes only when its script fails on them
 
 .PHONY: check-measure-bad check-flat-timing-bad check-utilization-bad check-slvt-share-bad check-ir-split-bad \
-        check-ir-split-good
+        check-ir-split-good check-scan-in-proof-bad check-scan-in-proof-good
 
 EXPECT_FAILURE := python3 $(MEASURE)/expect_failure.py
 
 check-measure-bad: check-flat-timing-bad check-utilization-bad check-slvt-share-bad check-ir-split-bad \
-                   check-ir-split-good
+                   check-ir-split-good check-scan-in-proof-bad check-scan-in-proof-good
 
 check-flat-timing-bad:
 	$(EXPECT_FAILURE) --says "FAIL setup func SS" --says "FAIL farthest-bank path 1, setup func" \
@@ -91,3 +100,13 @@ check-ir-split-bad:
 check-ir-split-good:
 	python3 $(MEASURE)/ir_split.py --part tests/cases/ir_split_good/pdaf_part_report.json \
 	  --top tests/cases/ir_split_good/pdaf_top_report.json
+
+check-scan-in-proof-bad:
+	$(EXPECT_FAILURE) --says "FAIL constraints: scan_en is not held" --says "FAIL scan_in[0] reaches u_part/leak/A" \
+	  --says "FAIL scan_in[1]: u_part/\\chain1_head" --says "FAIL scan_in[2]: \\spine_head" \
+	  -- python3 $(MEASURE)/scan_in_proof.py --top-netlist tests/cases/scan_in_bad/pdaf_top.v \
+	     --part-netlist tests/cases/scan_in_bad/pdaf_part.v --sdc tests/cases/scan_in_bad/pdaf_top_func.sdc
+
+check-scan-in-proof-good:
+	python3 $(MEASURE)/scan_in_proof.py --top-netlist tests/cases/scan_in_good/pdaf_top.v \
+	  --part-netlist tests/cases/scan_in_good/pdaf_part.v --sdc tests/cases/scan_in_good/pdaf_top_func.sdc

@@ -55,6 +55,7 @@ SIGNOFF_STEPS = {
     "scan-flush": ("make scan-flush", ["top-build"], 1),
     "utilization": ("make utilization", ["top-build"], 1),
     "slvt-share": ("make slvt-share", ["top-build"], 1),
+    "scan-in-proof": ("make scan-in-proof", ["top-build"], 1),
     "flat-timing": ("make flat-timing", ["part-signoff", "top-signoff"], 2),
     "ir-split": ("make ir-split", ["part-signoff", "top-signoff"], 1),
 }
