@@ -31,9 +31,17 @@ Every target keeps its output in ``build/checks/NAME.log``.
      - ``report.json`` of the full sign-off run at each level
      - each rail drops at most 0.5% in the partition and 2.5% at the top, and
        at most 3% in sum
+   * - ``make scan-in-proof``
+     - both levels' routed netlists (``6_final.v``), the kit's Liberty files
+       and the top's functional constraints
+     - each top scan input reaches, through buffers, inverters, hold cells
+       and partition pins only, the SI pins of scan flops and nothing else;
+       each such flop's SE pin follows ``scan_en`` through buffers and an
+       even number of inverters; and the functional constraints hold
+       ``scan_en`` at 0 and carry the setup exception from ``scan_in``
 
-``make measure`` runs all four. Run the sign-off command at both levels
-first, because flat timing and the IR split read its output.
+``make measure`` runs the first four, and ``make scan-in-proof`` is a step
+of ``make signoff``. Run the sign-off command at both levels first, because flat timing and the IR split read its output.
 
 Flat timing
 -----------
@@ -173,6 +181,12 @@ lines. ``make check-measure-bad`` runs them all.
    * - ``check-ir-split-bad``
      - a top whose VDD drops 2.71% and whose VSS has no figure
        (``ir_split_bad/``)
+   * - ``check-scan-in-proof-bad``
+     - a scan input that also reaches a NAND gate, a scan flop whose SE
+       follows ``scan_en`` through one inverter, one whose SE comes from a
+       NAND gate, and constraints without the case analysis
+       (``scan_in_bad/``); ``check-scan-in-proof-good`` passes on the same
+       netlists without those faults (``scan_in_good/``)
 
 ``check-ir-split-good`` reads two reports within their limits
 (``ir_split_good/``) and must pass.

@@ -605,8 +605,20 @@ checks:
   the route from the scan ports on the north edge and the two hold cells
   (about 300 ps at SS) do not fit in the inside half of the 500 ps
   functional budget. That budget is the project's own, not the
-  specification's, which sets the scan ports' budget in shift; it stays
-  open (``signoff/pending``, flat_setup).
+  specification's, which sets the scan ports' budget in shift. The top's
+  functional constraints now leave out the setup check from ``scan_in``
+  (commit 70b6869), and keep its hold check. The claim behind that exception
+  is proved on the routed netlists by ``flow/measure/scan_in_proof.py``
+  (``make scan-in-proof``, a step of ``make signoff``): each of the 20 scan
+  inputs reaches, through buffers, inverters, hold cells and partition pins
+  only, the SI pin of exactly one scan flop, and each such flop's SE pin
+  follows ``scan_en`` through buffers and an even number of inverters, so
+  with ``scan_en`` held at 0 in the functional mode no flop samples a scan
+  input. On the frozen top's netlists it passed; on a hand-written bad case
+  (a scan input into a NAND gate, an SE behind one inverter, an SE from a
+  NAND gate, no case analysis) it fails with each fault named
+  (``make check-scan-in-proof-bad``, in CI). The shift mode keeps the scan
+  inputs' setup at its 10 ns period.
 
 The share follows from the shortest parts. The partition's part is short,
 since its port registers sit at the pin edge. At placement, with ideal clocks
