@@ -41,7 +41,8 @@ Every target keeps its output in ``build/checks/NAME.log``.
        ``scan_en`` at 0 and carry the setup exception from ``scan_in``
 
 ``make measure`` runs the first four, and ``make scan-in-proof`` is a step
-of ``make signoff``. Run the sign-off command at both levels first, because flat timing and the IR split read its output.
+of ``make signoff``. Run the sign-off command at both levels first, because
+flat timing and the IR split read its output.
 
 Flat timing
 -----------
