@@ -137,9 +137,13 @@ module axil_regs (
     end
   end
 
-  assign s_axil_awready = awready_q;
-  assign s_axil_wready  = wready_q;
-  assign s_axil_bvalid  = bvalid_q;
+  // Hold the handshake outputs low while the register file is in reset.
+  // axil_clk has no edge during a core reset, so the flops behind them keep
+  // their power-up values until the owed reset edge, where a master samples
+  // them: a random bvalid there was a spurious write response.
+  assign s_axil_awready = awready_q && !axil_reset;
+  assign s_axil_wready  = wready_q && !axil_reset;
+  assign s_axil_bvalid  = bvalid_q && !axil_reset;
   assign s_axil_bresp   = 2'b00;
 
   // A write lands on the core_clk edge after the axil_clk edge that raises
@@ -470,8 +474,9 @@ module axil_regs (
     end
   end
 
-  assign s_axil_arready = arready_q;
-  assign s_axil_rvalid  = rvalid_q;
+  // Low in reset, as the write side's
+  assign s_axil_arready = arready_q && !axil_reset;
+  assign s_axil_rvalid  = rvalid_q && !axil_reset;
   assign s_axil_rdata   = rdata_q;
   assign s_axil_rresp   = 2'b00;
 
