@@ -255,7 +255,10 @@ to a read-only register, does nothing. Both respond OKAY.
 
 Staged registers read back the staging copy. The applied copy is not readable.
 Assert both resets at power-up: the AXI4-Lite reset leaves the default
-settings pending for the first frame.
+settings pending for the first frame. ``awready``, ``wready``, ``bvalid``,
+``arready`` and ``rvalid`` are low while the register file is in reset,
+including the first ``axil_clk`` edge after a core reset that held an
+AXI4-Lite reset, since ``axil_clk`` has no edge during a core reset.
 A history read waits for the core side: ``s_axil_rvalid`` rises some cycles
 after the address is taken, and during a core reset it waits until the reset
 ends.

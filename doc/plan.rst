@@ -435,8 +435,22 @@ RTL changes after the freeze:
      - ``tests/reset_pulse`` failed on the frozen RTL: a ``core_rst_n`` pulse
        over one edge or none left the lanes one word off, and a beat taken in
        the first cycle after a reset was lost (doc/verification.rst, Core
-       reset pulses). The top has not yet been built or signed off with
-       this change.
+       reset pulses).
+   * - ``89e64ba``
+     - ``axil_regs.sv``: the AXI4-Lite handshake outputs (``awready``,
+       ``wready``, ``bvalid``, ``arready``, ``rvalid``) are held low while
+       the register file is in reset, by an AND with its reset
+       (``axil_reset``, which already covers the owed reset edge).
+     - The partition's sign-off run in run make-signoff-2 failed its gate
+       simulation on every test with power-up state seed 2: ``bvalid``
+       was high in the first monitored cycle with no write open. A core
+       reset holds ``axil_clk`` still, so the register file's flip-flops
+       keep their power-up values until the first ``axil_clk`` edge after
+       it, where a master samples them. Before commit ``99d94cd`` that edge
+       came three cycles before the bench's monitors started, so the same
+       fault did not show. The top bench passes all eight tests with
+       power-up states all ones and seeds 1 to 3 on the fixed RTL (seed 2
+       of ``workload`` fails on commit ``99d94cd``).
 
 The first partition built from the frozen RTL (run part-route-2) was sized
 from its synthesized area and came out at 161.880 um square. After the clock
