@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
-.PHONY: test ci signoff model-test bench latency fourstate reset-pulse vectors help
+.PHONY: test ci signoff model-test bench latency fourstate reset-pulse powerup vectors help
 
 help:
 	@echo "make test        checks run by CI"
@@ -13,6 +13,7 @@ help:
 	@echo "make latency     lane-to-bank latency table and row times"
 	@echo "make fourstate   four-state reset run in Icarus"
 	@echo "make reset-pulse core reset pulses in mid-traffic"
+	@echo "make powerup     the top bench from random power-up states"
 	@echo "make vectors     regenerate tests/cases from the reference model"
 
 # CI
@@ -36,6 +37,9 @@ fourstate:
 
 reset-pulse:
 	bash tests/reset_pulse/run.sh
+
+powerup:
+	bash tests/powerup/run.sh
 
 vectors:
 	python3 tests/gen_vectors.py

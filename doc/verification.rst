@@ -237,3 +237,25 @@ The RTL change of commit ``99d94cd`` holds the spine in reset until the
 partitions leave it. With it all four cases pass, as do the top-level
 bench's eight runs, the four-state run, the latency table and the register
 probe, and the test runs in CI.
+
+Power-up states
+---------------
+
+Sign-off's gate simulation plays the top-level bench from power-up states
+of all ones and of random seeds; its RTL bench does not. In run
+make-signoff-2 the partition's gate simulation failed every test from seed
+2 with "bvalid with no write open" in the first monitored cycle, on the RTL
+of commit ``99d94cd``. A core reset holds ``axil_clk`` still, so the
+register file's flip-flops keep their power-up values until the first
+``axil_clk`` edge after the reset, where a master samples them. Before
+commit ``99d94cd`` that edge came three cycles before the bench's monitors
+started, so the fault did not show there.
+
+Commit ``89e64ba`` holds ``awready``, ``wready``, ``bvalid``, ``arready`` and
+``rvalid`` low while the register file is in reset. ``tests/powerup/run.sh``
+(``make powerup``, in CI) runs the bench's eight tests in Verilator from
+four power-up states each (all ones and seeds 1 to 3): all 32 runs pass on
+the fixed RTL. Its bad case (``--bad``, in CI) removes the hold from a copy
+of the register file and passes only if the workload test from seed 2
+fails; on that copy all eight tests from seed 2 fail, as in the gate
+simulation.

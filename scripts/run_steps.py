@@ -14,6 +14,8 @@ STEPS = {
     "latency": "bash tests/latency/run.sh",
     "fourstate": "bash tests/fourstate/run.sh",
     "reset-pulse": "bash tests/reset_pulse/run.sh",
+    "powerup": "bash tests/powerup/run.sh",
+    "powerup-bad": "bash tests/powerup/run.sh --bad",
     "probe": "bash tests/probe/run.sh",
     "probe-bad": "bash tests/probe/run.sh --bad",
     "probe-bad-void": "bash tests/probe/run.sh --bad-void",
