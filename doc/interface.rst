@@ -259,6 +259,11 @@ settings pending for the first frame. ``awready``, ``wready``, ``bvalid``,
 ``arready`` and ``rvalid`` are low while the register file is in reset,
 including the first ``axil_clk`` edge after a core reset that held an
 AXI4-Lite reset, since ``axil_clk`` has no edge during a core reset.
+Reset the AXI4-Lite master with ``axil_rst_n`` and hold it low for at least
+four ``core_clk`` edges, the delay of its synchronizer: the handshake
+outputs fall at the synchronized reset, between ``axil_clk`` edges, and only
+a master in reset may see them fall there. The top's timing leaves out the
+setup check on those falls (doc/plan.rst, Constraints after the freeze).
 A history read waits for the core side: ``s_axil_rvalid`` rises some cycles
 after the address is taken, and during a core reset it waits until the reset
 ends.

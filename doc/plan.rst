@@ -452,6 +452,34 @@ RTL changes after the freeze:
        power-up states all ones and seeds 1 to 3 on the fixed RTL (seed 2
        of ``workload`` fails on commit ``99d94cd``).
 
+Constraints after the freeze
+----------------------------
+
+Two timing exceptions joined the top's functional constraints after the
+freeze, each with its reason above it in ``flow/constraints/pdaf_top_func.sdc``
+and a check that is seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Exception
+     - Reason and check
+   * - ``70b6869``
+     - ``set_false_path -setup -from [get_ports scan_in*]``
+     - ``scan_en`` is held at 0 and each scan input reaches only SI pins of
+       scan flops whose SE follows ``scan_en``: ``make scan-in-proof`` on the
+       routed netlists (doc/measurements.rst). Flat timing had read
+       -50.5 ps on these paths (run flat-timing-3).
+   * - (this commit's successor of ``89e64ba``)
+     - ``set_false_path -setup`` from ``u_axil_reset/pipe_q[1]`` and
+       ``u_axil_regs/reset_owed_q`` to the five AXI4-Lite handshake outputs
+     - The hold of those outputs in reset (commit ``89e64ba``) leaves a
+       ``core_clk`` register on any edge; no change of it needs the setup
+       check: asserted in ``make powerup`` (doc/verification.rst, Power-up
+       states). After the clock tree the timer gave -296 ps on these paths
+       without the exception (run make-signoff-3).
+
 The first partition built from the frozen RTL (run part-route-2) was sized
 from its synthesized area and came out at 161.880 um square. After the clock
 tree and hold repair its core held 60.8k cells at 60.0%, and the router's

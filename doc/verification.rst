@@ -259,3 +259,21 @@ the fixed RTL. Its bad case (``--bad``, in CI) removes the hold from a copy
 of the register file and passes only if the workload test from seed 2
 fails; on that copy all eight tests from seed 2 fail, as in the gate
 simulation.
+
+The hold is an AND of each handshake register with the inverse of the
+register file's reset, which leaves ``core_clk`` registers on any
+``core_clk`` edge. The top's functional constraints leave out the setup
+check from those two registers (``u_axil_reset/pipe_q[1]``,
+``u_axil_regs/reset_owed_q``) to the five outputs, which the timer gave one
+``core_clk`` period less the 900 ps output budget (-296 ps after the clock
+tree in run make-signoff-3). ``tests/powerup/axil_reset_check.sv``, bound
+into ``pdaf_top`` in every run of ``make powerup``, asserts the two claims
+behind that exception from the first reset on: whenever the reset falls,
+the five handshake registers are 0, so no output moves; and an output that
+changes on a ``core_clk`` edge that is no ``axil_clk`` edge falls to 0 under
+the reset, within four edges of a low ``axil_rst_n`` at the port. Both held
+in all 32 runs, the off-edge fall seen once in each run of the ``resets``
+test. Two bad cases, in CI, show each check failing: ``--bad-owed`` (the
+owed reset left out: the release check fires in 16 runs) and ``--bad-edge``
+(``bvalid`` following the phase register: the off-edge check fires in all
+32). The checks read RTL signals and do not run on netlists.

@@ -16,6 +16,8 @@ STEPS = {
     "reset-pulse": "bash tests/reset_pulse/run.sh",
     "powerup": "bash tests/powerup/run.sh",
     "powerup-bad": "bash tests/powerup/run.sh --bad",
+    "powerup-bad-owed": "bash tests/powerup/run.sh --bad-owed",
+    "powerup-bad-edge": "bash tests/powerup/run.sh --bad-edge",
     "probe": "bash tests/probe/run.sh",
     "probe-bad": "bash tests/probe/run.sh --bad",
     "probe-bad-void": "bash tests/probe/run.sh --bad-void",

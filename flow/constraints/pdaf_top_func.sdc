@@ -65,6 +65,19 @@ set_input_delay {*}$axil -min 0 $axil_in
 set_output_delay {*}$axil -max 900 $axil_out
 set_output_delay {*}$axil -min 0 $axil_out
 
+# Leave out the setup check from the register file's reset to the handshake
+# outputs, which it holds low (axil_regs: awready, wready, bvalid, arready
+# and rvalid are each ANDed with the inverse of axil_reset). The reset leaves
+# the core_clk registers below on any core_clk edge, so the timer gives those
+# paths one core_clk period less the 900 ps budget. No change of axil_reset
+# needs that check: when it falls, the five handshake registers are already
+# 0, so no output moves (asserted by tests/powerup, make powerup); when it
+# rises, an output can only fall to 0, and the master, reset by the same
+# axil_rst_n held for at least the synchronizer's four edges
+# (doc/interface.rst), ignores it. The hold check stays.
+set_false_path -setup -from [get_pins {u_axil_reset/pipe_q\[1\]$_DFF_P_/CLK u_axil_regs/reset_owed_q$_DFF_P_/CLK}] \
+  -to [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
+
 # Scan ports, half the period outside
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
