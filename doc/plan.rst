@@ -471,7 +471,7 @@ and a check that is seen to fail on a bad input:
        scan flops whose SE follows ``scan_en``: ``make scan-in-proof`` on the
        routed netlists (doc/measurements.rst). Flat timing had read
        -50.5 ps on these paths (run flat-timing-3).
-   * - (this commit's successor of ``89e64ba``)
+   * - ``c9ceae7``
      - ``set_false_path -setup`` from ``u_axil_reset/pipe_q[1]`` and
        ``u_axil_regs/reset_owed_q`` to the five AXI4-Lite handshake outputs
      - The hold of those outputs in reset (commit ``89e64ba``) leaves a
