@@ -440,5 +440,25 @@ figure.
      - 0
      - partition 0 (sign-off); top route 0 violations
      - clean checkout; partition identical to part-route-4; SIGNOFF PASS, 27 checks
+   * - make-signoff-2
+     - 99d94cd, flow 70b6869
+     - both
+     - partition sign-off; top to route, stopped in its ECO for an RTL fix
+     - partition +9.86; top +11.4 routed
+     - \-
+     - partition +4.92; top -9.53 at SS on one endpoint before the ECO
+     - 0
+     - top route 0 violations
+     - partition stages reused from make-signoff-1; SIGNOFF FAIL on gatesim (power-up state, seed 2), mended by commit 89e64ba
+   * - eco-test
+     - make-signoff-2's ECO database, flow trial
+     - top
+     - ECO second session routing only the changed cell's nets among kept wires
+     - \-
+     - \-
+     - \-
+     - \-
+     - 270 violations at 30% of the first pass after 8 minutes, 17.5 GB
+     - the router took up every net with a guide, not only the changed ones; stopped, trial dropped
 
 Records of the runs that changed the design are in this folder.
