@@ -460,5 +460,15 @@ figure.
      - \-
      - 270 violations at 30% of the first pass after 8 minutes, 17.5 GB
      - the router took up every net with a guide, not only the changed ones; stopped, trial dropped
+   * - signoff-part-5
+     - 89e64ba, partition of make-signoff-1
+     - partition
+     - sign-off, step of make-signoff-3
+     - +9.86
+     - \-
+     - +4.92
+     - 0
+     - 0 on 65 of 324 windows
+     - SIGNOFF PASS, 28 checks; gatesim passes from every power-up state
 
 Records of the runs that changed the design are in this folder.
