@@ -15,41 +15,53 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Routed top (run top-route-6): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
-**Status: the partition signed off; the top signed off at the frozen RTL
-but not yet at the current one; issue 3 open.** The RTL was frozen at commit
-`311c122` and changed once since, at commit `99d94cd`: `pdaf_top.sv` now
-holds the spine in reset until the partitions leave it, because a new
-port-level test (`make reset-pulse`) found that a short core reset left the
-lanes one word off and that a beat taken in the first cycle after a reset
-was lost (doc/verification.rst, Core reset pulses). The partition's RTL is
-unchanged.
+**Status: the partition signed off at the current RTL; the top signed off
+at the frozen RTL only, its build at the current RTL under way; issue 3
+open.** The RTL was frozen at commit `311c122` and changed twice since, each
+for a failing test (doc/plan.rst, RTL changes after the freeze):
 
-- Partition: SIGNOFF PASS with all 27 checks (run signoff-part-4, database
-  of run part-route-4). `make signoff` from a clean checkout rebuilt it byte
-  for byte and signed it off again (run make-signoff-1).
-- Top: SIGNOFF PASS with all 29 checks at the frozen RTL (run signoff-top-6,
-  database of run top-route-6). It has not been built with the RTL change
-  or with the top's new hold derate on the partition views (commit
-  `e024efd`), so the current top has no signed-off database. Run
-  make-signoff-1 took the top from a clean checkout through routing with no
-  violation and was stopped in its ECO.
+- commit `99d94cd`, `pdaf_top.sv`: the spine is held in reset until the
+  partitions leave it, since a port-level test (`make reset-pulse`) found
+  that a short core reset left the lanes one word off and that a beat taken
+  in the first cycle after a reset was lost;
+- commit `89e64ba`, `axil_regs.sv`: the AXI4-Lite handshake outputs are
+  held low while the register file is in reset, since sign-off's gate
+  simulation found a power-up `bvalid` at the first `axil_clk` edge after
+  reset (run make-signoff-2); `make powerup` now plays the bench from random
+  power-up states in CI.
+
+Two timing exceptions joined the top's functional constraints, each with a
+proof or a bench assertion that is seen to fail on a bad input (doc/plan.rst,
+Constraints after the freeze): no setup check from `scan_in`, and none from
+the register file's reset registers to the handshake outputs that they hold
+low.
+
+- Partition: SIGNOFF PASS with all 28 checks at commit `89e64ba` (run
+  signoff-part-5, database of run part-route-4, rebuilt byte for byte from
+  a clean checkout in run make-signoff-1).
+- Top: SIGNOFF PASS with all 29 checks at the frozen RTL (run
+  signoff-top-6). At the current RTL, run make-signoff-3 routed it with no
+  violation (setup +3.2 ps at SS after routing); its ECO, final stage,
+  sign-off and the flat timing had not finished when this README was
+  written, so the current top has no signed-off database yet.
 - Flat timing across the hierarchy, which sign-off does not do, missed setup
-  by 50.5 ps on 6 paths and hold by 5.7 ps on 52 on the databases of
-  signoff-top-6 (run flat-timing-3); both are in `signoff/pending`.
+  by 50.5 ps on 6 `scan_in` paths (now under the exception above) and hold
+  by 5.7 ps on 52 on the databases of signoff-top-6 (run flat-timing-3);
+  the hold row stays in `signoff/pending` until flat timing judges the
+  current top.
 
 See "What is closed and what is open" below. Sign-off is the installed
 `signoff` command, which the project needs and does not contain. Only its
 SIGNOFF PASS counts as signed off.
 
-The partition's figures come from runs part-route-4 and signoff-part-4 (RTL
-of commit `311c122`, flow of commit `6ebce02`), repeated by run
-make-signoff-1 (flow of commit `9b7ccd5`). The top's come from runs
-top-route-6 and signoff-top-6 (RTL of commit `311c122`, flow of commit
-`d1b4036`, partition views written again at commit `e35fd8d`), and flat
-timing from run flat-timing-3 (commit `403c403`). The partition's bench and
-mutant figures come from commit `220db31` (run mutants-4), and the latency
-figures from commit `311c122`, which the RTL change leaves as they were
-(`make latency` on commit `99d94cd`).
+The partition's figures come from runs part-route-4 and signoff-part-5 (RTL
+of commit `89e64ba`, partition flow of commit `6ebce02`), repeated by run
+make-signoff-1. The top's come from runs top-route-6 and signoff-top-6 (RTL
+of commit `311c122`, flow of commit `d1b4036`, partition views written again
+at commit `e35fd8d`), and flat timing from run flat-timing-3 (commit
+`403c403`). The bench and mutant figures come from commit `89e64ba` (CI's
+top bench run and run signoff-part-5), and the latency figures from commit
+`89e64ba` (`make latency`, unchanged since commit `311c122`).
 
 ## Targets and results
 
@@ -74,7 +86,7 @@ figures from commit `311c122`, which the RTL change leaves as they were
 | Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow (earlier placement) | `top-route-2` |
 | Static IR drop | 0.5% partition, 2.5% top, 3% in all | partition VSS 0.472%, VDD 0.469%; top VSS 1.712%, VDD 1.664%; in all 2.183% and 2.133% | `signoff-part-4`, `signoff-top-6`, `make ir-split` |
 | Power on the workload | \- | partition 46.9 mW; top 203.0 mW | `signoff-part-4`, `signoff-top-6` |
-| Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20 with the history bench (95% control by the top bench alone); top 27 of 30 and 19 of 20 (survivors 6, 33, 104) | `mutants-4`, `signoff-top-6` |
+| Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20 with the history bench (95% control by the top bench alone); top 27 of 30 and 19 of 20 (survivors 6, 33, 104), the same at commit `89e64ba` | `mutants-4`, `signoff-top-6`, CI top bench at `89e64ba` |
 | Coverage | 90% lines and branches | top 97.0% lines, 96.1% branches; partition 99.1% and 99.0% | sign-off `coverage`, in CI |
 | Scan chains flushed | every chain, both levels | partition 4 of 4 on the routed database of run part-route-4; top 20 of 20 on the final database of run top-route-6 | `make scan-flush` |
 
@@ -85,7 +97,8 @@ The test command, which CI runs, is
     make test
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
-at both levels, the latency, four-state and core reset pulse benches, the
+at both levels, the latency, four-state, core reset pulse and power-up
+state benches (the last with three bad cases), the
 register probe bench (tests/probe, with its two bad cases), the partition
 flow through
 global placement and scan stitching with the floorplan check and the scan
@@ -99,7 +112,7 @@ points in `signoff/pdaf_top.toml` are those that its grid step wrote
 (`flow/power_sources.py`), runs `signoff run` on the
 partition and then on the top, and runs the project's own checks: scan
 flush, four-state run, flat timing, latency table, utilization and channel
-width, SLVT share and IR split. Steps run side by side where they allow
+width, SLVT share, IR split and the scan input proof. Steps run side by side where they allow
 (`scripts/run_steps.py`: the partition's sign-off beside the top's build,
 within 15 cores), each into its own log under `build/steps/`. It prints each
 step's result and the number of failures; a step whose inputs failed counts
@@ -117,6 +130,8 @@ as failed.
 | `make flat-timing`, `make utilization`, `make slvt-share`, `make ir-split` | the project's own measurements (doc/measurements.rst) |
 | `make latency` | lane-to-bank latency table and row times (build/latency/latency_table.txt) |
 | `make reset-pulse` | core reset pulses in mid-traffic, judged at the ports |
+| `make powerup` | the top bench's eight tests from four power-up states, with the checks behind the handshake exception |
+| `make scan-in-proof` | the proof behind the scan input exception, on the routed netlists |
 | `make vectors` | expected values in tests/cases from the reference model |
 
 Build products go to `build/`. Stages rerun when the content of their inputs
@@ -139,45 +154,44 @@ changes.
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the full RTL at
-both levels (frozen at `311c122`, one change since at `99d94cd` with its
-reason in doc/plan.rst, RTL freeze), the top-level bench (eight runs, all
-passing on the RTL at both levels), the partition's history handshake bench,
-the top's register probe and the core reset pulse test, the latency table,
-mutants and coverage in CI, the constraints with the partition's port
-budgets, scan stitching and the scan flush at both levels, the partition's
-fixed outline (172.632 um, 53.2% routed), the partition (routed, streamed to
-GDS, SIGNOFF PASS in run signoff-part-4, rebuilt byte for byte from a clean
-checkout and signed off again in run make-signoff-1), and the top at the
-frozen RTL: clocked against the routed partition, routed without violation,
-ECO by one threshold swap with every wire kept, its GDS assembled with the
-four copies, and SIGNOFF PASS in run signoff-top-6 with IR drop within its
-split at both levels.
+both levels (frozen at `311c122`, two changes since at `99d94cd` and
+`89e64ba`, each with its failing test in doc/plan.rst, RTL changes after the
+freeze), the top-level bench (eight runs, all passing on the RTL at both
+levels and from four power-up states each), the partition's history
+handshake bench, the top's register probe, the core reset pulse test and
+the power-up state test, the latency table, mutants and coverage in CI, the
+constraints with the partition's port budgets and the two exceptions with
+their proofs, scan stitching and the scan flush at both levels, the
+partition's fixed outline (172.632 um, 53.2% routed), the partition
+(routed, streamed to GDS, rebuilt byte for byte from a clean checkout in
+run make-signoff-1, SIGNOFF PASS at the current RTL in run signoff-part-5),
+and the top at the frozen RTL: routed without violation, its GDS assembled
+with the four copies, and SIGNOFF PASS in run signoff-top-6 with IR drop
+within its split at both levels.
 
 Open:
 
-- The top at the current RTL (commit `99d94cd`) and flow (the view hold
-  derate of commit `e024efd`) has no signed-off database. `make signoff`
-  from a clean checkout (run make-signoff-1) built and signed off the
-  partition and routed the top with no violation; it was stopped in the
-  top's ECO, which had added 116 hold buffers and 3 slew buffers and so
-  routes every net again (about 80 minutes). What remains is the top's
-  ECO, final stage and GDS, its sign-off (about 40 minutes), and the scan
-  flush, flat timing, utilization, SLVT share and IR split on it.
-- Flat timing across the hierarchy (run flat-timing-3, two rows of
-  `signoff/pending`): hold -5.7 ps on 52 paths from the copies' port
-  registers into the crossbar, the farthest-bank path's data input stage
-  among them at -0.019 ps, where the top alone met +2.0 ps. The cause is that
-  the partition's views give max-delay arcs, 3.1 to 4.8% longer than the
+- The top at the current RTL has no signed-off database yet. Run
+  make-signoff-3 (the partition's stages reused from run make-signoff-1,
+  the top built from synthesis) routed it with no violation; its ECO added
+  73 hold buffers at FF and so routes every net again (about 80 minutes),
+  and its final stage, GDS, sign-off, flat timing and IR split were still
+  to come when this was written.
+- The ECO routes every net again when it adds any cell. Routing only the
+  changed cells' nets among the kept wires was tried on run make-signoff-2's
+  database (run eco-test): the router took up every net that has a guide,
+  reached 270 violations at 30% of its first pass in 8 minutes and 17.5 GB,
+  and was stopped; the trial was dropped.
+- Flat timing across the hierarchy (run flat-timing-3, `signoff/pending`):
+  hold -5.7 ps on 52 paths from the copies' port registers into the
+  crossbar, the farthest-bank path's data input stage among them at
+  -0.019 ps, where the top alone met +2.0 ps. The cause is that the
+  partition's views give max-delay arcs, 3.1 to 4.8% longer than the
   min-delay paths; the top's hold repairs now derate the views' early delays
-  to 0.90 (commit `e024efd`), which flat timing has yet to judge. Setup
-  -50.5 ps on 6 `scan_in` paths into the copies' scan inputs in the
-  functional mode, where the view's one setup figure is taken at a sharp
-  edge and two hold cells stand behind the pin. Views with that figure at a
-  100 ps edge left the far copies 119 ps short of the 500 ps functional
-  budget at global route (run top-grt-7). That budget is the project's
-  own, for ports that the functional mode does not sample, so the next step
-  is another budget or a setup exception with a proof that `scan_en` at 0
-  keeps every scan input out of the state.
+  to 0.90 (commit `e024efd`), which flat timing has yet to judge on the
+  current top. The setup miss of that run, -50.5 ps on 6 `scan_in` paths in
+  the functional mode, now falls under the scan input exception (commit
+  `70b6869`, proof `make scan-in-proof`).
 - Cell counts above the specification's ceilings at both levels, listed in
   `signoff/pending`.
 - A history bank counts 2.819 mW in power and IR drop against the
@@ -205,8 +219,7 @@ Open:
 - DRC is judged on sign-off's draw of windows (296 of 1,476 at the top, 65 of
   324 in the partition); the rest of the die was not checked.
 
-CI note: a dry run of CI (`.ci/run` in a clean clone of commit `49a6c21`,
-empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all 21
-steps in 22 minutes, with the register probe's bad case for survivor 104 and
-the core reset pulse test among them. The commit after it changes only the
-README.
+CI note: a dry run of CI (`.ci/run` in a clean clone of commit `0971029`,
+empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all 25
+steps in 29 minutes, the power-up state test and its three bad cases among
+them. The commits after it change only run records and the README.
