@@ -38,7 +38,8 @@ Every target keeps its output in ``build/checks/NAME.log``.
        and partition pins only, the SI pins of scan flops and nothing else;
        each such flop's SE pin follows ``scan_en`` through buffers and an
        even number of inverters; and the functional constraints hold
-       ``scan_en`` at 0 and carry the setup exception from ``scan_in``
+       ``scan_en`` at 0 and carry the setup multicycle from ``scan_in``
+       with its hold companion
 
 ``make measure`` runs the first four, and ``make scan-in-proof`` is a step
 of ``make signoff``. Run the sign-off command at both levels first, because
@@ -185,7 +186,8 @@ lines. ``make check-measure-bad`` runs them all.
    * - ``check-scan-in-proof-bad``
      - a scan input that also reaches a NAND gate, a scan flop whose SE
        follows ``scan_en`` through one inverter, one whose SE comes from a
-       NAND gate, and constraints without the case analysis
+       NAND gate, and constraints without the case analysis and without
+       the hold companion
        (``scan_in_bad/``); ``check-scan-in-proof-good`` passes on the same
        netlists without those faults (``scan_in_good/``)
 

@@ -465,8 +465,11 @@ and a check that is seen to fail on a bad input:
    * - Commit
      - Exception
      - Reason and check
-   * - ``70b6869``
-     - ``set_false_path -setup -from [get_ports scan_in*]``
+   * - ``70b6869``, a multicycle since the commit after ``0971029``
+     - ``set_multicycle_path -setup 2`` and ``-hold 1`` from
+       ``[get_ports scan_in*]`` (first a setup false path, which sign-off's
+       crossing check then read as 16 asynchronous inputs in run
+       make-signoff-3)
      - ``scan_en`` is held at 0 and each scan input reaches only SI pins of
        scan flops whose SE follows ``scan_en``: ``make scan-in-proof`` on the
        routed netlists (doc/measurements.rst). Flat timing had read
@@ -648,8 +651,8 @@ checks:
   (about 300 ps at SS) do not fit in the inside half of the 500 ps
   functional budget. That budget is the project's own, not the
   specification's, which sets the scan ports' budget in shift. The top's
-  functional constraints now leave out the setup check from ``scan_in``
-  (commit 70b6869), and keep its hold check. The claim behind that exception
+  functional constraints now give ``scan_in`` a two-cycle setup multicycle
+  and keep its hold check at its edge. The claim behind that exception
   is proved on the routed netlists by ``flow/measure/scan_in_proof.py``
   (``make scan-in-proof``, a step of ``make signoff``): each of the 20 scan
   inputs reaches, through buffers, inverters, hold cells and partition pins

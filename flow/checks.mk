@@ -102,7 +102,8 @@ check-ir-split-good:
 	  --top tests/cases/ir_split_good/pdaf_top_report.json
 
 check-scan-in-proof-bad:
-	$(EXPECT_FAILURE) --says "FAIL constraints: scan_en is not held" --says "FAIL scan_in[0] reaches u_part/leak/A" \
+	$(EXPECT_FAILURE) --says "FAIL constraints: scan_en is not held" --says "FAIL constraints: no setup and hold" \
+	  --says "FAIL scan_in[0] reaches u_part/leak/A" \
 	  --says "FAIL scan_in[1]: u_part/\\chain1_head" --says "FAIL scan_in[2]: \\spine_head" \
 	  -- python3 $(MEASURE)/scan_in_proof.py --top-netlist tests/cases/scan_in_bad/pdaf_top.v \
 	     --part-netlist tests/cases/scan_in_bad/pdaf_part.v --sdc tests/cases/scan_in_bad/pdaf_top_func.sdc

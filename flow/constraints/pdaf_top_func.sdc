@@ -81,11 +81,15 @@ set_false_path -setup -from [get_pins {u_axil_reset/pipe_q\[1\]$_DFF_P_/CLK u_ax
 # Scan ports, half the period outside
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-# Leave out the setup check from the scan inputs in this mode: scan_en is
-# held at 0 above, and each scan input reaches only the SI pins of scan
-# flops whose SE pin follows scan_en, so with SE at 0 no flop samples it.
+# Give the scan inputs two cycles for setup in this mode: scan_en is held
+# at 0 above, and each scan input reaches only the SI pins of scan flops
+# whose SE pin follows scan_en, so with SE at 0 no flop samples it.
 # flow/measure/scan_in_proof.py proves that on the routed netlists (make
-# scan-in-proof). The hold check stays, as on every clocked port.
-set_false_path -setup -from [get_ports scan_in*]
+# scan-in-proof). A multicycle, not a false path, keeps the inputs timed
+# against core_clk, so that sign-off's crossing check takes them as
+# synchronous (a setup false path made them asynchronous in run
+# make-signoff-3). The hold check stays at its edge, as on every clocked port.
+set_multicycle_path -setup 2 -from [get_ports scan_in*]
+set_multicycle_path -hold 1 -from [get_ports scan_in*]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Prove the top's functional-mode setup exception on the scan inputs.
 
-The top's functional constraints leave out the setup check from every
-scan_in port, since scan_en is held at 0 in that mode and no flop samples a
+The top's functional constraints give every scan_in port a setup
+multicycle, since scan_en is held at 0 in that mode and no flop samples a
 scan input then. This script proves the netlist half of that claim on the
 top's and the partition's gate-level netlists, with the partition linked
 into each of its instances:
@@ -16,7 +16,7 @@ into each of its instances:
    top's scan_en port with an even number of inversions, so that SE is 0
    whenever scan_en is 0.
 3. The functional constraints hold scan_en at 0 by case analysis and carry
-   the setup exception on scan_in.
+   the setup multicycle on scan_in, with its hold companion.
 
 Each cell's pins and function come from the kit's Liberty files. A cell
 that the Liberty files don't describe, a net with no driver or more than
@@ -398,8 +398,11 @@ def check_sdc(path):
         text = handle.read()
     lines = [line.split("#")[0].strip() for line in text.splitlines()]
     case = any(re.fullmatch(r"set_case_analysis\s+0\s+\[get_ports\s+scan_en\]", line) for line in lines)
-    exception = any(re.fullmatch(r"set_false_path\s+-setup\s+-from\s+\[get_ports\s+scan_in\*\]", line)
-                    for line in lines)
+    setup = any(re.fullmatch(r"set_multicycle_path\s+-setup\s+\d+\s+-from\s+\[get_ports\s+scan_in\*\]", line)
+                for line in lines)
+    hold = any(re.fullmatch(r"set_multicycle_path\s+-hold\s+\d+\s+-from\s+\[get_ports\s+scan_in\*\]", line)
+               for line in lines)
+    exception = setup and hold
     return case, exception
 
 
@@ -434,7 +437,7 @@ def main():
         fail("constraints: scan_en is not held at 0 by case analysis")
         failures += 1
     if not exception:
-        fail("constraints: no setup exception from scan_in*")
+        fail("constraints: no setup and hold multicycle pair from scan_in*")
         failures += 1
 
     ports = sorted((bit for bit, d in design.top_ports.items() if d == "input" and bit.startswith("scan_in")),
