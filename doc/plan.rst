@@ -465,7 +465,7 @@ and a check that is seen to fail on a bad input:
    * - Commit
      - Exception
      - Reason and check
-   * - ``70b6869``, a multicycle since the commit after ``0971029``
+   * - ``70b6869``, a multicycle since ``489c850``
      - ``set_multicycle_path -setup 2`` and ``-hold 1`` from
        ``[get_ports scan_in*]`` (first a setup false path, which sign-off's
        crossing check then read as 16 asynchronous inputs in run
