@@ -112,10 +112,11 @@ TOP_GDS_ARGS := RESULTS_DIR=$(CURDIR)/$(TOP_BUILD)
 top-final: top-eco
 	$(FLOW_STAGE) $(TOP_BUILD)/final.stamp \
 	  --in $(TOP_BUILD)/5_3_eco.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) $(TOP_ROUTE_COMMON) \
-	       flow/scripts/top_relink.tcl flow/scripts/top_final.tcl flow/scripts/top_routed_image.tcl \
-	       flow/scripts/top_clock_report.tcl \
+	       flow/scripts/top_relink.tcl flow/scripts/top_final_swaps.tcl flow/scripts/top_final.tcl \
+	       flow/scripts/top_routed_image.tcl flow/scripts/top_clock_report.tcl \
 	  --out $(TOP_FINAL) \
 	  -- sh -c "$(call top_relink,top_final_script,5_3_eco,5_3_eco_linked) \
+	         && $(call top_final_script,top_final_swaps,6_final_swaps) \
 	         && $(call top_final_script,top_final,6_final) \
 	         && $(TOP_FINAL_ORFS) do-gds $(TOP_GDS_ARGS) GDS_ALLOW_EMPTY='fakeram.*|pdaf_part' \
 	              GDS_MERGED_FILE=$(CURDIR)/$(TOP_BUILD)/6_1_top.gds GDS_FINAL_FILE=$(CURDIR)/$(TOP_BUILD)/6_top.gds \

@@ -12,6 +12,27 @@ foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(PARTITION_DIR)/pdaf_part_fa
 }
 read_db [build_path 5_3_eco_linked.odb]
 
+# The threshold swaps that the first session listed (top_final_swaps.tcl),
+# made on the routed wires
+set swaps [open [build_path final_swaps.txt]]
+set count 0
+foreach line [split [read $swaps] \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  # Names may hold backslashes, so split at the last space, not as a list
+  set cut [string last " " $line]
+  set name [string range $line 0 [expr {$cut - 1}]]
+  set master [string range $line [expr {$cut + 1}] end]
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+    error "$name could not take $master"
+  }
+  incr count
+}
+close $swaps
+puts "$count threshold swaps made on the routed wires"
+
 # The grid's rails on the die's bottom and top edges lie half outside the
 # die, and the grid builder puts no via on them: where the spine's rows
 # reach the bottom edge beside the notch, sign-off found 261 pins and shapes
