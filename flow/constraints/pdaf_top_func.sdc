@@ -89,7 +89,11 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 # against core_clk, so that sign-off's crossing check takes them as
 # synchronous (a setup false path made them asynchronous in run
 # make-signoff-3). The hold check stays at its edge, as on every clocked port.
-set_multicycle_path -setup 2 -from [get_ports scan_in*]
-set_multicycle_path -hold 1 -from [get_ports scan_in*]
+# Only paths into core_clk registers take it: counted in axil_clk's 2 ns
+# periods, the pair moved the hold check of the spine's chain heads on
+# axil_clk by a whole core_clk period (-1,148.7 ps at FF, run
+# make-signoff-3's final stage), and those paths meet setup in one cycle.
+set_multicycle_path -setup 2 -from [get_ports scan_in*] -to [get_clocks core_clk]
+set_multicycle_path -hold 1 -from [get_ports scan_in*] -to [get_clocks core_clk]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

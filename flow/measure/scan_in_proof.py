@@ -398,9 +398,10 @@ def check_sdc(path):
         text = handle.read()
     lines = [line.split("#")[0].strip() for line in text.splitlines()]
     case = any(re.fullmatch(r"set_case_analysis\s+0\s+\[get_ports\s+scan_en\]", line) for line in lines)
-    setup = any(re.fullmatch(r"set_multicycle_path\s+-setup\s+\d+\s+-from\s+\[get_ports\s+scan_in\*\]", line)
+    to = r"(\s+-to\s+\[get_clocks\s+core_clk\])?"
+    setup = any(re.fullmatch(r"set_multicycle_path\s+-setup\s+\d+\s+-from\s+\[get_ports\s+scan_in\*\]" + to, line)
                 for line in lines)
-    hold = any(re.fullmatch(r"set_multicycle_path\s+-hold\s+\d+\s+-from\s+\[get_ports\s+scan_in\*\]", line)
+    hold = any(re.fullmatch(r"set_multicycle_path\s+-hold\s+\d+\s+-from\s+\[get_ports\s+scan_in\*\]" + to, line)
                for line in lines)
     exception = setup and hold
     return case, exception
