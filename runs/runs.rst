@@ -470,5 +470,35 @@ figure.
      - 0
      - 0 on 65 of 324 windows
      - SIGNOFF PASS, 28 checks; gatesim passes from every power-up state
+   * - make-signoff-3
+     - 89e64ba, constraints 0971029 from the ECO on
+     - both
+     - partition sign-off; top from synthesis to GDS; checks
+     - partition +9.86; top +3.2 routed, -45.3 in sign-off after the ECO's route
+     - \-
+     - partition +4.92; top -1.2 at FF before the ECO's hold repair
+     - 0
+     - top route 0, ECO route 0
+     - partition stages reused; three steps by hand, listed in the record
+   * - signoff-top-7
+     - 89e64ba, constraints 0971029
+     - top
+     - sign-off with --record, step of make-signoff-3
+     - -45.3
+     - \-
+     - +4.0
+     - 0
+     - 0 on the drawn windows
+     - SIGNOFF FAIL: crossings (scan_in as asynchronous) and setup (lens_ready)
+   * - flat-timing-4
+     - 89e64ba, layouts of signoff-top-7 and signoff-part-5
+     - both
+     - flat timing, by hand in make-signoff-3
+     - -32.8
+     - \-
+     - +4.6
+     - \-
+     - \-
+     - the flat hold miss is gone with the view hold derate; farthest-bank path +254.3 setup, +14.9 hold
 
 Records of the runs that changed the design are in this folder.
