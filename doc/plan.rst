@@ -641,6 +641,8 @@ checks:
   repairs before routing now derate the views' early delays by 0.90 in place
   of the constraints' 0.95 (``TOP_VIEW_HOLD_DERATE``,
   ``flow/scripts/top_hold.tcl``). Sign-off and the final stage keep 0.95.
+  On the top built so (run make-signoff-3), flat timing met hold with
+  +4.6 ps, inside the spine (run flat-timing-4).
 - A view gives each input one setup figure, taken at a sharp edge. Behind
   each ``scan_in`` pin stand two hold cells whose delay grows fast with the
   edge, and at an edge of 224 ps flat timing missed setup by 50.5 ps in the
@@ -664,6 +666,17 @@ checks:
   NAND gate, no case analysis) it fails with each fault named
   (``make check-scan-in-proof-bad``, in CI). The shift mode keeps the scan
   inputs' setup at its 10 ns period.
+
+The top's ECO repairs hold at FF in a session of its own, since with both
+corners loaded the timer mixes the corners on the divided clock, and once it
+adds a cell it routes every net again. Nothing in that session sees setup
+at SS: in run make-signoff-3 it put a 106 ps hold cell behind ``lens_ready``
+and left the path to a ``u_kalman`` clock gate 45.3 ps short in sign-off.
+The final stage now begins with a session at SS on the ECO's database
+(``flow/scripts/top_final_swaps.tcl``) that lets the resizer make threshold
+swaps only, each cell to its own twin, which keep every wire; it listed 10
+swaps there, -48.9 to +3.8 ps. The ECO itself still does not guard setup in
+its hold repair.
 
 The share follows from the shortest parts. The partition's part is short,
 since its port registers sit at the pin edge. At placement, with ideal clocks
