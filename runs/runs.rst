@@ -500,5 +500,15 @@ figure.
      - \-
      - \-
      - the flat hold miss is gone with the view hold derate; farthest-bank path +254.3 setup, +14.9 hold
+   * - signoff-top-8
+     - 89e64ba, final stage 496d527, constraints 3031c90
+     - top
+     - sign-off with --record of make-signoff-3's top after the final stage's swaps
+     - +3.8
+     - \-
+     - +4.0 (SS), +4.6 (FF)
+     - 0
+     - 0 on 296 of 1,476 windows
+     - SIGNOFF PASS, 29 checks
 
 Records of the runs that changed the design are in this folder.
