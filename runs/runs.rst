@@ -510,5 +510,15 @@ figure.
      - 0
      - 0 on 296 of 1,476 windows
      - SIGNOFF PASS, 29 checks
+   * - flat-timing-5
+     - 89e64ba, layouts of signoff-top-8 and signoff-part-5
+     - both
+     - flat timing
+     - +3.8
+     - \-
+     - +4.6
+     - \-
+     - \-
+     - flat timing met; farthest-bank path +254.3 setup, +14.9 hold
 
 Records of the runs that changed the design are in this folder.
