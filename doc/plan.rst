@@ -465,15 +465,19 @@ and a check that is seen to fail on a bad input:
    * - Commit
      - Exception
      - Reason and check
-   * - ``70b6869``, a multicycle since ``489c850``
+   * - ``70b6869``, a multicycle since ``489c850``, into ``core_clk``
+       registers only since ``3031c90``
      - ``set_multicycle_path -setup 2`` and ``-hold 1`` from
-       ``[get_ports scan_in*]`` (first a setup false path, which sign-off's
-       crossing check then read as 16 asynchronous inputs in run
-       make-signoff-3)
+       ``[get_ports scan_in*]`` to ``[get_clocks core_clk]`` (first a setup
+       false path, which sign-off's crossing check then read as 16 asynchronous inputs in run
+       make-signoff-3; counted in ``axil_clk`` periods, the unscoped pair
+       moved the hold check of the spine's chain heads on ``axil_clk`` by
+       -1,148.7 ps)
      - ``scan_en`` is held at 0 and each scan input reaches only SI pins of
        scan flops whose SE follows ``scan_en``: ``make scan-in-proof`` on the
        routed netlists (doc/measurements.rst). Flat timing had read
-       -50.5 ps on these paths (run flat-timing-3).
+       -50.5 ps on these paths (run flat-timing-3), and met them in run
+       flat-timing-5.
    * - ``c9ceae7``
      - ``set_false_path -setup`` from ``u_axil_reset/pipe_q[1]`` and
        ``u_axil_regs/reset_owed_q`` to the five AXI4-Lite handshake outputs
