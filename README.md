@@ -223,9 +223,7 @@ Open:
 - DRC is judged on sign-off's draw of windows (296 of 1,476 at the top, 65 of
   324 in the partition); the rest of the die was not checked.
 
-CI note: a dry run of CI (`.ci/run` in a clean clone of commit `0971029`,
+CI note: a dry run of CI (`.ci/run` in a clean clone of commit `b491c96`,
 empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all 25
 steps in 29 minutes, the power-up state test and its three bad cases among
-them. Of the later changes, the steps that they touch (top synthesis, the
-top's early sign-off, which reads the constraints, and the measurement bad
-cases, which hold the scan input proof's) passed again at commit `3031c90`.
+them. The commits after it change only the plan and the README.
