@@ -8,6 +8,7 @@ export TMPDIR ?= /tmp
 help:
 	@echo "make test        checks run by CI"
 	@echo "make signoff     both levels to GDS, sign-off and the project's own checks"
+	@echo "                 (RECORD=1: the sign-off runs record their figures in runs/signoff.csv)"
 	@echo "make model-test  reference model tests"
 	@echo "make bench       signoff function checks at both levels"
 	@echo "make latency     lane-to-bank latency table and row times"
@@ -21,7 +22,7 @@ test ci:
 	python3 scripts/run_steps.py
 
 signoff:
-	python3 scripts/run_steps.py --signoff
+	python3 scripts/run_steps.py --signoff $(if $(RECORD),--record)
 
 model-test:
 	python3 scripts/run_steps.py model

@@ -67,9 +67,15 @@ SIGNOFF_CORES = 15
 SIGNOFF_LOGS = "build/steps"
 
 
-def run_signoff(names):
+# Sign-off steps that take --record under 'make signoff RECORD=1'
+RECORD_STEPS = ("part-signoff", "top-signoff")
+
+
+def run_signoff(names, record=False):
     """Run the sign-off steps, side by side where they allow, each into a log
-    of its own. A step whose needs failed does not run and counts as failed."""
+    of its own. A step whose needs failed does not run and counts as failed.
+    With record, the two sign-off runs write their figures into
+    runs/signoff.csv (signoff's --record), as a rebuilt database calls for."""
     os.makedirs(SIGNOFF_LOGS, exist_ok=True)
     waiting = [name for name in SIGNOFF_STEPS if name in names]
     running = {}
@@ -77,6 +83,8 @@ def run_signoff(names):
     while waiting or running:
         for name in list(waiting):
             command, needs, cores = SIGNOFF_STEPS[name]
+            if record and name in RECORD_STEPS:
+                command += " --record"
             needs = [need for need in needs if need in names]
             if any(need in failed for need in needs):
                 waiting.remove(name)
@@ -118,11 +126,13 @@ def main():
     arguments = sys.argv[1:]
     steps = STEPS
     if arguments[:1] == ["--signoff"]:
-        unknown = [name for name in arguments[1:] if name not in SIGNOFF_STEPS]
+        record = "--record" in arguments[1:]
+        names = [name for name in arguments[1:] if name != "--record"]
+        unknown = [name for name in names if name not in SIGNOFF_STEPS]
         if unknown:
             print("unknown step: " + ", ".join(unknown))
             return 2
-        return run_signoff(arguments[1:] or list(SIGNOFF_STEPS))
+        return run_signoff(names or list(SIGNOFF_STEPS), record)
     names = arguments or list(steps)
     passed = []
     failed = []
