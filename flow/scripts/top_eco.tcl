@@ -33,10 +33,18 @@ report_worst_slack -min
 puts [format "At FF before the hold repair: worst hold slack %.1f ps" \
   [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
-# Repair hold at FF only where the extracted wires show a miss, since a
-# repair makes this session route every net again
+# Repair hold at FF where the extracted wires show a miss, since a repair
+# makes this session route every net again. Once the first session has
+# changed a cell, every net is routed again anyway, and hold is repaired up
+# to the margin: sign-off read FF hold 5.4 ps below this session's figure
+# after that route in run make-signoff-3 (+10.0 ps here, +4.6 ps there),
+# and run make-signoff-4 reached this point at +0.4 ps with 26 cells changed
+# at SS.
+set changed_at_ss [llength [changed_cells $routed]]
+puts "Cells changed by the first session: $changed_at_ss"
 global_route -start_incremental
-if {[sta::worst_slack_cmd min] < 0} {
+if {[sta::worst_slack_cmd min] < 0
+    || ($changed_at_ss > 0 && [sta::worst_slack_cmd min] < $::env(HOLD_MARGIN) * 1e-12)} {
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5} message]} {
     puts "WARNING hold repair stopped: $message"
