@@ -15,19 +15,23 @@ TOP_FINAL_VIEWS ?= $(TOP_ECO_VIEWS)
 TOP_FINAL_VIEW_FILES := $(addprefix $(TOP_FINAL_VIEWS)/,pdaf_part.lef pdaf_part_slow.lib pdaf_part_typ.lib pdaf_part_fast.lib)
 TOP_PART_GDS ?= build/flow/pdaf_part/6_final.gds
 
-# Pin the threads as the partition does. The views come in through the
-# configuration's partition folder, since the platform appends its own
-# LEFs to ADDITIONAL_LEFS.
+# Pin the threads, as the partition does, at a count of their own. In
+# 'make signoff' the partition's sign-off (six jobs) ends during the top's
+# clock tree, and the top's routes and ECO then run with nothing else of the
+# run beside them: twelve threads leave three of the machine's 15 cores for
+# other work. The views come in through the configuration's partition
+# folder, since the platform appends its own LEFs to ADDITIONAL_LEFS.
+TOP_ROUTE_THREADS := 12
 TOP_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) NUM_CORES=$(ROUTE_THREADS) \
+  DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) NUM_CORES=$(TOP_ROUTE_THREADS) \
   PARTITION_DIR=$(abspath $(TOP_PART_VIEWS))
 top_route_script = $(TOP_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
 TOP_ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) NUM_CORES=$(ROUTE_THREADS) \
+  DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) NUM_CORES=$(TOP_ROUTE_THREADS) \
   PARTITION_DIR=$(abspath $(TOP_ECO_VIEWS))
 top_eco_script = $(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
 TOP_FINAL_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) NUM_CORES=$(ROUTE_THREADS) \
+  DONT_USE_CELLS='$(ROUTE_DONT_USE)' DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) NUM_CORES=$(TOP_ROUTE_THREADS) \
   PARTITION_DIR=$(abspath $(TOP_FINAL_VIEWS))
 top_final_script = $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
 
