@@ -193,9 +193,11 @@ Open:
   31.7 ps of the mean arrival: both pass sign-off with little room.
 - The checks behind the handshake exception (tests/powerup) read RTL
   signals and run on the RTL alone, not on the netlists.
-- `make signoff` runs the sign-off steps without `--record`, so after a
-  change that moves the recorded figures its `record` check fails until a
-  run with `--record` is committed, as in run make-signoff-3.
+- `make signoff` runs the sign-off steps without `--record`; `make signoff
+  RECORD=1` (commit `223e408`) gives them `--record`, so that a rebuilt
+  database's figures are written to runs/signoff.csv by the run that made
+  them. A plain `make signoff` after a change that moves the recorded
+  figures still fails its `record` check until such a run is committed.
 - Cell counts above the specification's ceilings at both levels, listed in
   `signoff/pending`.
 - A history bank counts 2.819 mW in power and IR drop against the
@@ -223,7 +225,7 @@ Open:
 - DRC is judged on sign-off's draw of windows (296 of 1,476 at the top, 65 of
   324 in the partition); the rest of the die was not checked.
 
-CI note: a dry run of CI (`.ci/run` in a clean clone of commit `b491c96`,
-empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all 25
-steps in 29 minutes, the power-up state test and its three bad cases among
-them. The commits after it change only the plan and the README.
+CI note: a dry run of CI (`.ci/run` in a clean clone of commit `bfc6395`,
+on a replaced machine, empty HOME, only PATH, FLOW_HOME, PDK_ROOT and
+PYTHON_EXE set) passed all 25 steps in 31 minutes, the power-up state test
+and its three bad cases among them.
