@@ -680,7 +680,11 @@ The final stage now begins with a session at SS on the ECO's database
 (``flow/scripts/top_final_swaps.tcl``) that lets the resizer make threshold
 swaps only, each cell to its own twin, which keep every wire; it listed 10
 swaps there, -48.9 to +3.8 ps. The ECO itself still does not guard setup in
-its hold repair.
+its hold repair. Since commit ``e480178`` the hold repair at FF runs not only
+on a negative hold slack but also whenever the session at SS has changed a
+cell and the worst hold lies under the 10 ps margin, since every net is then
+routed again anyway and the route moves hold: in run make-signoff-3 sign-off
+read FF hold 5.4 ps under the flow's figure after that route.
 
 The share follows from the shortest parts. The partition's part is short,
 since its port registers sit at the pin edge. At placement, with ideal clocks
