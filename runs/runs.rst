@@ -520,5 +520,15 @@ figure.
      - \-
      - \-
      - flat timing met; farthest-bank path +254.3 setup, +14.9 hold
+   * - make-signoff-4
+     - 223e408, from the ECO e480178
+     - both
+     - partition sign-off; top to route and into its ECO; lost with the machine
+     - partition +9.86; top +15.0 routed
+     - \-
+     - partition +4.92; top +0.4 at FF before the ECO's route
+     - 0
+     - top route 0 violations
+     - stopped to apply the ECO hold rule of e480178, restarted, then lost when the machine was replaced; nothing reached GDS
 
 Records of the runs that changed the design are in this folder.
