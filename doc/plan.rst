@@ -684,7 +684,11 @@ its hold repair. Since commit ``e480178`` the hold repair at FF runs not only
 on a negative hold slack but also whenever the session at SS has changed a
 cell and the worst hold lies under the 10 ps margin, since every net is then
 routed again anyway and the route moves hold: in run make-signoff-3 sign-off
-read FF hold 5.4 ps under the flow's figure after that route.
+read FF hold 5.4 ps under the flow's figure after that route. In run
+make-signoff-5 that repair gave +10.0 ps at FF and sign-off read +4.1 ps at
+FF after the route, but -2.6 ps at SS on a ``core_clk`` to ``axil_clk`` scan
+path in ``u_axil_regs`` that had held +3.0 ps at SS before the route; hold
+at SS after the ECO's last route is not checked by the flow.
 
 The share follows from the shortest parts. The partition's part is short,
 since its port registers sit at the pin edge. At placement, with ideal clocks

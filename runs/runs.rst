@@ -530,5 +530,45 @@ figure.
      - 0
      - top route 0 violations
      - stopped to apply the ECO hold rule of e480178, restarted, then lost when the machine was replaced; nothing reached GDS
+   * - make-signoff-5
+     - bfc6395
+     - both
+     - clean checkout, partition and top from synthesis to GDS, both sign-offs, the project's checks
+     - partition +9.86; top +15.0 routed, +17.5 after the ECO
+     - \-
+     - partition +4.92; top +0.4 at FF before the ECO's hold repair, +10.0 after it
+     - 0
+     - partition and top routes 0 violations, ECO routes 0
+     - one make at one commit, nothing by hand; top sign-off fails on one hold path (run signoff-top-9)
+   * - signoff-part-6
+     - bfc6395, database of make-signoff-5
+     - partition
+     - sign-off with --record, step of make-signoff-5
+     - +9.86
+     - \-
+     - +4.92
+     - 0
+     - 0 on 65 of 324 windows
+     - SIGNOFF PASS, 27 checks; figures equal signoff-part-5's
+   * - signoff-top-9
+     - bfc6395, database of make-signoff-5
+     - top
+     - sign-off with --record, step of make-signoff-5
+     - +17.5
+     - \-
+     - -2.6 (SS), +4.1 (FF)
+     - 0
+     - 0 on 296 of 1,476 windows
+     - SIGNOFF FAIL: slack, hold at SS on one core_clk to axil_clk scan path in u_axil_regs; listed in signoff/pending
+   * - flat-timing-6
+     - bfc6395, layouts of signoff-top-9 and signoff-part-6
+     - both
+     - flat timing, by hand after make-signoff-5
+     - +17.5
+     - \-
+     - +4.1 (FF)
+     - \-
+     - \-
+     - flat timing met; farthest-bank paths +302.8 setup, +14.9 hold; hold at SS not in its scope
 
 Records of the runs that changed the design are in this folder.

@@ -13,11 +13,13 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Routed partition (run part-route-3): strip banks on the north edge, history banks at the south, pins on the east edge's south half](doc/images/pdaf_part_routed.png)
 
-![Routed top (run top-route-6): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
+![Routed top (run make-signoff-5): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
-**Status: both levels signed off at the current RTL (SIGNOFF PASS: the
-partition in run signoff-part-5, the top in run signoff-top-8); issue 3
-open for its clean-checkout `make signoff`.** The RTL was frozen at commit
+**Status: `make signoff` ran from a clean checkout to its end at one
+commit (`bfc6395`, run make-signoff-5, nothing by hand). The partition
+passes (SIGNOFF PASS, run signoff-part-6); the top fails on one hold path,
+-2.6 ps at SS (SIGNOFF FAIL, run signoff-top-9, listed in
+`signoff/pending`). Issue 3 stays open for that miss.** The RTL was frozen at commit
 `311c122` and changed twice since, each for a failing test (doc/plan.rst,
 RTL changes after the freeze):
 
@@ -37,60 +39,60 @@ Constraints after the freeze): a two-cycle setup multicycle from `scan_in`
 into `core_clk` registers, and no setup check from the register file's reset
 registers to the handshake outputs that they hold low.
 
-- Partition: SIGNOFF PASS with all 28 checks at commit `89e64ba` (run
-  signoff-part-5, database of run part-route-4, rebuilt byte for byte from
-  a clean checkout in run make-signoff-1).
-- Top: SIGNOFF PASS with all 29 checks at commit `89e64ba` (run
-  signoff-top-8), on the database of run make-signoff-3 with its final stage
-  run again with threshold-twin swaps. That database was not built by one
-  `make` at one commit: the clone moved to newer constraints during the
-  build, and three steps were done by hand (runs/make-signoff-3.rst). `make
-  top-gds` at the current commit rebuilds the top from its floorplan.
+- Partition: SIGNOFF PASS with 27 checks at commit `bfc6395` (run
+  signoff-part-6, database of run make-signoff-5; `record` not applicable,
+  since the run wrote its figures). Its figures equal those of run
+  signoff-part-5 on the database of run part-route-4.
+- Top: SIGNOFF FAIL at commit `bfc6395` (run signoff-top-9, database of run
+  make-signoff-5): 28 checks pass and `slack` fails on one hold endpoint at
+  SS in both modes, a scan path from `u_axil_regs/active_mask_q[1][347]`
+  (`core_clk`) straight to the SI of `u_axil_regs/w_data_q[29]`
+  (`axil_clk`), -2.6 ps. The ECO repairs hold at FF and then routes every
+  net again, and nothing after that route checks hold at SS
+  (runs/make-signoff-5.rst). The top's last SIGNOFF PASS, run signoff-top-8
+  on the database of run make-signoff-3 (an older flow, with steps done by
+  hand), went with the replaced machine; the current commit does not build
+  that database.
 - Flat timing across the hierarchy, which sign-off does not do, met setup
-  (+3.8 ps) and hold (+4.6 ps) on the signed-off databases of both levels
-  (run flat-timing-5); its earlier hold miss went with the top's view hold
-  derate, and its scan input miss with the multicycle.
+  (+17.5 ps at SS) and hold (+4.1 ps at FF) on these databases (run
+  flat-timing-6, run by hand, since the step runner leaves it out after a
+  failed sign-off); it checks hold at FF only, as the plan asks.
 
 See "What is closed and what is open" below. Sign-off is the installed
 `signoff` command, which the project needs and does not contain. Only its
 SIGNOFF PASS counts as signed off.
 
-The partition's figures come from runs part-route-4 and signoff-part-5 (RTL
-of commit `89e64ba`, partition flow of commit `6ebce02`), repeated by run
-make-signoff-1. The top's come from runs make-signoff-3 and signoff-top-8
-(RTL of commit `89e64ba`, built with the flow of commit `89e64ba` to routing
-and of `0971029` from the ECO on, final stage of commit `496d527`, judged
-with the constraints of commit `3031c90`), and flat timing from run
-flat-timing-5. The bench, mutant and coverage figures come from runs
-signoff-part-5 and signoff-top-8, and the latency figures from commit
-`89e64ba` (`make latency`, unchanged since commit `311c122`).
+All figures below come from run make-signoff-5 at commit `bfc6395`
+(runs signoff-part-6 and signoff-top-9, flat timing run flat-timing-6, and
+its steps' logs), unless a row names another run; the latency figures come
+from `make latency`, unchanged since commit `311c122`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +9.86 ps in func, +3,159.9 ps in shift; top alone: +3.8 ps in func, +4,497 ps in shift; flat across the hierarchy: +3.8 ps, the farthest-bank path +254.3 ps at its worst stage | `signoff-part-5`, `signoff-top-8`, `flat-timing-5` |
-| Hold, FF corner, with extracted parasitics | no negative slack | partition: +4.92 ps in both modes; top alone: +4.6 ps at FF, +4.0 ps at SS; flat: +4.6 ps, the farthest-bank path +14.9 ps | `signoff-part-5`, `signoff-top-8`, `flat-timing-5` |
-| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 29.4 ps at SS, 20.4 ps at TT, 14.6 ps at FF; top: within 31.7 ps at SS, 30.3 ps at TT, 28.7 ps at FF (sign-off's limit 50 ps at both levels) | `signoff-part-5`, `signoff-top-8` |
-| Clock slew | 60 ps | partition: 44.5 ps at TT; top 54.8 ps | `signoff-part-5`, `signoff-top-8` |
-| Data slew | 0.32 ns | partition: 0.291 ns at SS; top 0.3191 ns at SS | `signoff-part-5`, `signoff-top-8` |
-| Routing violations, DRC, LVS | none | partition: 0, 0 on 65 of 324 windows, clean; top: 0, 0 on 296 of 1,476 windows, clean (metal traced to the pins; ASAP7 has no LVS deck) | `signoff-part-5`, `signoff-top-8` |
+| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +9.86 ps in func, +3,159.9 ps in shift; top alone: +17.5 ps in func, +4,507.6 ps in shift; flat across the hierarchy: +17.5 ps, the farthest-bank paths +302.8 ps at their worst stage | `signoff-part-6`, `signoff-top-9`, `flat-timing-6` |
+| Hold, FF corner, with extracted parasitics | no negative slack | partition: +4.92 ps in both modes; top alone: +4.1 ps at FF, **-2.6 ps at SS** on one endpoint (miss, in `signoff/pending`); flat at FF: +4.1 ps, the farthest-bank paths +14.9 ps | `signoff-part-6`, `signoff-top-9`, `flat-timing-6` |
+| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 29.4 ps at SS, 20.4 ps at TT, 14.6 ps at FF; top: within 34.7 ps at SS, 31.0 ps at TT, 28.5 ps at FF (sign-off's limit 50 ps at both levels) | `signoff-part-6`, `signoff-top-9` |
+| Clock slew | 60 ps | partition: 44.5 ps at TT; top 57.4 ps at TT | `signoff-part-6`, `signoff-top-9` |
+| Data slew | 0.32 ns | partition: 0.291 ns at SS; top 0.3086 ns at SS | `signoff-part-6`, `signoff-top-9` |
+| Routing violations, DRC, LVS | none | partition: 0, 0 on 65 of 324 windows, clean; top: 0, 0 on 296 of 1,476 windows, clean (metal traced to the pins; ASAP7 has no LVS deck) | `signoff-part-6`, `signoff-top-9` |
 | Read latency, lane to bank | 15 cycles or fewer, one count for all 64 | 12 cycles in all 64 entries, writer idle and running | `make latency` |
 | Row completion after its last line pair | 2,048 cycles | 1,517 cycles | `make latency` |
 | Frame loop, last beat to lens target | 4,096 cycles | 1,775 cycles (`bench_frame_cycles`) | bench `workload` |
 | Stream stalls at full rate | 0 | 0 (`bench_stream_stall_cycles`) | bench `workload` |
-| Partition outline and utilization | 54% | 172.632 um square (fixed), 53.2% routed (sign-off counts 53.6%) | `make utilization`, `part-route-4` |
-| Die and notch | plan | 405.258 x 351.384 um, notch 30.000 x 60.210 um | `make utilization` |
-| North-south channel | 10 um at most | 6.120 um | `make utilization` |
-| SLVT share of cells | 35% at each level | partition 10.9%, spine 14.5%, both routed | `make slvt-share`, `part-route-4`, `make-signoff-3` |
-| Cells, partition | 48,000 ceiling | 52,065 at synthesis (miss) | `part-route-4` |
-| Cells, spine | 32,000 ceiling | 41,159 at synthesis (miss) | `signoff-top-8` |
+| Partition outline and utilization | 54% | 172.632 um square (fixed), 53.2% routed | `make utilization` in `make-signoff-5` |
+| Die and notch | plan | 405.258 x 351.384 um, notch 30.000 x 60.210 um | `make utilization` in `make-signoff-5` |
+| North-south channel | 10 um at most | 6.120 um | `make utilization` in `make-signoff-5` |
+| SLVT share of cells | 35% at each level | partition 10.9%, spine 14.4%, both routed | `make slvt-share` in `make-signoff-5` |
+| Cells, partition | 48,000 ceiling | 52,065 at synthesis (miss) | `signoff-part-6` |
+| Cells, spine | 32,000 ceiling | 41,159 at synthesis (miss) | `signoff-top-9` |
 | Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow (earlier placement) | `top-route-2` |
-| Static IR drop | 0.5% partition, 2.5% top, 3% in all | partition VSS 0.472%, VDD 0.469%; top VSS 1.712%, VDD 1.664%; in all 2.183% and 2.133% | `signoff-part-5`, `signoff-top-8`, `make ir-split` |
-| Power on the workload | \- | partition 46.9 mW; top 203.0 mW | `signoff-part-5`, `signoff-top-8` |
-| Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20 with the history bench (95% control by the top bench alone); top 28 of 30 and 19 of 20 (survivors 6, 33, 104) | `mutants-4`, `signoff-top-8` |
-| Coverage | 90% lines and branches | top 97.0% lines, 96.1% branches; partition 99.1% and 99.0% | `signoff-top-8`, `signoff-part-5`, in CI |
-| Scan chains flushed | every chain, both levels | partition 4 of 4 on the routed database of run part-route-4; top 20 of 20 on the final database of run make-signoff-3 | `make scan-flush` |
+| Static IR drop | 0.5% partition, 2.5% top, 3% in all | partition VSS 0.472%, VDD 0.469%; top VSS 1.712%, VDD 1.664%; in all 2.183% and 2.133% | `signoff-part-6`, `signoff-top-9`, `make ir-split` by hand after `make-signoff-5` |
+| Power on the workload | \- | partition 46.9 mW; top 203.0 mW | `signoff-part-6`, `signoff-top-9` |
+| Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20 with the history bench (95% control by the top bench alone); top 28 of 30 and 19 of 20 (survivors 6, 33, 104) | `mutants-4`, `signoff-part-6`, `signoff-top-9` |
+| Coverage | 90% lines and branches | top 97.0% lines, 96.1% branches; partition 99.1% and 99.0% | `signoff-top-9`, `signoff-part-6`, in CI |
+| Scan chains flushed | every chain, both levels | partition 4 of 4, top 20 of 20, on the final databases of run make-signoff-5 | `make scan-flush` in `make-signoff-5` |
 
 ## Building and testing
 
@@ -118,7 +120,11 @@ width, SLVT share, IR split and the scan input proof. Steps run side by side whe
 (`scripts/run_steps.py`: the partition's sign-off beside the top's build,
 within 15 cores), each into its own log under `build/steps/`. It prints each
 step's result and the number of failures; a step whose inputs failed counts
-as failed.
+as failed. From a clean checkout it took about five hours in run
+make-signoff-5 (partition 99 minutes, its sign-off 22 minutes beside the
+top's build, top 166 minutes, top sign-off 31 minutes), peak memory about
+24 GB in the top's routes. `make signoff RECORD=1` writes the sign-off
+figures to runs/signoff.csv.
 
 | Command | What it does |
 |---|---|
@@ -166,31 +172,39 @@ constraints with the partition's port budgets and the two exceptions with
 their proofs, scan stitching and the scan flush at both levels, the
 partition's fixed outline (172.632 um, 53.2% routed), the partition
 (routed, streamed to GDS, rebuilt byte for byte from a clean checkout in
-run make-signoff-1, SIGNOFF PASS at the current RTL in run signoff-part-5),
-and the top at the current RTL: routed without violation, its GDS assembled
-with the four copies, SIGNOFF PASS in run signoff-top-8 with IR drop within
-its split at both levels.
+run make-signoff-1 and again in run make-signoff-5, SIGNOFF PASS at the
+current commit in run signoff-part-6), the top's build from a clean
+checkout to GDS with the four copies (run make-signoff-5: routed without
+violation, IR drop within its split at both levels, flat timing met), and
+`make signoff` from a clean checkout to its end at one commit (run
+make-signoff-5, about five hours).
 
 Open:
 
-- `make signoff` has not yet run from a clean checkout to the end at one
-  commit. Run make-signoff-1 built the partition so and was stopped in the
-  top's ECO; run make-signoff-3 reused that partition, moved to newer
-  constraints during the top's build, and had three steps done by hand
-  (runs/make-signoff-3.rst). At the current commit `make top-gds` builds the
-  top again from its floorplan; that database has not been built or signed
-  off. Of the project's checks on the current top, scan flush, utilization,
-  SLVT share, the scan input proof and the IR split ran in make-signoff-3.
-- The top's ECO repairs hold at FF without seeing setup at SS, and routes
-  every net again once it adds a cell (about 90 minutes). The final stage's
+- The top's sign-off fails at the current commit (run signoff-top-9) on
+  one hold path at SS, -2.6 ps, listed in `signoff/pending`: a scan path
+  from a `core_clk` flop of `u_axil_regs` straight to the SI of an
+  `axil_clk` flop, whose clock comes 83.9 ps later through the divider. The
+  ECO's SS session read hold +3.0 ps before its route of every net, and
+  nothing after that route checks hold at SS. A check at SS after the last
+  route with a repair that keeps the wires (a slower threshold twin where
+  setup allows) is the next work; it has not been written or run. The last
+  SIGNOFF PASS of the top (run signoff-top-8, on the database of run
+  make-signoff-3, built by an older flow with steps done by hand) went with
+  the replaced machine.
+- The top's ECO repairs hold at FF without seeing setup or hold at SS, and
+  routes every net again once it adds a cell (53 minutes at twelve threads
+  in run make-signoff-5); after that route sign-off read hold at FF 5.9 ps
+  under the flow's +10.0 ps. The final stage's
   threshold swaps mended the one setup miss that this left in run
   make-signoff-3; a guard in the ECO itself is still to come. Routing only
   the changed cells' nets among the kept wires was tried (run eco-test):
   the router took up every net that has a guide, reached 270 violations at
   30% of its first pass in 8 minutes and 17.5 GB, and was stopped.
-- The top's data slew is 0.3191 ns at SS against the limit of 0.32 ns
-  (`u_read_xbar/data_in_q[0][111]`), and its port registers lie within
-  31.7 ps of the mean arrival: both pass sign-off with little room.
+- The top's clock slew is 57.4 ps at TT against 60 ps, and its port
+  registers lie within 34.7 ps of the mean arrival at SS against
+  sign-off's 50 ps (run signoff-top-9); its data slew is 0.3086 ns at SS
+  against 0.32 ns. All pass with little room.
 - The checks behind the handshake exception (tests/powerup) read RTL
   signals and run on the RTL alone, not on the netlists.
 - `make signoff` runs the sign-off steps without `--record`; `make signoff
@@ -205,7 +219,7 @@ Open:
 - Two known limitations after an abandoned frame, given in doc/plan.rst,
   Frames and settings.
 - Three mutants of the top's draw survive the top bench (runs signoff-top-4,
-  signoff-top-6 and signoff-top-8), and no test at the ports is known that catches them:
+  signoff-top-6, signoff-top-8 and signoff-top-9), and no test at the ports is known that catches them:
   survivors 6 and 33 change no port, and survivor 104 (lane 1's void flag in
   `u_part_ne` toggling between loads, read always on an odd edge) gave the
   same ports in every cycle as the RTL in all eight runs and a random stress
