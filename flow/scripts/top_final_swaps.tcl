@@ -1,5 +1,5 @@
-# Top final stage, first session: threshold swaps for setup at SS on the
-# ECO's routed wires
+# Top final stage, first session: threshold swaps for setup and then for
+# hold at SS on the ECO's routed wires
 #
 # The ECO repairs hold at FF alone and, once it has added a cell, routes
 # every net again; nothing judged setup at SS after that route. In run
@@ -63,6 +63,61 @@ if {$worst < 0} {
 } else {
   puts "Nothing to repair at SS"
 }
+
+# Hold at SS on the same wires. The ECO repairs hold at FF before its route
+# of every net, and nothing after that route judged hold at SS: in run
+# make-signoff-5 sign-off found a core_clk to axil_clk scan path in
+# u_axil_regs at -2.6 ps there, which a trial cleared (+24.3 ps) by the RVT
+# twin of its launching flop at 33 ps of that flop's 572 ps setup slack.
+# For each endpoint that misses, the launching cell goes to its next slower
+# twin (SL to L, L to R); a swap stays only if the endpoint's hold slack
+# rises and the design's worst setup slack at SS does not fall.
+proc slower_twin {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+    return [expr {$vt eq "SL" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_R"}]
+  }
+  return ""
+}
+set hold_worst [sta::worst_slack_cmd min]
+puts [format "Routed after the ECO, at SS: worst hold slack %.1f ps" [expr {$hold_worst * 1e12}]]
+set hold_swaps 0
+for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd min] < 0} {incr pass} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set end_pin [get_property $path endpoint]
+    set start_pin [get_property $path startpoint]
+    if {[catch {get_cells -of_objects $start_pin} cell] || [llength $cell] != 1} {
+      puts "Hold at SS: [get_full_name $end_pin] starts at [get_full_name $start_pin], not at a cell; left as it is"
+      continue
+    }
+    set master [get_property $cell ref_name]
+    set twin [slower_twin $master]
+    if {$twin eq ""} {
+      puts "Hold at SS: [get_full_name $cell] ($master) has no slower twin"
+      continue
+    }
+    set slack_before [get_property $end_pin slack_min]
+    set setup_before [sta::worst_slack_cmd max]
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    set slack_after [get_property $end_pin slack_min]
+    set setup_after [sta::worst_slack_cmd max]
+    if {$slack_after > $slack_before && $setup_after >= $setup_before} {
+      puts [format "Hold at SS: %s %s to %s, %s %.1f to %.1f ps" [get_full_name $cell] $master $twin \
+        [get_full_name $end_pin] $slack_before $slack_after]
+      incr hold_swaps
+      incr changed
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      puts [format "Hold at SS: %s to %s undone (hold %.1f to %.1f ps, worst setup %.1f to %.1f ps)" \
+        [get_full_name $cell] $twin $slack_before $slack_after [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}]]
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+puts [format "After %d hold swaps, at SS: worst hold slack %.1f ps, worst setup slack %.1f ps" $hold_swaps \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
 set after [cell_masters $block]
 if {[dict size $before] != [dict size $after]} {
