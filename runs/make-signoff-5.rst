@@ -107,13 +107,32 @@ By hand after the run
   farthest-bank paths +302.8 ps setup and +14.9 ps hold at their worst
   stages. It checks hold at FF only, so it does not see the miss at SS.
 
+After the run: hold at SS in the final stage (run signoff-top-10)
+-----------------------------------------------------------------
+
+Commit ``3991a0e`` adds hold at SS to the final stage's first session
+(``flow/scripts/top_final_swaps.tcl``): on the ECO's routed wires, each
+endpoint that misses hold at SS has its launching cell swapped to the next
+slower threshold twin, kept only if that endpoint's hold rises and the
+design's worst setup at SS does not fall. A swap keeps every wire. In the
+clone of this run, ``make top-gds`` at that commit ran the final and GDS
+stages again on this run's ECO database (the stages before it up to date
+by content): the session swapped one cell,
+``u_axil_regs/active_mask_q[1][347]`` from ``SDFHx1_ASAP7_75t_L`` to
+``SDFHx1_ASAP7_75t_R``, hold at that endpoint -2.6 to +24.3 ps; worst hold
+at SS +19.3 ps and worst setup +17.5 ps in the flow's timer. A trial
+session on the final database had given the same figures before the stage
+was written. Sign-off of the new database (run signoff-top-10, ``-j 10
+--record``, beside a CI dry run) passed every check it had finished when
+this record was written: 26 checks, ``slack`` 33 of 33 items among them;
+``drc`` was still running, so the run has no verdict here.
+
 What it leaves
 --------------
 
 ``make signoff`` runs from a clean checkout to its end at one commit in
-about five hours, and reproduces the partition's signed-off figures. The
-top's sign-off fails on one hold path at SS, listed in ``signoff/pending``.
-The mend is a hold check at SS after the ECO's last route, with a repair
-that keeps the wires (a slower threshold twin on the launching flop or a
-cell of the path, where setup allows), or a hold repair at SS beside the
-one at FF before that route; neither has been written or run.
+about five hours, and reproduces the partition's signed-off figures. At
+commit ``bfc6395`` the top's sign-off fails on one hold path at SS. The
+final stage of commit ``3991a0e`` mends it with one threshold swap; that
+database was made by ``make top-gds`` in the same clone, not by a whole
+``make signoff`` at that commit, which is still to run.

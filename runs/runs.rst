@@ -570,5 +570,15 @@ figure.
      - \-
      - \-
      - flat timing met; farthest-bank paths +302.8 setup, +14.9 hold; hold at SS not in its scope
+   * - signoff-top-10
+     - 3991a0e, make-signoff-5's ECO database with the final stage again
+     - top
+     - sign-off with --record after the final stage's hold swaps at SS
+     - \-
+     - \-
+     - \-
+     - \-
+     - still running at the hand-in
+     - 26 checks passed, slack 33 of 33 among them; drc not finished, no verdict
 
 Records of the runs that changed the design are in this folder.

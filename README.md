@@ -16,10 +16,14 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 ![Routed top (run make-signoff-5): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
 **Status: `make signoff` ran from a clean checkout to its end at one
-commit (`bfc6395`, run make-signoff-5, nothing by hand). The partition
-passes (SIGNOFF PASS, run signoff-part-6); the top fails on one hold path,
--2.6 ps at SS (SIGNOFF FAIL, run signoff-top-9, listed in
-`signoff/pending`). Issue 3 stays open for that miss.** The RTL was frozen at commit
+commit (`bfc6395`, run make-signoff-5, nothing by hand): the partition
+passed (SIGNOFF PASS, run signoff-part-6) and the top failed on one hold
+path, -2.6 ps at SS (run signoff-top-9, listed in `signoff/pending`).
+Commit `3991a0e` adds hold at SS to the top's final stage, which mends it
+with one threshold swap on that run's ECO database; the sign-off of the
+new database (run signoff-top-10) had passed 26 checks, `slack` among them,
+with `drc` still running at the hand-in, so it has no verdict. Issue 3
+stays open.** The RTL was frozen at commit
 `311c122` and changed twice since, each for a failing test (doc/plan.rst,
 RTL changes after the freeze):
 
@@ -49,7 +53,11 @@ registers to the handshake outputs that they hold low.
   (`core_clk`) straight to the SI of `u_axil_regs/w_data_q[29]`
   (`axil_clk`), -2.6 ps. The ECO repairs hold at FF and then routes every
   net again, and nothing after that route checks hold at SS
-  (runs/make-signoff-5.rst). The top's last SIGNOFF PASS, run signoff-top-8
+  (runs/make-signoff-5.rst). At commit `3991a0e` the final stage swaps
+  that flop to its RVT twin (hold -2.6 to +24.3 ps at SS, worst setup
+  +17.5 ps unchanged); sign-off of that database (run signoff-top-10) had
+  passed 26 checks with `drc` still running at the hand-in. The top's last
+  SIGNOFF PASS, run signoff-top-8
   on the database of run make-signoff-3 (an older flow, with steps done by
   hand), went with the replaced machine; the current commit does not build
   that database.
@@ -188,7 +196,9 @@ Open:
   ECO's SS session read hold +3.0 ps before its route of every net, and
   nothing after that route checks hold at SS. A check at SS after the last
   route with a repair that keeps the wires (a slower threshold twin where
-  setup allows) is the next work; it has not been written or run. The last
+  setup allows) is in the final stage since commit `3991a0e`; its database
+  passed `slack` in run signoff-top-10, whose verdict was not in at the
+  hand-in, and no whole `make signoff` has run at that commit. The last
   SIGNOFF PASS of the top (run signoff-top-8, on the database of run
   make-signoff-3, built by an older flow with steps done by hand) went with
   the replaced machine.
@@ -239,7 +249,8 @@ Open:
 - DRC is judged on sign-off's draw of windows (296 of 1,476 at the top, 65 of
   324 in the partition); the rest of the die was not checked.
 
-CI note: a dry run of CI (`.ci/run` in a clean clone of commit `bfc6395`,
-on a replaced machine, empty HOME, only PATH, FLOW_HOME, PDK_ROOT and
-PYTHON_EXE set) passed all 25 steps in 31 minutes, the power-up state test
-and its three bad cases among them.
+CI note: a dry run of CI (`.ci/run` in a clean clone of commit `9ce6800`,
+on the replaced machine, empty HOME, only PATH, FLOW_HOME, PDK_ROOT and
+PYTHON_EXE set) passed all 25 steps in about 30 minutes, the power-up state
+test and its three bad cases among them. The commits after it change the
+top's final-stage script, which CI does not run, and the docs.
