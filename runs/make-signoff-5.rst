@@ -123,9 +123,11 @@ by content): the session swapped one cell,
 at SS +19.3 ps and worst setup +17.5 ps in the flow's timer. A trial
 session on the final database had given the same figures before the stage
 was written. Sign-off of the new database (run signoff-top-10, ``-j 10
---record``, beside a CI dry run) passed every check it had finished when
-this record was written: 26 checks, ``slack`` 33 of 33 items among them;
-``drc`` was still running, so the run has no verdict here.
+--record``, beside a CI dry run): SIGNOFF PASS, 29 checks, in 2,193 s
+(``drc`` the last). Hold at SS +17.4 ps (``scan_in[3]`` to
+``u_axil_regs/w_data_q[31]`` SI), at FF +4.1 ps; setup at SS +17.5 ps; of
+the recorded figures only ``hold_slack_ns`` moved (-0.002597 to
+0.004082 ns). The ``pdaf_top:slack`` row left ``signoff/pending``.
 
 What it leaves
 --------------
@@ -133,6 +135,7 @@ What it leaves
 ``make signoff`` runs from a clean checkout to its end at one commit in
 about five hours, and reproduces the partition's signed-off figures. At
 commit ``bfc6395`` the top's sign-off fails on one hold path at SS. The
-final stage of commit ``3991a0e`` mends it with one threshold swap; that
-database was made by ``make top-gds`` in the same clone, not by a whole
-``make signoff`` at that commit, which is still to run.
+final stage of commit ``3991a0e`` mends it with one threshold swap, and
+that database passes sign-off (run signoff-top-10); it was made by ``make
+top-gds`` in the same clone, not by a whole ``make signoff`` at that
+commit, which is still to run.

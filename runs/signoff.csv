@@ -20,7 +20,7 @@ pdaf_top,core_area_um2,142340
 pdaf_top,die_area_um2,142401
 pdaf_top,excepted_endpoints,49
 pdaf_top,exceptions,8
-pdaf_top,hold_slack_ns,-0.002597
+pdaf_top,hold_slack_ns,0.004082
 pdaf_top,max_delays_ns,1
 pdaf_top,multicycles,3
 pdaf_top,period_ns,1

@@ -18,12 +18,12 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 **Status: `make signoff` ran from a clean checkout to its end at one
 commit (`bfc6395`, run make-signoff-5, nothing by hand): the partition
 passed (SIGNOFF PASS, run signoff-part-6) and the top failed on one hold
-path, -2.6 ps at SS (run signoff-top-9, listed in `signoff/pending`).
-Commit `3991a0e` adds hold at SS to the top's final stage, which mends it
-with one threshold swap on that run's ECO database; the sign-off of the
-new database (run signoff-top-10) had passed 26 checks, `slack` among them,
-with `drc` still running at the hand-in, so it has no verdict. Issue 3
-stays open.** The RTL was frozen at commit
+path, -2.6 ps at SS (run signoff-top-9). Commit `3991a0e` adds hold at SS
+to the top's final stage, which mends it with one threshold swap on that
+run's ECO database, and the new database passes (SIGNOFF PASS with 29
+checks, run signoff-top-10). It was made by `make top-gds` in the run's
+clone, not by a whole `make signoff` at one commit, so issue 3 stays open
+for that run.** The RTL was frozen at commit
 `311c122` and changed twice since, each for a failing test (doc/plan.rst,
 RTL changes after the freeze):
 
@@ -56,8 +56,8 @@ registers to the handshake outputs that they hold low.
   (runs/make-signoff-5.rst). At commit `3991a0e` the final stage swaps
   that flop to its RVT twin (hold -2.6 to +24.3 ps at SS, worst setup
   +17.5 ps unchanged); sign-off of that database (run signoff-top-10) had
-  passed 26 checks with `drc` still running at the hand-in. The top's last
-  SIGNOFF PASS, run signoff-top-8
+  passed all 29 checks (SIGNOFF PASS, hold +17.4 ps at SS and +4.1 ps at
+  FF, setup +17.5 ps at SS). The earlier SIGNOFF PASS, run signoff-top-8
   on the database of run make-signoff-3 (an older flow, with steps done by
   hand), went with the replaced machine; the current commit does not build
   that database.
@@ -80,7 +80,7 @@ from `make latency`, unchanged since commit `311c122`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +9.86 ps in func, +3,159.9 ps in shift; top alone: +17.5 ps in func, +4,507.6 ps in shift; flat across the hierarchy: +17.5 ps, the farthest-bank paths +302.8 ps at their worst stage | `signoff-part-6`, `signoff-top-9`, `flat-timing-6` |
-| Hold, FF corner, with extracted parasitics | no negative slack | partition: +4.92 ps in both modes; top alone: +4.1 ps at FF, **-2.6 ps at SS** on one endpoint (miss, in `signoff/pending`); flat at FF: +4.1 ps, the farthest-bank paths +14.9 ps | `signoff-part-6`, `signoff-top-9`, `flat-timing-6` |
+| Hold, FF corner, with extracted parasitics | no negative slack | partition: +4.92 ps in both modes; top alone: +4.1 ps at FF, -2.6 ps at SS on one endpoint at commit `bfc6395` (`signoff-top-9`), +17.4 ps at SS after the final stage's hold swap (`signoff-top-10`); flat at FF: +4.1 ps, the farthest-bank paths +14.9 ps | `signoff-part-6`, `signoff-top-9`, `signoff-top-10`, `flat-timing-6` |
 | Port registers at the mean clock arrival | 5% or 30 ps | partition: within 29.4 ps at SS, 20.4 ps at TT, 14.6 ps at FF; top: within 34.7 ps at SS, 31.0 ps at TT, 28.5 ps at FF (sign-off's limit 50 ps at both levels) | `signoff-part-6`, `signoff-top-9` |
 | Clock slew | 60 ps | partition: 44.5 ps at TT; top 57.4 ps at TT | `signoff-part-6`, `signoff-top-9` |
 | Data slew | 0.32 ns | partition: 0.291 ns at SS; top 0.3086 ns at SS | `signoff-part-6`, `signoff-top-9` |
@@ -189,16 +189,16 @@ make-signoff-5, about five hours).
 
 Open:
 
-- The top's sign-off fails at the current commit (run signoff-top-9) on
-  one hold path at SS, -2.6 ps, listed in `signoff/pending`: a scan path
+- The top's sign-off failed at commit `bfc6395` (run signoff-top-9) on
+  one hold path at SS, -2.6 ps: a scan path
   from a `core_clk` flop of `u_axil_regs` straight to the SI of an
   `axil_clk` flop, whose clock comes 83.9 ps later through the divider. The
   ECO's SS session read hold +3.0 ps before its route of every net, and
-  nothing after that route checks hold at SS. A check at SS after the last
+  nothing after that route checked hold at SS. A check at SS after the last
   route with a repair that keeps the wires (a slower threshold twin where
   setup allows) is in the final stage since commit `3991a0e`; its database
-  passed `slack` in run signoff-top-10, whose verdict was not in at the
-  hand-in, and no whole `make signoff` has run at that commit. The last
+  passed sign-off in run signoff-top-10, but no whole `make signoff` has
+  run at that commit. The last
   SIGNOFF PASS of the top (run signoff-top-8, on the database of run
   make-signoff-3, built by an older flow with steps done by hand) went with
   the replaced machine.
