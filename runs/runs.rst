@@ -580,5 +580,55 @@ figure.
      - 0
      - 0 on 296 of 1,476 windows
      - SIGNOFF PASS, 29 checks
+   * - repeat-1
+     - 0ad829b, make-signoff-5's 3_place.odb
+     - partition
+     - the tree stage four times on one input
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - three distinct databases from four runs; optimize_mirroring's count differs (23,355 to 23,356), all before it equal
+   * - make-signoff-6
+     - 0ad829b
+     - both
+     - clean checkout, partition and top from synthesis to GDS, both sign-offs, the project's checks
+     - partition +8.89; top +12.7 routed, +11.6 after the ECO
+     - \-
+     - partition +6.07; top +3.2 at FF before the ECO's hold repair, +10.0 after it
+     - 0
+     - partition and top routes 0 violations, ECO routes 0
+     - one make at one commit, nothing by hand; top sign-off fails on slew and rtl (run signoff-top-11)
+   * - signoff-part-7
+     - 0ad829b, database of make-signoff-6
+     - partition
+     - sign-off with --record, step of make-signoff-6
+     - +8.89
+     - \-
+     - +6.07
+     - 0
+     - 0 on 65 of 324 windows
+     - SIGNOFF PASS, 27 checks
+   * - signoff-top-11
+     - 0ad829b, database of make-signoff-6
+     - top
+     - sign-off with --record, step of make-signoff-6
+     - +11.6
+     - \-
+     - +19.6 (SS), +0.9 (FF)
+     - 0
+     - 0 on sign-off's windows
+     - SIGNOFF FAIL: electrical (slew 0.4175 ns at SS on a tree-stage hold cell's net after the ECO's route), rtl (2,643 registers reported as differing; the same check passes on make-signoff-5's database); listed in signoff/pending
+   * - flat-timing-7
+     - 0ad829b, layouts of signoff-top-11 and signoff-part-7
+     - both
+     - flat timing, by hand after make-signoff-6
+     - +11.6
+     - \-
+     - +0.9 (FF)
+     - \-
+     - \-
+     - flat timing met; farthest-bank paths +359.2 setup, +14.8 hold
 
 Records of the runs that changed the design are in this folder.

@@ -1,31 +1,31 @@
 name,figure,value
 pdaf_part,bench_frame_cycles,1775
 pdaf_part,bench_stream_stall_cycles,0
-pdaf_part,cell_area_um2,9112.51
+pdaf_part,cell_area_um2,9108.9
 pdaf_part,core_area_um2,29025.9
 pdaf_part,die_area_um2,29801.8
 pdaf_part,excepted_endpoints,0
 pdaf_part,exceptions,3
-pdaf_part,hold_slack_ns,0.004916
+pdaf_part,hold_slack_ns,0.006072
 pdaf_part,period_ns,1
-pdaf_part,power_mw,46.8859
-pdaf_part,setup_slack_ns,0.009864
+pdaf_part,power_mw,46.8838
+pdaf_part,setup_slack_ns,0.008894
 pdaf_part,synth_cells,52065
 pdaf_part,timed_endpoints,41493
-pdaf_part,wire_length_um,333209
+pdaf_part,wire_length_um,333160
 pdaf_top,bench_frame_cycles,1775
 pdaf_top,bench_stream_stall_cycles,0
-pdaf_top,cell_area_um2,7367.9
+pdaf_top,cell_area_um2,7366.84
 pdaf_top,core_area_um2,142340
 pdaf_top,die_area_um2,142401
 pdaf_top,excepted_endpoints,49
 pdaf_top,exceptions,8
-pdaf_top,hold_slack_ns,0.004082
+pdaf_top,hold_slack_ns,0.000928
 pdaf_top,max_delays_ns,1
 pdaf_top,multicycles,3
 pdaf_top,period_ns,1
-pdaf_top,power_mw,202.976
-pdaf_top,setup_slack_ns,0.017468
+pdaf_top,power_mw,202.991
+pdaf_top,setup_slack_ns,0.011575
 pdaf_top,synth_cells,41159
 pdaf_top,timed_endpoints,35460
-pdaf_top,wire_length_um,478562
+pdaf_top,wire_length_um,478024

@@ -15,15 +15,17 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Routed top (run make-signoff-5): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
-**Status: `make signoff` ran from a clean checkout to its end at one
-commit (`bfc6395`, run make-signoff-5, nothing by hand): the partition
-passed (SIGNOFF PASS, run signoff-part-6) and the top failed on one hold
-path, -2.6 ps at SS (run signoff-top-9). Commit `3991a0e` adds hold at SS
-to the top's final stage, which mends it with one threshold swap on that
-run's ECO database, and the new database passes (SIGNOFF PASS with 29
-checks, run signoff-top-10). It was made by `make top-gds` in the run's
-clone, not by a whole `make signoff` at one commit, so issue 3 stays open
-for that run.** The RTL was frozen at commit
+**Status (commit `0ad829b`, run make-signoff-6): `make signoff RECORD=1`
+ran from a clean checkout to its end at one commit, nothing by hand. The
+partition passed (SIGNOFF PASS, 27 checks, run signoff-part-7). The top
+failed on two checks (run signoff-top-11): slew at SS, 0.4175 ns against
+0.32 ns on a tree-stage hold cell's net that the ECO's route of every net
+lengthened, and `rtl`, which reports 2,643 registers as differing from the
+RTL on this database while the same check passed on run make-signoff-5's.
+Flat timing and the IR split pass on these databases (run by hand). Issue 3
+stays open. The flow is not repeatable bit for bit from the partition's
+tree stage on (runs/repeat-1.rst).**
+The RTL was frozen at commit
 `311c122` and changed twice since, each for a failing test (doc/plan.rst,
 RTL changes after the freeze):
 
@@ -43,36 +45,38 @@ Constraints after the freeze): a two-cycle setup multicycle from `scan_in`
 into `core_clk` registers, and no setup check from the register file's reset
 registers to the handshake outputs that they hold low.
 
-- Partition: SIGNOFF PASS with 27 checks at commit `bfc6395` (run
-  signoff-part-6, database of run make-signoff-5; `record` not applicable,
-  since the run wrote its figures). Its figures equal those of run
-  signoff-part-5 on the database of run part-route-4.
-- Top: SIGNOFF FAIL at commit `bfc6395` (run signoff-top-9, database of run
-  make-signoff-5): 28 checks pass and `slack` fails on one hold endpoint at
-  SS in both modes, a scan path from `u_axil_regs/active_mask_q[1][347]`
-  (`core_clk`) straight to the SI of `u_axil_regs/w_data_q[29]`
-  (`axil_clk`), -2.6 ps. The ECO repairs hold at FF and then routes every
-  net again, and nothing after that route checks hold at SS
-  (runs/make-signoff-5.rst). At commit `3991a0e` the final stage swaps
-  that flop to its RVT twin (hold -2.6 to +24.3 ps at SS, worst setup
-  +17.5 ps unchanged); sign-off of that database (run signoff-top-10) had
-  passed all 29 checks (SIGNOFF PASS, hold +17.4 ps at SS and +4.1 ps at
-  FF, setup +17.5 ps at SS). The earlier SIGNOFF PASS, run signoff-top-8
-  on the database of run make-signoff-3 (an older flow, with steps done by
-  hand), went with the replaced machine; the current commit does not build
-  that database.
-- Flat timing across the hierarchy, which sign-off does not do, met setup
-  (+17.5 ps at SS) and hold (+4.1 ps at FF) on these databases (run
-  flat-timing-6, run by hand, since the step runner leaves it out after a
-  failed sign-off); it checks hold at FF only, as the plan asks.
+- Partition: SIGNOFF PASS with 27 checks at commit `0ad829b` (run
+  signoff-part-7, database of run make-signoff-6): setup +8.894 ps at SS,
+  hold +6.072 ps at FF, 46.884 mW. The figures differ from run
+  signoff-part-6 on the same inputs, since the tree stage does not repeat
+  bit for bit (runs/repeat-1.rst).
+- Top: SIGNOFF FAIL at commit `0ad829b` (run signoff-top-11, database of run
+  make-signoff-6): 27 checks pass; `electrical` fails on slew at SS (8 pins,
+  worst 0.4175 ns against 0.32 ns, `hold13969` to
+  `u_read_xbar/data_in_q[0][119]`), which the ECO's route of every net
+  raised after its own slew repair and which nothing after that route
+  checks; `rtl` reports 2,643 of 7,361 registers as differing from the RTL,
+  twice on this database, while it passed on run make-signoff-5's database
+  and `equiv` and `gatesim` pass on this one; the cause is not found. Both
+  are listed in `signoff/pending` (runs/make-signoff-6.rst). Setup +11.6 ps
+  at SS, hold +0.9 ps at FF and +19.6 ps at SS.
+- The last top SIGNOFF PASS is run signoff-top-10 (29 checks) on run
+  make-signoff-5's ECO database with the final stage of commit `3991a0e`,
+  made by `make top-gds` in that run's clone, not by a whole `make signoff`.
+- Flat timing across the hierarchy met setup (+11.6 ps at SS) and hold
+  (+0.9 ps at FF) on run make-signoff-6's databases (run flat-timing-7, run
+  by hand, since the step runner leaves it out after a failed sign-off);
+  the IR split passed there too (VSS 2.184% at both levels).
 
 See "What is closed and what is open" below. Sign-off is the installed
 `signoff` command, which the project needs and does not contain. Only its
 SIGNOFF PASS counts as signed off.
 
-All figures below come from run make-signoff-5 at commit `bfc6395`
-(runs signoff-part-6 and signoff-top-9, flat timing run flat-timing-6, and
-its steps' logs), unless a row names another run; the latency figures come
+All figures in the table below come from run make-signoff-5 at commit
+`bfc6395` (runs signoff-part-6 and signoff-top-9, flat timing run
+flat-timing-6, and its steps' logs), unless a row names another run; they
+were not updated to run make-signoff-6, whose figures are in
+runs/make-signoff-6.rst and above; the latency figures come
 from `make latency`, unchanged since commit `311c122`.
 
 ## Targets and results
@@ -180,7 +184,8 @@ constraints with the partition's port budgets and the two exceptions with
 their proofs, scan stitching and the scan flush at both levels, the
 partition's fixed outline (172.632 um, 53.2% routed), the partition
 (routed, streamed to GDS, rebuilt byte for byte from a clean checkout in
-run make-signoff-1 and again in run make-signoff-5, SIGNOFF PASS at the
+run make-signoff-1 and again in run make-signoff-5, though not in run
+make-signoff-6, runs/repeat-1.rst, SIGNOFF PASS at the
 current commit in run signoff-part-6), the top's build from a clean
 checkout to GDS with the four copies (run make-signoff-5: routed without
 violation, IR drop within its split at both levels, flat timing met), and
@@ -189,19 +194,19 @@ make-signoff-5, about five hours).
 
 Open:
 
-- The top's sign-off failed at commit `bfc6395` (run signoff-top-9) on
-  one hold path at SS, -2.6 ps: a scan path
-  from a `core_clk` flop of `u_axil_regs` straight to the SI of an
-  `axil_clk` flop, whose clock comes 83.9 ps later through the divider. The
-  ECO's SS session read hold +3.0 ps before its route of every net, and
-  nothing after that route checked hold at SS. A check at SS after the last
-  route with a repair that keeps the wires (a slower threshold twin where
-  setup allows) is in the final stage since commit `3991a0e`; its database
-  passed sign-off in run signoff-top-10, but no whole `make signoff` has
-  run at that commit. The last
-  SIGNOFF PASS of the top (run signoff-top-8, on the database of run
-  make-signoff-3, built by an older flow with steps done by hand) went with
-  the replaced machine.
+- The top's sign-off in `make signoff` at commit `0ad829b` (run
+  make-signoff-6, sign-off run signoff-top-11) fails on slew at SS after the
+  ECO's route of every net (0.4175 ns against 0.32 ns) and on `rtl`
+  (2,643 registers reported as differing on this database; the same check
+  passed on run make-signoff-5's). The final stage checks hold at SS after
+  that route since commit `3991a0e` (no swap was needed in this run), but
+  not slew; the `rtl` failure is not understood. Both are in
+  `signoff/pending`.
+- The flow does not repeat bit for bit: `optimize_mirroring` after the
+  partition's tree gave three distinct databases in four runs on one input
+  (runs/repeat-1.rst), so a rebuilt database is not the last one and its
+  sign-off figures move. Taking the call out or replacing it needs a whole
+  run to show.
 - The top's ECO repairs hold at FF without seeing setup or hold at SS, and
   routes every net again once it adds a cell (53 minutes at twelve threads
   in run make-signoff-5); after that route sign-off read hold at FF 5.9 ps
@@ -249,8 +254,13 @@ Open:
 - DRC is judged on sign-off's draw of windows (296 of 1,476 at the top, 65 of
   324 in the partition); the rest of the die was not checked.
 
-CI note: a dry run of CI (`.ci/run` in a clean clone of commit `9ce6800`,
+CI note: a dry run of CI (`.ci/run` in a clean clone of commit `6473f73`,
+empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, the system's
+python3 without pytest) passed all 25 steps in about 25 minutes on
+2026-12-24; that commit puts pytest and numpy into a virtual environment in
+build/ where the system's python3 refuses pip (PEP 668). The commits after
+it change records and docs only. Earlier: a dry run of commit `9ce6800`
 on the replaced machine, empty HOME, only PATH, FLOW_HOME, PDK_ROOT and
-PYTHON_EXE set) passed all 25 steps in about 30 minutes, the power-up state
+PYTHON_EXE set, passed all 25 steps in about 30 minutes, the power-up state
 test and its three bad cases among them. The commits after it change the
 top's final-stage script, which CI does not run, and the docs.
