@@ -94,7 +94,8 @@ part-gpl-check: part-gplace
 
 top-synth: part-abstract
 	$(FLOW_STAGE) $(TOP_BUILD)/synth.stamp \
-	  --in $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS) flow/scripts/synth.tcl flow/scripts/cell_count.py \
+	  --in $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(ABSTRACT_VIEWS) flow/scripts/synth.tcl flow/scripts/synth_arrays.tcl \
+	       flow/scripts/cell_count.py \
 	  --out $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/synth_stat.txt \
 	  -- $(TOP_ORFS) clean_synth do-yosys-canonicalize do-yosys
 	cat $(TOP_BUILD)/synth_stat.txt

@@ -37,6 +37,12 @@ export ADDER_MAP_FILE          =
 export ABC_AREA                = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 export SYNTH_SCRIPT            = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+# Map the spine's register arrays word by word, as in the partition, so that
+# their flip-flops keep the RTL's [index][bit] names. Without it the
+# crossbar's data_in_q[8][128] came out as data_in_q[2][512], and sign-off's
+# rtl check found 802 RTL registers without a partner and 2,643 differing
+# (run signoff-top-11).
+export SYNTH_CANONICALIZE_TCL  = $(PROJECT_ROOT)/flow/scripts/synth_arrays.tcl
 export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS    = 8
 
