@@ -1,5 +1,5 @@
-# Top final stage, first session: threshold swaps for setup and then for
-# hold at SS on the ECO's routed wires
+# Top final stage, first session: threshold swaps for setup, for hold and
+# for slew at SS on the ECO's routed wires
 #
 # The ECO repairs hold at FF alone and, once it has added a cell, routes
 # every net again; nothing judged setup at SS after that route. In run
@@ -118,6 +118,96 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd min] < 0} {incr pass} {
 }
 puts [format "After %d hold swaps, at SS: worst hold slack %.1f ps, worst setup slack %.1f ps" $hold_swaps \
   [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
+# Slew at SS on the same wires. The ECO repairs slew at SS before its route
+# of every net, and that route can lengthen a net: in run make-signoff-6 a
+# tree-stage hold cell (hold13969, HB4xp67 in RVT) drove a flop 56 um away
+# through 8.7 fF of wire before that route and 17.3 fF after it, and
+# sign-off read 0.4175 ns of slew at SS against the limit of 0.32 ns. Here
+# the driver of each net whose worst slew at SS lies above the target goes
+# to its next faster twin (R to L, L to SL) until the net meets the target.
+# A swap stays only if the net's slew falls and neither the worst setup nor
+# the worst hold slack at SS falls below the lower of its value before and
+# zero. The target leaves SLEW_SWAP_MARGIN percent of the limit for the
+# difference between this extraction and sign-off's. Hold at FF, which a
+# faster cell lowers, is judged in the next session (top_final_hold_ff.tcl).
+proc faster_twin {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+    return [expr {$vt eq "R" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_SL"}]
+  }
+  return ""
+}
+# The worst slew over a net's pins at SS, in ps
+proc net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set slew_limit $::env(SLEW_LIMIT_PS)
+set slew_target [expr {$slew_limit * (1.0 - $::env(SLEW_SWAP_MARGIN) / 100.0)}]
+set over {}
+foreach net [get_nets -hierarchical *] {
+  set slew [net_slew $net]
+  if {$slew > $slew_target} {
+    lappend over $net $slew
+  }
+}
+puts [format "Routed after the ECO, at SS: %d nets above the slew target of %.1f ps (limit %.1f ps)" \
+  [expr {[llength $over] / 2}] $slew_target $slew_limit]
+set slew_swaps 0
+set slew_left 0
+foreach {net slew} $over {
+  set name [get_full_name $net]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    puts [format "Slew at SS: %s (%.1f ps) has %d driving cell pins; left as it is" $name $slew [llength $drivers]]
+    incr slew_left
+    continue
+  }
+  set cell [get_cells -of_objects $drivers]
+  set master [get_property $cell ref_name]
+  set start_master $master
+  set start_slew $slew
+  while {$slew > $slew_target} {
+    set twin [faster_twin $master]
+    if {$twin eq ""} {
+      break
+    }
+    set setup_before [sta::worst_slack_cmd max]
+    set hold_before [sta::worst_slack_cmd min]
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    set slew_after [net_slew $net]
+    set setup_after [sta::worst_slack_cmd max]
+    set hold_after [sta::worst_slack_cmd min]
+    if {$slew_after < $slew && $setup_after >= min($setup_before, 0)
+        && $hold_after >= min($hold_before, 0)} {
+      set master $twin
+      set slew $slew_after
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      puts [format "Slew at SS: %s to %s undone (slew %.1f to %.1f ps, worst setup %.1f to %.1f ps, worst hold %.1f to %.1f ps)" \
+        [get_full_name $cell] $twin $slew $slew_after [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] \
+        [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
+      break
+    }
+  }
+  if {$master ne $start_master} {
+    incr slew_swaps
+  }
+  if {$slew > $slew_target} {
+    incr slew_left
+  }
+  puts [format "Slew at SS: %s driven by %s, %s to %s, %.1f to %.1f ps" $name [get_full_name $cell] \
+    $start_master $master $start_slew $slew]
+}
+puts [format "After %d slew swaps, at SS: %d nets above the slew target, %d slew misses; worst setup %.1f ps, worst hold %.1f ps" \
+  $slew_swaps $slew_left [sta::max_slew_violation_count] [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 set after [cell_masters $block]
 if {[dict size $before] != [dict size $after]} {
