@@ -52,17 +52,82 @@ report_tns
 report_worst_slack -max
 set worst [sta::worst_slack_cmd max]
 puts [format "Routed after the ECO, at SS: worst setup slack %.1f ps" [expr {$worst * 1e12}]]
-if {$worst < 0} {
-  # The resizer's swaps call the global router's callbacks, which need an
-  # incremental session open (without it the session crashed in
-  # addDirtyNet); it is never closed, since this session writes no database
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
-  puts [format "After threshold swaps, at SS: worst setup slack %.1f ps" \
-    [expr {[sta::worst_slack_cmd max] * 1e12}]]
-} else {
-  puts "Nothing to repair at SS"
+# Setup at SS by the threshold twins of the cells on each missing path,
+# the slowest stage first. The resizer's own threshold swap (repair_timing
+# -sequence vt_swap) served here until run make-signoff-7: on that run's ECO
+# database it took the worst setup slack at SS from -12.5 to -37.4 ps and
+# gave a port buffer (output425, BUFx2) the outline of a hold cell
+# (HB2xp67), which the twin check below stopped. A swap stays only if the
+# endpoint's slack rises, the total negative slack does not fall and the
+# worst hold slack at SS does not fall below the lower of its value before
+# and zero. Hold at FF is judged in the next session.
+proc faster_twin {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+    return [expr {$vt eq "R" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_SL"}]
+  }
+  return ""
 }
+# The cells of a path's data stages, the slowest first
+proc path_cells_by_delay {path} {
+  set stages {}
+  set last ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    # A port has no cell
+    if {$last ne "" && [get_property $pin direction] eq "output"
+        && ![catch {get_cells -quiet -of_objects $pin} cell] && [llength $cell] == 1} {
+      lappend stages [list $cell [expr {$arrival - $last}]]
+    }
+    set last $arrival
+  }
+  return [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]
+}
+set setup_swaps 0
+for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd max] < 0} {incr pass} {
+  set changed 0
+  # A swap invalidates the paths found before it (reading one afterwards
+  # crashed the session): note the endpoints, and find each one's path anew
+  set ends [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    get_property $path endpoint
+  }]
+  foreach end_pin $ends {
+    set path [lindex [find_timing_paths -path_delay max -to $end_pin] 0]
+    if {$path eq ""} {
+      continue
+    }
+    foreach cell [path_cells_by_delay $path] {
+      set slack [get_property $end_pin slack_max]
+      if {$slack >= 0} {
+        break
+      }
+      set master [get_property $cell ref_name]
+      set twin [faster_twin $master]
+      if {$twin eq ""} {
+        continue
+      }
+      set tns_before [sta::total_negative_slack_cmd max]
+      set hold_before [sta::worst_slack_cmd min]
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      set slack_after [get_property $end_pin slack_max]
+      set tns_after [sta::total_negative_slack_cmd max]
+      set hold_after [sta::worst_slack_cmd min]
+      if {$slack_after > $slack && $tns_after >= $tns_before && $hold_after >= min($hold_before, 0)} {
+        puts [format "Setup at SS: %s %s to %s, %s %.1f to %.1f ps" [get_full_name $cell] $master $twin \
+          [get_full_name $end_pin] $slack $slack_after]
+        incr setup_swaps
+        incr changed
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+puts [format "After %d setup swaps, at SS: worst setup slack %.1f ps, total negative slack %.1f ps" $setup_swaps \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 
 # Hold at SS on the same wires. The ECO repairs hold at FF before its route
 # of every net, and nothing after that route judged hold at SS: in run
@@ -83,8 +148,14 @@ puts [format "Routed after the ECO, at SS: worst hold slack %.1f ps" [expr {$hol
 set hold_swaps 0
 for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd min] < 0} {incr pass} {
   set changed 0
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    set end_pin [get_property $path endpoint]
+  set ends [lmap path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    get_property $path endpoint
+  }]
+  foreach end_pin $ends {
+    set path [lindex [find_timing_paths -path_delay min -to $end_pin] 0]
+    if {$path eq "" || [get_property $end_pin slack_min] >= 0} {
+      continue
+    }
     set start_pin [get_property $path startpoint]
     if {[catch {get_cells -of_objects $start_pin} cell] || [llength $cell] != 1} {
       puts "Hold at SS: [get_full_name $end_pin] starts at [get_full_name $start_pin], not at a cell; left as it is"
@@ -131,12 +202,6 @@ puts [format "After %d hold swaps, at SS: worst hold slack %.1f ps, worst setup 
 # zero. The target leaves SLEW_SWAP_MARGIN percent of the limit for the
 # difference between this extraction and sign-off's. Hold at FF, which a
 # faster cell lowers, is judged in the next session (top_final_hold_ff.tcl).
-proc faster_twin {master} {
-  if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
-    return [expr {$vt eq "R" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_SL"}]
-  }
-  return ""
-}
 # The worst slew over a net's pins at SS, in ps
 proc net_slew {net} {
   set worst 0
