@@ -632,3 +632,43 @@ figure.
      - flat timing met; farthest-bank paths +359.2 setup, +14.8 hold
 
 Records of the runs that changed the design are in this folder.
+   * - top-eco-s13
+     - 8968c7a
+     - top
+     - make top-eco in make-signoff-6's clone: synthesis with the arrays mapped word by word, to the ECO
+     - +1.8 routed, +11.6 in the ECO's SS session
+     - \-
+     - -4.6 at FF before the ECO's hold repair, +10.0 after it
+     - 0
+     - route and ECO route 0 violations
+     - partition stages up to date; 41,011 cells at synthesis
+   * - make-signoff-7
+     - 73875cc, top through the ECO from top-eco-s13
+     - both
+     - make signoff RECORD=1 in the same clone; two earlier starts at beb2612 and 73875cc stopped (runs/make-signoff-7.rst)
+     - top -12.5 on the ECO's wires, +7.5 after three threshold swaps
+     - \-
+     - top +25.2 (SS), +4.3 (FF)
+     - 0
+     - 0
+     - top sign-off fails on clock slew at TT (run signoff-top-12)
+   * - signoff-part-8
+     - 73875cc, database of make-signoff-6
+     - partition
+     - sign-off with --record, step of make-signoff-7
+     - +8.89
+     - \-
+     - +6.07
+     - 0
+     - 0 on 65 of 324 windows
+     - SIGNOFF PASS, 27 checks
+   * - signoff-top-12
+     - 73875cc, database of make-signoff-7
+     - top
+     - sign-off with --record, step of make-signoff-7
+     - +15.1
+     - \-
+     - +25.2 (SS), +4.3 (FF)
+     - 0
+     - 0 on sign-off's windows
+     - SIGNOFF FAIL: clocks (clock slew 100.84 ps at TT on 9 pins behind a u_line_writer clock gate); rtl and electrical pass every item and fail only on their pending rows, now removed

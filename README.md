@@ -13,18 +13,20 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Routed partition (run part-route-3): strip banks on the north edge, history banks at the south, pins on the east edge's south half](doc/images/pdaf_part_routed.png)
 
-![Routed top (run make-signoff-5): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
+![Routed top (run make-signoff-7): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
-**Status (commit `0ad829b`, run make-signoff-6): `make signoff RECORD=1`
-ran from a clean checkout to its end at one commit, nothing by hand. The
-partition passed (SIGNOFF PASS, 27 checks, run signoff-part-7). The top
-failed on two checks (run signoff-top-11): slew at SS, 0.4175 ns against
-0.32 ns on a tree-stage hold cell's net that the ECO's route of every net
-lengthened, and `rtl`, which reports 2,643 registers as differing from the
-RTL on this database while the same check passed on run make-signoff-5's.
-Flat timing and the IR split pass on these databases (run by hand). Issue 3
-stays open. The flow is not repeatable bit for bit from the partition's
-tree stage on (runs/repeat-1.rst).**
+**Status (commit `73875cc`, run make-signoff-7): the top was rebuilt from
+synthesis with its register arrays mapped word by word, so that its
+flip-flops keep the RTL's names, and the top's final stage now mends slew
+and setup at SS by threshold twins and judges those swaps at FF. In
+`make signoff RECORD=1` (its top stages through the ECO built by
+`make top-eco` at `8968c7a` in the same clone, runs/make-signoff-7.rst)
+the partition passed (run signoff-part-8) and the top failed on one check
+(run signoff-top-12): clock slew at TT, 100.84 ps against 60 ps on 9 pins
+behind a `u_line_writer` clock gate. `rtl` and `electrical` passed every
+item there and failed only on their now stale rows in `signoff/pending`,
+which are removed. Issue 3 stays open. The flow is not repeatable bit for
+bit from the partition's tree stage on (runs/repeat-1.rst).**
 The RTL was frozen at commit
 `311c122` and changed twice since, each for a failing test (doc/plan.rst,
 RTL changes after the freeze):
@@ -45,21 +47,15 @@ Constraints after the freeze): a two-cycle setup multicycle from `scan_in`
 into `core_clk` registers, and no setup check from the register file's reset
 registers to the handshake outputs that they hold low.
 
-- Partition: SIGNOFF PASS with 27 checks at commit `0ad829b` (run
-  signoff-part-7, database of run make-signoff-6): setup +8.894 ps at SS,
-  hold +6.072 ps at FF, 46.884 mW. The figures differ from run
-  signoff-part-6 on the same inputs, since the tree stage does not repeat
-  bit for bit (runs/repeat-1.rst).
-- Top: SIGNOFF FAIL at commit `0ad829b` (run signoff-top-11, database of run
-  make-signoff-6): 27 checks pass; `electrical` fails on slew at SS (8 pins,
-  worst 0.4175 ns against 0.32 ns, `hold13969` to
-  `u_read_xbar/data_in_q[0][119]`), which the ECO's route of every net
-  raised after its own slew repair and which nothing after that route
-  checks; `rtl` reports 2,643 of 7,361 registers as differing from the RTL,
-  twice on this database, while it passed on run make-signoff-5's database
-  and `equiv` and `gatesim` pass on this one; the cause is not found. Both
-  are listed in `signoff/pending` (runs/make-signoff-6.rst). Setup +11.6 ps
-  at SS, hold +0.9 ps at FF and +19.6 ps at SS.
+- Partition: SIGNOFF PASS with 27 checks at commit `73875cc` (run
+  signoff-part-8, database of run make-signoff-6): setup +8.894 ps at SS,
+  hold +6.072 ps at FF, 46.884 mW.
+- Top: SIGNOFF FAIL at commit `73875cc` (run signoff-top-12, database of
+  run make-signoff-7): 26 checks pass; `clocks` fails on clock slew at TT
+  (`clkbuf_4_1__f_u_line_writer/_1911_` drives six sinks from y 218 to
+  335 um), listed in `signoff/pending`. Setup +15.1 ps at SS, hold +4.3 ps
+  at FF and +25.2 ps at SS, no data slew over 0.32 ns, IR drop 1.712%,
+  202.9 mW.
 - The last top SIGNOFF PASS is run signoff-top-10 (29 checks) on run
   make-signoff-5's ECO database with the final stage of commit `3991a0e`,
   made by `make top-gds` in that run's clone, not by a whole `make signoff`.
@@ -75,8 +71,8 @@ SIGNOFF PASS counts as signed off.
 All figures in the table below come from run make-signoff-5 at commit
 `bfc6395` (runs signoff-part-6 and signoff-top-9, flat timing run
 flat-timing-6, and its steps' logs), unless a row names another run; they
-were not updated to run make-signoff-6, whose figures are in
-runs/make-signoff-6.rst and above; the latency figures come
+were not updated to runs make-signoff-6 and make-signoff-7, whose figures
+are in runs/make-signoff-6.rst, runs/make-signoff-7.rst and above; the latency figures come
 from `make latency`, unchanged since commit `311c122`.
 
 ## Targets and results
@@ -194,14 +190,21 @@ make-signoff-5, about five hours).
 
 Open:
 
-- The top's sign-off in `make signoff` at commit `0ad829b` (run
-  make-signoff-6, sign-off run signoff-top-11) fails on slew at SS after the
-  ECO's route of every net (0.4175 ns against 0.32 ns) and on `rtl`
-  (2,643 registers reported as differing on this database; the same check
-  passed on run make-signoff-5's). The final stage checks hold at SS after
-  that route since commit `3991a0e` (no swap was needed in this run), but
-  not slew; the `rtl` failure is not understood. Both are in
-  `signoff/pending`.
+- The top's sign-off in `make signoff` at commit `73875cc` (run
+  make-signoff-7, sign-off run signoff-top-12) fails on clock slew at TT:
+  100.84 ps against 60 ps on 9 pins, where the tree stage put one leaf
+  buffer over flops 116 um apart behind a `u_line_writer` clock gate. No
+  stage after the tree checks clock slew at TT; the mend (a leaf split or a
+  clock buffer near the far sinks) needs the ECO's route and a new top
+  sign-off. Listed in `signoff/pending`. The slew at SS and `rtl` failures
+  of run make-signoff-6 are gone in this run: the final stage mends slew at
+  SS by threshold twins, and the top's synthesis keeps the RTL's register
+  names (an unnamed array merge had left 802 RTL registers without a
+  partner).
+- The top's ECO route (all nets again) left setup at SS -12.5 ps in run
+  make-signoff-7, mended in the final stage by three threshold swaps; the
+  resizer's own threshold swap, used there before, made it -37.4 ps and put
+  a hold cell's master on a port buffer, and was replaced.
 - The flow does not repeat bit for bit: `optimize_mirroring` after the
   partition's tree gave three distinct databases in four runs on one input
   (runs/repeat-1.rst), so a rebuilt database is not the last one and its
@@ -254,12 +257,13 @@ Open:
 - DRC is judged on sign-off's draw of windows (296 of 1,476 at the top, 65 of
   324 in the partition); the rest of the die was not checked.
 
-CI note: a dry run of CI (`.ci/run` in a clean clone of commit `6473f73`,
-empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, the system's
-python3 without pytest) passed all 25 steps in about 25 minutes on
-2026-12-24; that commit puts pytest and numpy into a virtual environment in
-build/ where the system's python3 refuses pip (PEP 668). The commits after
-it change records and docs only. Earlier: a dry run of commit `9ce6800`
+CI note: a dry run of CI (`.ci/run` in a clean clone of commit `73875cc`,
+empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all
+25 steps on 2026-12-24, the top's synthesis with the array mapping and its
+early sign-off among them. The commits after it change records and docs
+only. Before it, a dry run of commit `6473f73` passed all 25 steps in about
+25 minutes; that commit puts pytest and numpy into a virtual environment in
+build/ where the system's python3 refuses pip (PEP 668). Earlier: a dry run of commit `9ce6800`
 on the replaced machine, empty HOME, only PATH, FLOW_HOME, PDK_ROOT and
 PYTHON_EXE set, passed all 25 steps in about 30 minutes, the power-up state
 test and its three bad cases among them. The commits after it change the
