@@ -114,4 +114,8 @@ By hand on the same databases
 
 - IR split (``make ir-split``): VSS 1.712% at the top, 2.184% at both
   levels; passes.
-- Flat timing (``make flat-timing``): see runs/runs.rst, row flat-timing-8.
+- Flat timing (``make flat-timing``, run flat-timing-8): met in both modes,
+  setup +15.1 ps at SS (``u_kalman/parity_q`` to ``u_kalman/divisor_q[30]``),
+  hold +4.3 ps at FF; the farthest-bank paths (``u_part_se`` bank 0 to
+  ``u_part_nw``'s lanes) at +348.2 ps setup and +14.2 ps hold at their worst
+  stage.

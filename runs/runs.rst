@@ -672,3 +672,13 @@ Records of the runs that changed the design are in this folder.
      - 0
      - 0 on sign-off's windows
      - SIGNOFF FAIL: clocks (clock slew 100.84 ps at TT on 9 pins behind a u_line_writer clock gate); rtl and electrical pass every item and fail only on their pending rows, now removed
+   * - flat-timing-8
+     - 73875cc, layouts of signoff-top-12 and signoff-part-8
+     - both
+     - flat timing, by hand after make-signoff-7
+     - +15.1
+     - \-
+     - +4.3 (FF)
+     - \-
+     - \-
+     - flat timing met in both modes; farthest-bank paths +348.2 setup, +14.2 hold at their worst stage; IR split by hand passes (VSS 2.184% at both levels)

@@ -59,10 +59,11 @@ registers to the handshake outputs that they hold low.
 - The last top SIGNOFF PASS is run signoff-top-10 (29 checks) on run
   make-signoff-5's ECO database with the final stage of commit `3991a0e`,
   made by `make top-gds` in that run's clone, not by a whole `make signoff`.
-- Flat timing across the hierarchy met setup (+11.6 ps at SS) and hold
-  (+0.9 ps at FF) on run make-signoff-6's databases (run flat-timing-7, run
+- Flat timing across the hierarchy met setup (+15.1 ps at SS) and hold
+  (+4.3 ps at FF) on run make-signoff-7's databases (run flat-timing-8, run
   by hand, since the step runner leaves it out after a failed sign-off);
-  the IR split passed there too (VSS 2.184% at both levels).
+  the farthest-bank paths +348.2 ps setup and +14.2 ps hold at their worst
+  stage; the IR split passed there too (VSS 2.184% at both levels).
 
 See "What is closed and what is open" below. Sign-off is the installed
 `signoff` command, which the project needs and does not contain. Only its
