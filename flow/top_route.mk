@@ -61,6 +61,16 @@ TOP_VIEW_HOLD_DERATE := 0.90
 TOP_SLEW_LIMIT_PS := 320
 TOP_SLEW_SWAP_MARGIN := 5
 
+# Clock leaves in the ECO (flow/scripts/clock_leaves.tcl): a register more
+# than 45 um from its leaf buffer gets a copy of the buffer beside its group,
+# a group's registers standing within 20 um of each other. On make-signoff-7's
+# final database every leaf that reached at most 41 um read at most 24 ps
+# of clock slew at TT, and those of 55 to 95 um read 28 to 101 ps, against
+# sign-off's limit of 60 ps.
+TOP_CLOCK_LEAF_REACH_UM := 45
+TOP_CLOCK_LEAF_GAP_UM := 20
+TOP_CLOCK_SLEW_LIMIT_PS := 60
+
 TOP_GRT_ITERATIONS ?= 30
 TOP_GRT_ALLOW_CONGESTION ?= 0
 TOP_ROUTE_END_ITER ?= 64
@@ -106,10 +116,12 @@ top-eco: top-route
 	  --in $(TOP_BUILD)/5_2_route.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_ECO_VIEW_FILES) $(TOP_ROUTE_COMMON) \
 	       flow/scripts/extract.tcl flow/scripts/top_relink.tcl flow/scripts/eco_common.tcl \
 	       flow/scripts/top_eco_setup.tcl flow/scripts/top_eco_swaps.tcl flow/scripts/top_eco.tcl flow/scripts/top_ports.tcl \
+	       flow/scripts/clock_leaves.tcl \
 	  --out $(TOP_BUILD)/5_3_eco.odb \
 	  -- sh -c "$(call top_eco_script,extract,5_2_route_extract,EXTRACT_STAGE=5_2_route) \
 	         && $(call top_relink,top_eco_script,5_2_route,5_2_route_linked) \
-	         && $(call top_eco_script,top_eco_setup,5_3_eco_setup,HOLD_MARGIN=$(TOP_HOLD_MARGIN)) \
+	         && $(call top_eco_script,top_eco_setup,5_3_eco_setup,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	              CLOCK_LEAF_REACH_UM=$(TOP_CLOCK_LEAF_REACH_UM) CLOCK_LEAF_GAP_UM=$(TOP_CLOCK_LEAF_GAP_UM)) \
 	         && $(call top_eco_script,top_eco_swaps,5_3_eco_swaps) \
 	         && $(call top_eco_script,top_eco,5_3_eco,HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) \
 	              ROUTE_LEF=$(abspath $(TOP_PART_VIEWS))/pdaf_part.lef)"
@@ -118,7 +130,8 @@ top-eco: top-route
 # DEF, since the layer file names the LEFs relative to it
 TOP_FINAL := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_top.gds \
              $(TOP_BUILD)/final_timing.txt $(TOP_BUILD)/routed.png \
-             $(TOP_BUILD)/clock_6_final_slow.txt $(TOP_BUILD)/clock_6_final_fast.txt
+             $(TOP_BUILD)/clock_6_final_slow.txt $(TOP_BUILD)/clock_6_final_fast.txt \
+             $(TOP_BUILD)/clock_slew_6_final_typ.txt
 TOP_GDS_ARGS := RESULTS_DIR=$(CURDIR)/$(TOP_BUILD)
 
 top-final: top-eco
@@ -126,6 +139,7 @@ top-final: top-eco
 	  --in $(TOP_BUILD)/5_3_eco.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) $(TOP_ROUTE_COMMON) \
 	       flow/scripts/top_relink.tcl flow/scripts/top_final_swaps.tcl flow/scripts/top_final_hold_ff.tcl \
 	       flow/scripts/top_final.tcl flow/scripts/top_routed_image.tcl flow/scripts/top_clock_report.tcl \
+	       flow/scripts/top_clock_slew.tcl flow/scripts/clock_leaves.tcl \
 	  --out $(TOP_FINAL) \
 	  -- sh -c "$(call top_relink,top_final_script,5_3_eco,5_3_eco_linked) \
 	         && $(call top_final_script,top_final_swaps,6_final_swaps,SLEW_LIMIT_PS=$(TOP_SLEW_LIMIT_PS) \
@@ -135,7 +149,9 @@ top-final: top-eco
 	         && $(TOP_FINAL_ORFS) do-gds $(TOP_GDS_ARGS) GDS_ALLOW_EMPTY='fakeram.*|pdaf_part' \
 	              GDS_MERGED_FILE=$(CURDIR)/$(TOP_BUILD)/6_1_top.gds GDS_FINAL_FILE=$(CURDIR)/$(TOP_BUILD)/6_top.gds \
 	         && QT_QPA_PLATFORM=offscreen $(call top_final_script,top_routed_image,6_routed_image,OR_ARGS=-gui) \
-	         && $(call top_final_clock_report,6_final)"
+	         && $(call top_final_clock_report,6_final) \
+	         && $(call top_final_script,top_clock_slew,6_final_clock_slew_typ,CLOCK_STAGE=6_final CLOCK_CORNER=TC \
+	              CLOCK_SLEW_LIMIT_PS=$(TOP_CLOCK_SLEW_LIMIT_PS))"
 
 # Assemble the full GDS with the partition's layout in each copy. The
 # banks have no layout and stay empty.

@@ -11,6 +11,7 @@
 source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/top_ports.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
 set start [stage_clock]
 
 foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(PARTITION_DIR)/pdaf_part_slow.lib] {
@@ -60,12 +61,22 @@ global_route -start_incremental
 # Ports still without a buffer, should the clock tree stage have left any
 buffer_bare_inputs port_buffer
 
+# Clock leaves whose registers stand too far from the buffer get a copy of
+# it beside them (flow/scripts/clock_leaves.tcl): on make-signoff-7's
+# routed database seven leaves behind u_line_writer's gates reached 55 to
+# 95 um and sign-off read up to 100.8 ps of clock slew at TT against 60 ps
+# (run signoff-top-12). Such a change makes the second session route every
+# net again. The new leaf nets have no extracted wires in this session and
+# the next, so the repairs below see them without wire; the final stage
+# reads them extracted.
+set leaf_cells [split_far_clock_leaves $::env(CLOCK_LEAF_REACH_UM) $::env(CLOCK_LEAF_GAP_UM)]
+
 # Each kind of miss is repaired alone, and only where it is: a margin
 # repaired where nothing missed put 7 slew buffers and 4 hold buffers into a
 # database whose one miss was a setup path of -7.4 ps, which a threshold
 # swap mended, and made the second session route every net again (run
 # top-route-6).
-if {$setup_ss >= 0 && $hold_ss >= 0 && $slew_misses == 0 && $cap_misses == 0} {
+if {$setup_ss >= 0 && $hold_ss >= 0 && $slew_misses == 0 && $cap_misses == 0 && [llength $leaf_cells] == 0} {
   puts "Nothing to repair at SS"
 }
 if {$slew_misses > 0 || $cap_misses > 0} {
