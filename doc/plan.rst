@@ -690,6 +690,25 @@ FF after the route, but -2.6 ps at SS on a ``core_clk`` to ``axil_clk`` scan
 path in ``u_axil_regs`` that had held +3.0 ps at SS before the route; hold
 at SS after the ECO's last route is not checked by the flow.
 
+The top's tree builder estimates clock wires on M5 (``set_wire_parasitics``),
+while the router lays the leaf wires on M2 to M4, with about twice the
+resistance a micron. Behind ``u_line_writer``'s two clock gates, whose
+registers stand in a column 125 um tall at the line ports, the tree left
+seven leaf buffers 55 to 95 um from some of their registers, and sign-off
+read 100.84 ps of clock slew at TT against 60 ps on 9 pins (run
+signoff-top-12); every other leaf reached at most 41 um and read at most
+24 ps on that database. The ECO's first session now splits such leaves
+before its repairs (``flow/scripts/clock_leaves.tcl``): the registers of a
+leaf that reaches over 45 um are grouped by single linkage at 20 um, the
+groups within 45 um stay on the buffer, and each other group gets a copy of
+the buffer at its centre, fed from the buffer's input; a leaf with no group
+left moves to its largest group. On run make-signoff-8's routed database
+this made six copies and one move, and the final stage's report at TT
+(``clock_slew_6_final_typ.txt``, ``flow/scripts/top_clock_slew.tcl``) read
+a worst clock slew of 31.0 ps with no leaf beyond 43.2 um. The tree stage
+itself still builds the far leaves; the mend comes in the ECO, whose route
+takes every net again in any case.
+
 The share follows from the shortest parts. The partition's part is short,
 since its port registers sit at the pin edge. At placement, with ideal clocks
 and before timing repair, the longest output path of the partition took
