@@ -630,8 +630,6 @@ figure.
      - \-
      - \-
      - flat timing met; farthest-bank paths +359.2 setup, +14.8 hold
-
-Records of the runs that changed the design are in this folder.
    * - top-eco-s13
      - 8968c7a
      - top
@@ -682,3 +680,65 @@ Records of the runs that changed the design are in this folder.
      - \-
      - \-
      - flat timing met in both modes; farthest-bank paths +348.2 setup, +14.2 hold at their worst stage; IR split by hand passes (VSS 2.184% at both levels)
+   * - make-signoff-8
+     - bb6109b, top from the ECO on; then 8a1ad16
+     - both
+     - make signoff RECORD=1 in make-signoff-7's clone: the ECO with the clock leaf split, final stage, GDS and every step; run again at 8a1ad16 with the stale pending row removed (runs/make-signoff-8.rst)
+     - top -7.5 after the split in the ECO's SS session, +11.6 after one swap; -13.0 on the ECO's wires, +1.3 after two threshold swaps
+     - \-
+     - top -10.4 at FF before the ECO's hold repair, +10.0 after it (136 hold buffers); +23.3 (SS), +6.6 (FF) final
+     - 0
+     - ECO route 0 violations
+     - clock slew at TT 31.0 ps in the final stage's report; all 49,695 nets routed again
+   * - signoff-part-9
+     - bb6109b, database of make-signoff-6
+     - partition
+     - sign-off with --record, step of make-signoff-8
+     - +8.89
+     - \-
+     - +6.07
+     - 0
+     - 0 on 65 of 324 windows
+     - SIGNOFF PASS, 27 checks
+   * - signoff-top-13
+     - bb6109b, database of make-signoff-8
+     - top
+     - sign-off with --record, step of make-signoff-8
+     - +1.3
+     - \-
+     - +23.3 (SS), +6.6 (FF)
+     - 0
+     - 0 on sign-off's windows
+     - SIGNOFF FAIL: clocks fails only on its pending row (clock slew 30.98 ps at TT, 0 of 7,886 pins over 60 ps); every other check passes
+   * - signoff-part-10
+     - 8a1ad16, database of make-signoff-6
+     - partition
+     - sign-off with --record, second run of make-signoff-8
+     - +8.89
+     - \-
+     - +6.07
+     - 0
+     - 0 on 65 of 324 windows
+     - SIGNOFF PASS, 27 checks
+   * - signoff-top-14
+     - 8a1ad16, database of make-signoff-8
+     - top
+     - sign-off with --record, second run of make-signoff-8
+     - +1.3
+     - \-
+     - +23.3 (SS), +6.6 (FF)
+     - 0
+     - 0 on sign-off's windows
+     - SIGNOFF PASS, 29 checks; clock slew 30.98 ps at TT
+   * - flat-timing-9
+     - 8a1ad16, layouts of signoff-top-14 and signoff-part-10
+     - both
+     - flat timing, step of make-signoff-8's second run
+     - +1.3
+     - \-
+     - +6.1 (FF)
+     - \-
+     - \-
+     - flat timing met in both modes; farthest-bank paths +337.9 setup, +14.8 hold at their worst stage; IR split passes (VSS 2.184% at both levels)
+
+Records of the runs that changed the design are in this folder.

@@ -15,17 +15,17 @@ pdaf_part,timed_endpoints,41493
 pdaf_part,wire_length_um,333160
 pdaf_top,bench_frame_cycles,1775
 pdaf_top,bench_stream_stall_cycles,0
-pdaf_top,cell_area_um2,7301.5
+pdaf_top,cell_area_um2,7303.72
 pdaf_top,core_area_um2,142340
 pdaf_top,die_area_um2,142401
 pdaf_top,excepted_endpoints,51
 pdaf_top,exceptions,8
-pdaf_top,hold_slack_ns,0.004328
+pdaf_top,hold_slack_ns,0.006625
 pdaf_top,max_delays_ns,1
 pdaf_top,multicycles,3
 pdaf_top,period_ns,1
-pdaf_top,power_mw,202.891
-pdaf_top,setup_slack_ns,0.015074
+pdaf_top,power_mw,202.906
+pdaf_top,setup_slack_ns,0.001299
 pdaf_top,synth_cells,41011
 pdaf_top,timed_endpoints,35456
-pdaf_top,wire_length_um,470439
+pdaf_top,wire_length_um,469996

@@ -15,18 +15,18 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Routed top (run make-signoff-7): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
-**Status (commit `73875cc`, run make-signoff-7): the top was rebuilt from
-synthesis with its register arrays mapped word by word, so that its
-flip-flops keep the RTL's names, and the top's final stage now mends slew
-and setup at SS by threshold twins and judges those swaps at FF. In
-`make signoff RECORD=1` (its top stages through the ECO built by
-`make top-eco` at `8968c7a` in the same clone, runs/make-signoff-7.rst)
-the partition passed (run signoff-part-8) and the top failed on one check
-(run signoff-top-12): clock slew at TT, 100.84 ps against 60 ps on 9 pins
-behind a `u_line_writer` clock gate. `rtl` and `electrical` passed every
-item there and failed only on their now stale rows in `signoff/pending`,
-which are removed. Issue 3 stays open. The flow is not repeatable bit for
-bit from the partition's tree stage on (runs/repeat-1.rst).**
+**Status (commit `8a1ad16`, run make-signoff-8): SIGNOFF PASS at both
+levels in `make signoff RECORD=1`, all 13 steps passing (runs
+signoff-part-10 and signoff-top-14, flat timing run flat-timing-9). The
+top's ECO now splits clock leaves whose registers stand over 45 um from
+their buffer (flow/scripts/clock_leaves.tcl), which took the top's clock
+slew at TT from 100.84 ps (run signoff-top-12) to 30.98 ps against 60 ps.
+That run was made in the clone of runs make-signoff-6 and make-signoff-7,
+with the partition's stages from make-signoff-6 and the top's stages
+through the route from make-signoff-7 up to date; it was not one make from
+a clean checkout at one commit (runs/make-signoff-8.rst). The last such
+run is make-signoff-5. The flow is not repeatable bit for bit from the
+partition's tree stage on (runs/repeat-1.rst).**
 The RTL was frozen at commit
 `311c122` and changed twice since, each for a failing test (doc/plan.rst,
 RTL changes after the freeze):
@@ -47,61 +47,54 @@ Constraints after the freeze): a two-cycle setup multicycle from `scan_in`
 into `core_clk` registers, and no setup check from the register file's reset
 registers to the handshake outputs that they hold low.
 
-- Partition: SIGNOFF PASS with 27 checks at commit `73875cc` (run
-  signoff-part-8, database of run make-signoff-6): setup +8.894 ps at SS,
+- Partition: SIGNOFF PASS with 27 checks at commit `8a1ad16` (run
+  signoff-part-10, database of run make-signoff-6): setup +8.894 ps at SS,
   hold +6.072 ps at FF, 46.884 mW.
-- Top: SIGNOFF FAIL at commit `73875cc` (run signoff-top-12, database of
-  run make-signoff-7): 26 checks pass; `clocks` fails on clock slew at TT
-  (`clkbuf_4_1__f_u_line_writer/_1911_` drives six sinks from y 218 to
-  335 um), listed in `signoff/pending`. Setup +15.1 ps at SS, hold +4.3 ps
-  at FF and +25.2 ps at SS, no data slew over 0.32 ns, IR drop 1.712%,
-  202.9 mW.
-- The last top SIGNOFF PASS is run signoff-top-10 (29 checks) on run
-  make-signoff-5's ECO database with the final stage of commit `3991a0e`,
-  made by `make top-gds` in that run's clone, not by a whole `make signoff`.
-- Flat timing across the hierarchy met setup (+15.1 ps at SS) and hold
-  (+4.3 ps at FF) on run make-signoff-7's databases (run flat-timing-8, run
-  by hand, since the step runner leaves it out after a failed sign-off);
-  the farthest-bank paths +348.2 ps setup and +14.2 ps hold at their worst
-  stage; the IR split passed there too (VSS 2.184% at both levels).
+- Top: SIGNOFF PASS with 29 checks at commit `8a1ad16` (run
+  signoff-top-14, database of run make-signoff-8): setup +1.3 ps at SS,
+  hold +6.6 ps at FF and +23.3 ps at SS, clock slew 30.98 ps at TT, data
+  slew at most 0.2982 ns at SS, IR drop 1.712%, 202.9 mW. The setup margin
+  is thin.
+- Flat timing across the hierarchy met setup (+1.3 ps at SS) and hold
+  (+6.1 ps at FF) on those databases (run flat-timing-9); the
+  farthest-bank paths +337.9 ps setup and +14.8 ps hold at their worst
+  stage; the IR split passed (VSS 2.184% at both levels).
 
 See "What is closed and what is open" below. Sign-off is the installed
 `signoff` command, which the project needs and does not contain. Only its
 SIGNOFF PASS counts as signed off.
 
-All figures in the table below come from run make-signoff-5 at commit
-`bfc6395` (runs signoff-part-6 and signoff-top-9, flat timing run
-flat-timing-6, and its steps' logs), unless a row names another run; they
-were not updated to runs make-signoff-6 and make-signoff-7, whose figures
-are in runs/make-signoff-6.rst, runs/make-signoff-7.rst and above; the latency figures come
-from `make latency`, unchanged since commit `311c122`.
+All figures in the table below come from run make-signoff-8 at commit
+`8a1ad16` (runs signoff-part-10 and signoff-top-14, flat timing run
+flat-timing-9, and its steps' logs), unless a row names another run; the
+latency figures come from `make latency`, unchanged since commit `311c122`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +9.86 ps in func, +3,159.9 ps in shift; top alone: +17.5 ps in func, +4,507.6 ps in shift; flat across the hierarchy: +17.5 ps, the farthest-bank paths +302.8 ps at their worst stage | `signoff-part-6`, `signoff-top-9`, `flat-timing-6` |
-| Hold, FF corner, with extracted parasitics | no negative slack | partition: +4.92 ps in both modes; top alone: +4.1 ps at FF, -2.6 ps at SS on one endpoint at commit `bfc6395` (`signoff-top-9`), +17.4 ps at SS after the final stage's hold swap (`signoff-top-10`); flat at FF: +4.1 ps, the farthest-bank paths +14.9 ps | `signoff-part-6`, `signoff-top-9`, `signoff-top-10`, `flat-timing-6` |
-| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 29.4 ps at SS, 20.4 ps at TT, 14.6 ps at FF; top: within 34.7 ps at SS, 31.0 ps at TT, 28.5 ps at FF (sign-off's limit 50 ps at both levels) | `signoff-part-6`, `signoff-top-9` |
-| Clock slew | 60 ps | partition: 44.5 ps at TT; top 57.4 ps at TT | `signoff-part-6`, `signoff-top-9` |
-| Data slew | 0.32 ns | partition: 0.291 ns at SS; top 0.3086 ns at SS | `signoff-part-6`, `signoff-top-9` |
-| Routing violations, DRC, LVS | none | partition: 0, 0 on 65 of 324 windows, clean; top: 0, 0 on 296 of 1,476 windows, clean (metal traced to the pins; ASAP7 has no LVS deck) | `signoff-part-6`, `signoff-top-9` |
+| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +8.89 ps in func, +3,158.9 ps in shift; top alone: +1.3 ps in func, +4,499.1 ps in shift; flat across the hierarchy: +1.3 ps, the farthest-bank paths +337.9 ps at their worst stage | `signoff-part-10`, `signoff-top-14`, `flat-timing-9` |
+| Hold, FF corner, with extracted parasitics | no negative slack | partition: +6.07 ps in both modes; top alone: +6.6 ps at FF, +23.3 ps at SS; flat at FF: +6.1 ps, the farthest-bank paths +14.8 ps | `signoff-part-10`, `signoff-top-14`, `flat-timing-9` |
+| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 23.2 ps at SS, 17.1 ps at TT, 13.7 ps at FF; top: within 26.0 ps at SS, 24.6 ps at TT, 23.1 ps at FF (sign-off's limit 50 ps at both levels) | `signoff-part-10`, `signoff-top-14` |
+| Clock slew | 60 ps | partition: 42.0 ps at TT; top 31.0 ps at TT | `signoff-part-10`, `signoff-top-14` |
+| Data slew | 0.32 ns | partition: 0.3039 ns at SS; top 0.2982 ns at SS | `signoff-part-10`, `signoff-top-14` |
+| Routing violations, DRC, LVS | none | partition: 0, 0 on 65 of 324 windows, clean; top: 0, 0 on 296 of 1,476 windows, clean (metal traced to the pins; ASAP7 has no LVS deck) | `signoff-part-10`, `signoff-top-14` |
 | Read latency, lane to bank | 15 cycles or fewer, one count for all 64 | 12 cycles in all 64 entries, writer idle and running | `make latency` |
 | Row completion after its last line pair | 2,048 cycles | 1,517 cycles | `make latency` |
 | Frame loop, last beat to lens target | 4,096 cycles | 1,775 cycles (`bench_frame_cycles`) | bench `workload` |
 | Stream stalls at full rate | 0 | 0 (`bench_stream_stall_cycles`) | bench `workload` |
-| Partition outline and utilization | 54% | 172.632 um square (fixed), 53.2% routed | `make utilization` in `make-signoff-5` |
-| Die and notch | plan | 405.258 x 351.384 um, notch 30.000 x 60.210 um | `make utilization` in `make-signoff-5` |
-| North-south channel | 10 um at most | 6.120 um | `make utilization` in `make-signoff-5` |
-| SLVT share of cells | 35% at each level | partition 10.9%, spine 14.4%, both routed | `make slvt-share` in `make-signoff-5` |
-| Cells, partition | 48,000 ceiling | 52,065 at synthesis (miss) | `signoff-part-6` |
-| Cells, spine | 32,000 ceiling | 41,159 at synthesis (miss) | `signoff-top-9` |
+| Partition outline and utilization | 54% | 172.632 um square (fixed), 53.2% routed | `make utilization` in `make-signoff-8` |
+| Die and notch | plan | 405.258 x 351.384 um, notch 30.000 x 60.210 um | `make utilization` in `make-signoff-8` |
+| North-south channel | 10 um at most | 6.120 um | `make utilization` in `make-signoff-8` |
+| SLVT share of cells | 35% at each level | partition 10.9%, spine 13.4%, both routed | `make slvt-share` in `make-signoff-8` |
+| Cells, partition | 48,000 ceiling | 52,065 at synthesis (miss) | `signoff-part-10` |
+| Cells, spine | 32,000 ceiling | 41,011 at synthesis (miss) | `signoff-top-14` |
 | Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow (earlier placement) | `top-route-2` |
-| Static IR drop | 0.5% partition, 2.5% top, 3% in all | partition VSS 0.472%, VDD 0.469%; top VSS 1.712%, VDD 1.664%; in all 2.183% and 2.133% | `signoff-part-6`, `signoff-top-9`, `make ir-split` by hand after `make-signoff-5` |
-| Power on the workload | \- | partition 46.9 mW; top 203.0 mW | `signoff-part-6`, `signoff-top-9` |
-| Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20 with the history bench (95% control by the top bench alone); top 28 of 30 and 19 of 20 (survivors 6, 33, 104) | `mutants-4`, `signoff-part-6`, `signoff-top-9` |
-| Coverage | 90% lines and branches | top 97.0% lines, 96.1% branches; partition 99.1% and 99.0% | `signoff-top-9`, `signoff-part-6`, in CI |
-| Scan chains flushed | every chain, both levels | partition 4 of 4, top 20 of 20, on the final databases of run make-signoff-5 | `make scan-flush` in `make-signoff-5` |
+| Static IR drop | 0.5% partition, 2.5% top, 3% in all | partition VSS 0.472%, VDD 0.469%; top VSS 1.712%, VDD 1.664%; in all 2.184% and 2.133% | `signoff-part-10`, `signoff-top-14`, `make ir-split` in `make-signoff-8` |
+| Power on the workload | \- | partition 46.9 mW; top 202.9 mW | `signoff-part-10`, `signoff-top-14` |
+| Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20 with the history bench (95% control by the top bench alone); top 28 of 30 and 19 of 20 (survivors 6, 33, 104) | `mutants-4`, `signoff-part-10`, `signoff-top-14` |
+| Coverage | 90% lines and branches | top 97.0% lines, 96.1% branches; partition 99.1% and 99.0% | `signoff-top-14`, `signoff-part-10`, in CI |
+| Scan chains flushed | every chain, both levels | partition 4 of 4, top 20 of 20, on the final databases of run make-signoff-8 | `make scan-flush` in `make-signoff-8` |
 
 ## Building and testing
 
@@ -183,29 +176,35 @@ partition's fixed outline (172.632 um, 53.2% routed), the partition
 (routed, streamed to GDS, rebuilt byte for byte from a clean checkout in
 run make-signoff-1 and again in run make-signoff-5, though not in run
 make-signoff-6, runs/repeat-1.rst, SIGNOFF PASS at the
-current commit in run signoff-part-6), the top's build from a clean
+current commit in run signoff-part-10), the top's build from a clean
 checkout to GDS with the four copies (run make-signoff-5: routed without
-violation, IR drop within its split at both levels, flat timing met), and
+violation, IR drop within its split at both levels, flat timing met),
 `make signoff` from a clean checkout to its end at one commit (run
-make-signoff-5, about five hours).
+make-signoff-5, about five hours), and SIGNOFF PASS at both levels with
+every step of `make signoff RECORD=1` passing at commit `8a1ad16` (run
+make-signoff-8, in a clone whose earlier stages were up to date).
 
 Open:
 
-- The top's sign-off in `make signoff` at commit `73875cc` (run
-  make-signoff-7, sign-off run signoff-top-12) fails on clock slew at TT:
-  100.84 ps against 60 ps on 9 pins, where the tree stage put one leaf
-  buffer over flops 116 um apart behind a `u_line_writer` clock gate. No
-  stage after the tree checks clock slew at TT; the mend (a leaf split or a
-  clock buffer near the far sinks) needs the ECO's route and a new top
-  sign-off. Listed in `signoff/pending`. The slew at SS and `rtl` failures
-  of run make-signoff-6 are gone in this run: the final stage mends slew at
-  SS by threshold twins, and the top's synthesis keeps the RTL's register
-  names (an unnamed array merge had left 802 RTL registers without a
-  partner).
-- The top's ECO route (all nets again) left setup at SS -12.5 ps in run
-  make-signoff-7, mended in the final stage by three threshold swaps; the
-  resizer's own threshold swap, used there before, made it -37.4 ps and put
-  a hold cell's master on a port buffer, and was replaced.
+- The top's tree stage still builds leaves that reach far: behind
+  `u_line_writer`'s clock gates, seven leaves reached 55 to 95 um, and
+  sign-off read 100.84 ps of clock slew at TT on 9 pins (run
+  signoff-top-12). The tree builder estimates clock wires on M5 while the
+  router lays leaves on M2 to M4. The ECO mends it by splitting such
+  leaves (flow/scripts/clock_leaves.tcl; 30.98 ps in run signoff-top-14),
+  and the final stage reports clock slew at TT; the tree stage itself was
+  not changed, since that needs the top's whole route again.
+- The latest `make signoff` that passed (run make-signoff-8) ran in a
+  clone whose partition stages came from run make-signoff-6 and whose top
+  stages through the route came from run make-signoff-7; a whole run from
+  a clean checkout at commit `8a1ad16` has not been made. Since the flow
+  does not repeat bit for bit (next item), such a run gives other
+  databases, and its sign-off is not known.
+- The top's ECO route (all nets again) left setup at SS -13.0 ps on
+  `scan_out[7]` in run make-signoff-8 (-12.5 ps in make-signoff-7), mended
+  in the final stage by two threshold swaps to +1.3 ps; the resizer's own
+  threshold swap, used there before, made it -37.4 ps in make-signoff-7
+  and put a hold cell's master on a port buffer, and was replaced.
 - The flow does not repeat bit for bit: `optimize_mirroring` after the
   partition's tree gave three distinct databases in four runs on one input
   (runs/repeat-1.rst), so a rebuilt database is not the last one and its
@@ -220,10 +219,12 @@ Open:
   the changed cells' nets among the kept wires was tried (run eco-test):
   the router took up every net that has a guide, reached 270 violations at
   30% of its first pass in 8 minutes and 17.5 GB, and was stopped.
-- The top's clock slew is 57.4 ps at TT against 60 ps, and its port
-  registers lie within 34.7 ps of the mean arrival at SS against
-  sign-off's 50 ps (run signoff-top-9); its data slew is 0.3086 ns at SS
-  against 0.32 ns. All pass with little room.
+- Thin margins: the top's setup slack is +1.3 ps at SS (run
+  signoff-top-14, `u_kalman/regs_q[352]` to `u_kalman/divisor_q[30]`), the
+  same in flat timing; hold is +6.6 ps at FF at the top and +6.1 ps in
+  flat timing, inside a copy; the partition's data slew is 0.3039 ns at SS
+  against 0.32 ns. The top's port registers lie within 26.0 ps of the mean
+  arrival at SS against sign-off's 50 ps.
 - The checks behind the handshake exception (tests/powerup) read RTL
   signals and run on the RTL alone, not on the netlists.
 - `make signoff` runs the sign-off steps without `--record`; `make signoff
@@ -238,7 +239,7 @@ Open:
 - Two known limitations after an abandoned frame, given in doc/plan.rst,
   Frames and settings.
 - Three mutants of the top's draw survive the top bench (runs signoff-top-4,
-  signoff-top-6, signoff-top-8 and signoff-top-9), and no test at the ports is known that catches them:
+  signoff-top-6, signoff-top-8, signoff-top-9 and signoff-top-14), and no test at the ports is known that catches them:
   survivors 6 and 33 change no port, and survivor 104 (lane 1's void flag in
   `u_part_ne` toggling between loads, read always on an odd edge) gave the
   same ports in every cycle as the RTL in all eight runs and a random stress
@@ -258,7 +259,10 @@ Open:
 - DRC is judged on sign-off's draw of windows (296 of 1,476 at the top, 65 of
   324 in the partition); the rest of the die was not checked.
 
-CI note: a dry run of CI (`.ci/run` in a clean clone of commit `73875cc`,
+CI note: a dry run of CI (`.ci/run` in a clean clone of commit `bb6109b`,
+empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all
+25 steps on 2026-12-24; the commits after it change a pending row, records
+and docs only. Before it, a dry run of commit `73875cc` (clean clone,
 empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all
 25 steps on 2026-12-24, the top's synthesis with the array mapping and its
 early sign-off among them. The commits after it change records and docs
