@@ -570,7 +570,11 @@ A history bank cannot be brought down to 1 mW, because ``power.macro_mw``
 must be above zero and the Liberty figure alone is 2.819 mW. It therefore
 counts 1.819 mW more than the specification, and the block's SRAMs count
 16 x 4.000 + 8 x 2.819 = 86.6 mW instead of 72 mW. Power and IR drop are
-overestimated by that difference, 3.6 mW in each partition.
+overestimated by that difference, 3.6 mW in each partition. With signoff
+1.6d a negative ``power.macro_mw`` (-1.819 for ``fakeram7_128x64``) passes
+``signoff validate``, but a run of the power and ir checks on the routed
+partition refused it: "must be a macro of the layout, with a power above
+zero" (2026-12-24).
 
 Budgets
 -------
