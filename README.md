@@ -240,7 +240,10 @@ Open:
   passes `signoff validate`, but the run refuses it ("must be a macro of
   the layout, with a power above zero"). The figure is not met; power and
   IR drop are overestimated by 3.6 mW a partition (the arithmetic in
-  doc/plan.rst stands in for a check).
+  doc/plan.rst stands in for a check). A way not taken: gating each
+  history bank's clock with its enable, so that the Liberty's figure per
+  clock edge falls with the bank's activity and `power.macro_mw` tops it
+  up; that is an RTL change after the freeze and rebuilds both levels.
 - Two known limitations after an abandoned frame, given in doc/plan.rst,
   Frames and settings.
 - Three mutants of the top's draw survive the top bench (runs signoff-top-4,
