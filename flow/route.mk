@@ -9,8 +9,9 @@ ROUTE_SDC := flow/constraints/pdaf_part_func.sdc flow/constraints/pdaf_part_shif
 # Pin the router's and repairs' threads, so that runs repeat exactly. The
 # platform assigns DONT_USE_CELLS after the design's settings, so the list
 # goes on make's command line, with the cells that synthesis is kept from
-# for their pin access.
-ROUTE_THREADS := 8
+# for their pin access. Fourteen threads: under make signoff the partition's
+# build runs alone, ahead of the top's (eight until commit 9186cc2).
+ROUTE_THREADS := 14
 ROUTE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
   OA211x2_ASAP7* AO221x1_ASAP7* AO32x1_ASAP7*
 PART_ROUTE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

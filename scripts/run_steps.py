@@ -48,7 +48,7 @@ STEPS = {
 # steps it needs have passed and its cores are free; the partition's
 # sign-off runs beside the top's build.
 SIGNOFF_STEPS = {
-    "part-build": ("make part-views", [], 8),
+    "part-build": ("make part-views", [], 14),
     "fourstate": ("bash tests/fourstate/run.sh", [], 1),
     "latency": ("bash tests/latency/run.sh", [], 1),
     "top-build": ("make top-gds", ["part-build"], 8),

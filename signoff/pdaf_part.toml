@@ -44,11 +44,17 @@ output_pct = [0, 65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Strip bank power, added to the 2.819 mW that the macro's Liberty gives at
-# 1.0 GHz, makes the specification's 4 mW. The history bank's Liberty figure
-# is already above its 1 mW, so it takes nothing.
+# Bank power, added to the macro's Liberty figure on the workload, makes the
+# specification's 4 mW a strip bank and 1 mW a history bank (doc/plan.rst,
+# Power). A strip bank is clocked every cycle: 2.690 mW of clock and
+# 0.129 mW of leakage at 1.0 GHz, 2.819 mW. A history bank is clocked
+# through its clock gate only when enabled, 256 and 512 cycles of the
+# workload's 100,145 in banks 0 and 1 (an RTL run of +test=workload):
+# 2 x 1.345 pJ an enabled cycle gives 0.007 and 0.014 mW, with leakage
+# 0.136 and 0.143 mW. The history figure tops up their mean to 1 mW.
 [power.macro_mw]
 fakeram_256x128 = 1.181
+fakeram7_128x64 = 0.861
 
 # The top bench cannot see a second answer to a held history request, since
 # the spine has dropped its request by then; this bench drives the

@@ -21,7 +21,11 @@ set block [ord::get_db_block]
 # Take the banks off the clock before the tree is built. The tree builder
 # gives macros a tree of their own, which clocked them apart from their
 # registers; each bank is hung on the register tree afterwards.
+# A history bank stands behind a clock gate of its own, whose output clocks
+# nothing else: it stays on the gate, and the gate's clock pin is a sink of
+# the register tree.
 set bank_clocks {}
+set gated_banks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -31,6 +35,13 @@ foreach inst [$block getInsts] {
   set root [lindex [$net getITerms] [lsearch -exact [lmap term [$net getITerms] {$term isOutputSignal}] 1]]
   if {$root eq ""} {
     set root [lindex [$net getBTerms] 0]
+  } elseif {[string match ICG* [[[$root getInst] getMaster] getName]]} {
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      error "the clock gate of [$inst getName] drives more than the bank"
+    }
+    lappend gated_banks $iterm
+    puts "Left [$inst getName]/clk on its clock gate [[$root getInst] getName]"
+    continue
   }
   lappend bank_clocks [list $iterm $root]
   $iterm disconnect
@@ -107,16 +118,22 @@ foreach bank $bank_clocks {
   $iterm connect $best
   puts [format "Hung %s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
     [expr {$best_distance / double([$block getDefUnits])}]]
+}
 
-  # Drive the bank's 25 fF clock pin from a buffer of its own beside it.
-  # Hung straight on the leaf, it slowed the leaf's edges to 79 ps at TT,
-  # over the 60 ps limit.
-  set dbu [$block getDefUnits]
+# Drive each bank's 25 fF clock pin from a buffer of its own beside it.
+# Hung straight on the leaf, it slowed the leaf's edges to 79 ps at TT,
+# over the 60 ps limit. A gated bank gets one between it and its gate.
+set dbu [$block getDefUnits]
+foreach iterm [concat [lmap bank $bank_clocks {lindex $bank 0}] $gated_banks] {
+  lassign [$iterm getAvgXY] found x y
   set bank [[$iterm getInst] getName]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $bank/clk] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clk_bank_[llength $bank_buffers] -net_name clk_bank_net_[llength $bank_buffers]
   lappend bank_buffers $bank
+}
+if {[llength $gated_banks] != 2} {
+  error "[llength $gated_banks] banks stand behind a clock gate, where the history's two should"
 }
 
 # Legalize the tree's buffers

@@ -9,7 +9,7 @@ cd "$root"
 
 part_rtl=(rtl/sram_256x128.sv rtl/sram_128x64.sv rtl/strip_banks.sv rtl/history.sv
           rtl/sad_lane.sv rtl/min_search.sv rtl/part_ctl.sv rtl/pdaf_part.sv
-          sim/fakeram_256x128.v sim/fakeram7_128x64.v)
+          sim/fakeram_256x128.v sim/fakeram7_128x64.v sim/ICGx1_ASAP7_75t_R.v)
 flags=(--binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
        --x-assign unique --x-initial unique --unroll-count 4)
 
@@ -31,7 +31,7 @@ run() {
 
 echo "run_part: build history_tb"
 verilator "${flags[@]}" --top-module history_tb -Mdir "$out/history" \
-  tb/unit/history_tb.sv rtl/history.sv rtl/sram_128x64.sv sim/fakeram7_128x64.v > "$out/history_build.log" 2>&1
+  tb/unit/history_tb.sv rtl/history.sv rtl/sram_128x64.sv sim/fakeram7_128x64.v sim/ICGx1_ASAP7_75t_R.v > "$out/history_build.log" 2>&1
 run "$out/history.log" "$out/history/Vhistory_tb" +verilator+seed+1 +verilator+rand+reset+2
 
 echo "run_part: build pdaf_part_tb"
