@@ -451,6 +451,15 @@ RTL changes after the freeze:
        fault did not show. The top bench passes all eight tests with
        power-up states all ones and seeds 1 to 3 on the fixed RTL (seed 2
        of ``workload`` fails on commit ``99d94cd``).
+   * - ``caec23a``
+     - ``sram_128x64.sv``: the history bank's macro is clocked through a
+       clock gate (``ICGx1_ASAP7_75t_R``) enabled by the bank's read or
+       write; its test enable is tied low in the RTL and to ``scan_en`` by
+       the scan step. The macro's inputs and outputs are unchanged.
+     - The partition's power report of run signoff-part-10 counted each
+       history bank at 2.819 mW (the Liberty's charge for every clock edge)
+       against the specification's 1 mW, and sign-off refuses the negative
+       ``power.macro_mw`` that would have brought it down (Power, above).
 
 Constraints after the freeze
 ----------------------------
@@ -536,15 +545,26 @@ these, 1.71% (run signoff-top-6).
 The memory models charge a fixed energy for every clock edge. Both macros'
 Liberty files give 1.345 pJ for each rising and each falling edge of ``clk``,
 0.013 pJ for each transition of ``ce_in`` and ``we_in``, and 128.9 uW of
-leakage. Their clock pins sit on ``core_clk`` without a gate, so at 1.0 GHz
-the timer counts 2 x 1.345 pJ x 1.0 GHz = 2.690 mW of internal power and
-2.819 mW in all for every bank. Sign-off adds ``power.macro_mw`` to that figure
-for each instance, and a strip bank gets 4.000 - 2.819 = 1.181 mW. Enable
-transitions add at most 0.026 mW (both enables toggling every cycle), and the
-read data nets' switching comes from the workload. The timer charges nothing
-for the address and data inputs.
+leakage. A strip bank's clock pin sits on ``core_clk`` without a gate, so at
+1.0 GHz the timer counts 2 x 1.345 pJ x 1.0 GHz = 2.690 mW of internal power
+and 2.819 mW in all. Sign-off adds ``power.macro_mw`` to that figure for each
+instance, and a strip bank gets 4.000 - 2.819 = 1.181 mW. Enable transitions
+add at most 0.026 mW (both enables toggling every cycle), and the read data
+nets' switching comes from the workload. The timer charges nothing for the
+address and data inputs.
 
-.. list-table:: Power of one SRAM at 1.0 GHz
+A history bank's clock passes a clock gate of its own (``ICGx1_ASAP7_75t_R``
+in ``sram_128x64``), enabled in the cycles that read or write the bank, so
+its clock pin toggles only in those cycles. On sign-off's workload (the top
+bench's ``+test=workload``, 100,145 cycles) an RTL run counted 256 enabled
+cycles in history bank 0 and 512 in bank 1, in each of the four copies: the
+Liberty then gives 2 x 1.345 pJ x 256 / 100,145 ns = 0.007 mW and 0.014 mW
+of clock power, 0.136 mW and 0.143 mW with leakage. ``power.macro_mw`` is set
+for their mean, 1.000 - 0.139 = 0.861 mW, so that the banks count 0.997 mW
+and 1.004 mW. The figure follows the workload: a workload with more history
+traffic needs a new one.
+
+.. list-table:: Power of one SRAM at 1.0 GHz on the workload
    :header-rows: 1
 
    * - Bank
@@ -559,22 +579,24 @@ for the address and data inputs.
      - 1.181 mW
      - 4.000 mW
      - 4 mW
-   * - history (``fakeram7_128x64``)
-     - 2.690 mW
+   * - history bank 0 (``fakeram7_128x64``)
+     - 0.007 mW
      - 0.129 mW
-     - none
-     - 2.819 mW
+     - 0.861 mW
+     - 0.997 mW
+     - 1 mW
+   * - history bank 1 (``fakeram7_128x64``)
+     - 0.014 mW
+     - 0.129 mW
+     - 0.861 mW
+     - 1.004 mW
      - 1 mW
 
-A history bank cannot be brought down to 1 mW, because ``power.macro_mw``
-must be above zero and the Liberty figure alone is 2.819 mW. It therefore
-counts 1.819 mW more than the specification, and the block's SRAMs count
-16 x 4.000 + 8 x 2.819 = 86.6 mW instead of 72 mW. Power and IR drop are
-overestimated by that difference, 3.6 mW in each partition. With signoff
-1.6d a negative ``power.macro_mw`` (-1.819 for ``fakeram7_128x64``) passes
-``signoff validate``, but a run of the power and ir checks on the routed
-partition refused it: "must be a macro of the layout, with a power above
-zero" (2026-12-24).
+Until commit ``caec23a`` the history banks had no gate and counted the
+Liberty's 2.819 mW each: ``power.macro_mw`` must be above zero (signoff 1.6d
+refuses -1.819 mW: "must be a macro of the layout, with a power above
+zero"), so they stood 1.819 mW over the specification, 3.6 mW in each
+partition (runs up to signoff-part-10 and signoff-top-14).
 
 Budgets
 -------

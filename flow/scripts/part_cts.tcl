@@ -20,10 +20,12 @@ set block [ord::get_db_block]
 
 # Take the banks off the clock before the tree is built. The tree builder
 # gives macros a tree of their own, which clocked them apart from their
-# registers; each bank is hung on the register tree afterwards.
-# A history bank stands behind a clock gate of its own, whose output clocks
-# nothing else: it stays on the gate, and the gate's clock pin is a sink of
-# the register tree.
+# registers; each bank is hung on the register tree afterwards. A history
+# bank stands behind a clock gate of its own, whose output clocks nothing
+# else: the bank stays on the gate, and the gate's clock pin is taken off
+# and hung instead. Left on, the gate was put on the macros' tree, and
+# clocked its bank 290 ps before the bank's registers (first start of run
+# make-signoff-9).
 set bank_clocks {}
 set gated_banks {}
 foreach inst [$block getInsts] {
@@ -32,20 +34,24 @@ foreach inst [$block getInsts] {
   }
   set iterm [$inst findITerm clk]
   set net [$iterm getNet]
-  set root [lindex [$net getITerms] [lsearch -exact [lmap term [$net getITerms] {$term isOutputSignal}] 1]]
-  if {$root eq ""} {
-    set root [lindex [$net getBTerms] 0]
-  } elseif {[string match ICG* [[[$root getInst] getMaster] getName]]} {
+  set driver [lindex [$net getITerms] [lsearch -exact [lmap term [$net getITerms] {$term isOutputSignal}] 1]]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
     if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
       error "the clock gate of [$inst getName] drives more than the bank"
     }
     lappend gated_banks $iterm
-    puts "Left [$inst getName]/clk on its clock gate [[$root getInst] getName]"
-    continue
+    puts "Left [$inst getName]/clk on its clock gate [[$driver getInst] getName]"
+    set iterm [[$driver getInst] findITerm CLK]
+    set net [$iterm getNet]
+    set driver [lindex [$net getITerms] [lsearch -exact [lmap term [$net getITerms] {$term isOutputSignal}] 1]]
   }
+  set root [expr {$driver eq "" ? [lindex [$net getBTerms] 0] : $driver}]
   lappend bank_clocks [list $iterm $root]
   $iterm disconnect
-  puts "Took [$inst getName]/clk off [$net getName]"
+  puts "Took [[$iterm getInst] getName]/[[$iterm getMTerm] getName] off [$net getName]"
+}
+if {[llength $gated_banks] != 2} {
+  error "[llength $gated_banks] banks stand behind a clock gate, where the history's two should"
 }
 
 # Build the tree
@@ -112,11 +118,12 @@ foreach bank $bank_clocks {
       }
     }
   }
+  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   if {$best eq ""} {
-    error "no register leaf shares the root of [[$iterm getInst] getName]/clk"
+    error "no register leaf shares the root of $pin"
   }
   $iterm connect $best
-  puts [format "Hung %s/clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
+  puts [format "Hung %s on %s, driver %.1f um away" $pin [$best getName] \
     [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
@@ -125,15 +132,15 @@ foreach bank $bank_clocks {
 # over the 60 ps limit. A gated bank gets one between it and its gate.
 set dbu [$block getDefUnits]
 foreach iterm [concat [lmap bank $bank_clocks {lindex $bank 0}] $gated_banks] {
+  if {[[$iterm getMTerm] getName] ne "clk"} {
+    continue
+  }
   lassign [$iterm getAvgXY] found x y
   set bank [[$iterm getInst] getName]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $bank/clk] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clk_bank_[llength $bank_buffers] -net_name clk_bank_net_[llength $bank_buffers]
   lappend bank_buffers $bank
-}
-if {[llength $gated_banks] != 2} {
-  error "[llength $gated_banks] banks stand behind a clock gate, where the history's two should"
 }
 
 # Legalize the tree's buffers
