@@ -31,6 +31,12 @@ Every target keeps its output in ``build/checks/NAME.log``.
      - ``report.json`` of the full sign-off run at each level
      - each rail drops at most 0.5% in the partition and 2.5% at the top, and
        at most 3% in sum
+   * - ``make bank-power``
+     - ``power/instances.tsv`` of the partition's full sign-off run and
+       ``power.macro_mw`` in ``signoff/pdaf_part.toml``
+     - each of the four strip banks counts 4 mW and each of the two history
+       banks 1 mW within 1%: the macro's internal and leakage power on the
+       workload plus ``power.macro_mw``
    * - ``make scan-in-proof``
      - both levels' routed netlists (``6_final.v``), the kit's Liberty files
        and the top's functional constraints
@@ -41,7 +47,7 @@ Every target keeps its output in ``build/checks/NAME.log``.
        ``scan_en`` at 0 and carry the setup multicycle from ``scan_in``
        with its hold companion
 
-``make measure`` runs the first four, and ``make scan-in-proof`` is a step
+``make measure`` runs the first five, and ``make scan-in-proof`` is a step
 of ``make signoff``. Run the sign-off command at both levels first, because
 flat timing and the IR split read its output.
 
@@ -160,6 +166,19 @@ and their sum is the limit of the two drops together. A rail that is missing
 at either level, or whose item gives no figure, fails. Set
 ``IR_PART_REPORT`` and ``IR_TOP_REPORT`` to read other runs.
 
+Bank power
+----------
+
+``make bank-power`` reads the lines of the two SRAM macros in the
+partition's ``power/instances.tsv`` (internal, switching and leakage power of
+each instance, from the Liberty on the workload) and adds each macro's
+``power.macro_mw``, which sign-off adds to each instance of it in its power
+and IR runs. The switching power of the nets that a macro drives is printed
+apart and not counted as the bank's. It fails on a missing report or
+setting, an unreadable line, a count of instances other than four strip and
+two history banks, or a bank more than 1% from its figure. Set
+``BANK_POWER_INSTANCES`` to read another run.
+
 Bad inputs
 ----------
 
@@ -183,6 +202,10 @@ lines. ``make check-measure-bad`` runs them all.
    * - ``check-ir-split-bad``
      - a top whose VDD drops 2.71% and whose VSS has no figure
        (``ir_split_bad/``)
+   * - ``check-bank-power-bad``
+     - the SRAM lines of run signoff-part-10, before the history banks had
+       clock gates, so that each history bank counts 3.680 mW
+       (``bank_power_bad/``)
    * - ``check-scan-in-proof-bad``
      - a scan input that also reaches a NAND gate, a scan flop whose SE
        follows ``scan_en`` through one inverter, one whose SE comes from a

@@ -25,9 +25,9 @@ IR_TOP_REPORT ?= build/signoff/pdaf_top/report.json
 # Keep a log of each measurement: $(call measure_log,NAME,COMMAND)
 measure_log = set -o pipefail; mkdir -p $(CHECKS_BUILD); $(2) 2>&1 | tee $(CHECKS_BUILD)/$(1).log
 
-.PHONY: measure flat-timing utilization slvt-share ir-split flat-netlists-placed scan-in-proof
+.PHONY: measure flat-timing utilization slvt-share ir-split bank-power flat-netlists-placed scan-in-proof
 
-measure: flat-timing utilization slvt-share ir-split
+measure: flat-timing utilization slvt-share ir-split bank-power
 
 flat-timing:
 	$(call measure_log,flat_timing,python3 $(MEASURE)/flat_timing.py \
@@ -55,6 +55,13 @@ scan-in-proof:
 ir-split:
 	$(call measure_log,ir_split,python3 $(MEASURE)/ir_split.py --part $(IR_PART_REPORT) --top $(IR_TOP_REPORT))
 
+# Power that each SRAM counts, from the partition's sign-off power run
+BANK_POWER_INSTANCES ?= build/signoff/pdaf_part/power/instances.tsv
+
+bank-power:
+	$(call measure_log,bank_power,python3 $(MEASURE)/bank_power.py --instances $(BANK_POWER_INSTANCES) \
+	  --config signoff/pdaf_part.toml)
+
 # Netlists of the placed databases, for a development run of flat timing
 # without parasitics or clock trees
 flat-netlists-placed:
@@ -66,12 +73,18 @@ flat-netlists-placed:
 # Bad inputs: each target passes only when its script fails on them
 
 .PHONY: check-measure-bad check-flat-timing-bad check-utilization-bad check-slvt-share-bad check-ir-split-bad \
-        check-ir-split-good check-scan-in-proof-bad check-scan-in-proof-good
+        check-ir-split-good check-scan-in-proof-bad check-scan-in-proof-good check-bank-power-bad
 
 EXPECT_FAILURE := python3 $(MEASURE)/expect_failure.py
 
 check-measure-bad: check-flat-timing-bad check-utilization-bad check-slvt-share-bad check-ir-split-bad \
-                   check-ir-split-good check-scan-in-proof-bad check-scan-in-proof-good
+                   check-ir-split-good check-scan-in-proof-bad check-scan-in-proof-good check-bank-power-bad
+
+check-bank-power-bad:
+	$(EXPECT_FAILURE) --says "FAIL u_history/g_bank[0].u_sram/u_macro counts 1 mW" \
+	  --says "FAIL u_history/g_bank[1].u_sram/u_macro counts 1 mW" \
+	  -- python3 $(MEASURE)/bank_power.py --instances tests/cases/bank_power_bad/instances.tsv \
+	     --config signoff/pdaf_part.toml
 
 check-flat-timing-bad:
 	$(EXPECT_FAILURE) --says "FAIL setup func SS" --says "FAIL farthest-bank path 1, setup func" \

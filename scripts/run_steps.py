@@ -62,6 +62,7 @@ SIGNOFF_STEPS = {
     "scan-in-proof": ("make scan-in-proof", ["top-build"], 1),
     "flat-timing": ("make flat-timing", ["part-signoff", "top-signoff"], 2),
     "ir-split": ("make ir-split", ["part-signoff", "top-signoff"], 1),
+    "bank-power": ("make bank-power", ["part-signoff"], 1),
 }
 SIGNOFF_CORES = 15
 SIGNOFF_LOGS = "build/steps"
