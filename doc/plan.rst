@@ -562,7 +562,18 @@ Liberty then gives 2 x 1.345 pJ x 256 / 100,145 ns = 0.007 mW and 0.014 mW
 of clock power, 0.136 mW and 0.143 mW with leakage. ``power.macro_mw`` is set
 for their mean, 1.000 - 0.139 = 0.861 mW, so that the banks count 0.997 mW
 and 1.004 mW. The figure follows the workload: a workload with more history
-traffic needs a new one.
+traffic needs a new one. ``make bank-power`` reads each bank's figures from
+the partition's sign-off power run and checks them (doc/measurements.rst);
+run signoff-part-12 gave 0.9969 and 1.0039 mW for the history banks and
+4.0059 mW for each strip bank.
+
+The partition's tree stage (``flow/scripts/part_cts.tcl``) takes each strip
+bank's clock pin and each history bank's gate's clock pin off the clock
+before the tree is built, and hangs each on the nearest leaf of the register
+tree afterwards; each bank's clock pin then gets a BUFx4 of its own beside
+it, behind the gate for a history bank. Left on the clock, the gate was put
+on the tree builder's macro tree and clocked its bank 290 ps before the
+bank's registers (first start of run make-signoff-9).
 
 .. list-table:: Power of one SRAM at 1.0 GHz on the workload
    :header-rows: 1
