@@ -740,5 +740,35 @@ figure.
      - \-
      - \-
      - flat timing met in both modes; farthest-bank paths +337.9 setup, +14.8 hold at their worst stage; IR split passes (VSS 2.184% at both levels)
+   * - make-signoff-9
+     - caec23a, 614f9f0 from the partition's tree on
+     - both
+     - make signoff RECORD=1 from a clean clone; the partition built and signed off, the top cut off in detailed routing when the machine was replaced; every file lost (runs/make-signoff-9.rst)
+     - partition +2.2 at the final stage
+     - \-
+     - partition +4.2 at the final stage
+     - 0
+     - \-
+     - 52,069 cells at synthesis
+   * - signoff-part-11
+     - 614f9f0, database of make-signoff-9
+     - partition
+     - sign-off with --record, step of make-signoff-9 (lost)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - SIGNOFF FAIL, 24 checks passed: port skew 58.28 ps at SS, VDD drop 0.530%
+   * - signoff-part-12
+     - 2599799, database of make-signoff-9
+     - partition
+     - sign-off with --record and the two pending rows, by hand (lost)
+     - +4.48
+     - \-
+     - +4.93
+     - 0
+     - \-
+     - SIGNOFF OPEN; 43.365 mW; make bank-power: history banks 0.997 and 1.004 mW
 
 Records of the runs that changed the design are in this folder.

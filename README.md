@@ -15,21 +15,28 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Routed top (run make-signoff-7): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
-**Status (commit `8a1ad16`, run make-signoff-8): SIGNOFF PASS at both
-levels in `make signoff RECORD=1`, all 13 steps passing (runs
-signoff-part-10 and signoff-top-14, flat timing run flat-timing-9). The
-top's ECO now splits clock leaves whose registers stand over 45 um from
-their buffer (flow/scripts/clock_leaves.tcl), which took the top's clock
-slew at TT from 100.84 ps (run signoff-top-12) to 30.98 ps against 60 ps.
-That run was made in the clone of runs make-signoff-6 and make-signoff-7,
-with the partition's stages from make-signoff-6 and the top's stages
-through the route from make-signoff-7 up to date; it was not one make from
-a clean checkout at one commit (runs/make-signoff-8.rst). The last such
-run is make-signoff-5. The flow is not repeatable bit for bit from the
-partition's tree stage on (runs/repeat-1.rst).**
+**Status: the RTL changed a third time after the freeze. Each history bank
+now stands behind a clock gate of its own (commit `caec23a`), since run
+signoff-part-10 counted 2.819 mW a history bank against the
+specification's 1 mW. The first `make signoff RECORD=1` of that netlist
+(run make-signoff-9, commits `caec23a` and `614f9f0`) built the partition
+and signed it off with two misses, listed in `signoff/pending`: port skew
+58.3 ps at SS against 50 ps and VDD drop 0.530% against 0.5% (run
+signoff-part-11); with those rows sign-off read SIGNOFF OPEN, 43.4 mW, and
+`make bank-power` put the history banks at 0.997 and 1.004 mW (run
+signoff-part-12). The machine was replaced while the top routed, and every
+file of that run was lost (runs/make-signoff-9.rst). Run make-signoff-10
+starts again from a clean checkout of commit `5c4fb80`.
+The figures below from run make-signoff-8 (commit `8a1ad16`, SIGNOFF PASS at
+both levels, runs signoff-part-10 and signoff-top-14, flat timing run
+flat-timing-9) are those of the netlist before the gates. That run was made
+in the clone of runs make-signoff-6 and make-signoff-7 with their stages up
+to date, not from a clean checkout at one commit (runs/make-signoff-8.rst);
+the last such run is make-signoff-5. The flow is not repeatable bit for bit
+from the partition's tree stage on (runs/repeat-1.rst).**
 The RTL was frozen at commit
-`311c122` and changed twice since, each for a failing test (doc/plan.rst,
-RTL changes after the freeze):
+`311c122` and changed three times since, each for a failing test or a
+report (doc/plan.rst, RTL changes after the freeze):
 
 - commit `99d94cd`, `pdaf_top.sv`: the spine is held in reset until the
   partitions leave it, since a port-level test (`make reset-pulse`) found
@@ -40,6 +47,11 @@ RTL changes after the freeze):
   simulation found a power-up `bvalid` at the first `axil_clk` edge after
   reset (run make-signoff-2); `make powerup` now plays the bench from random
   power-up states in CI.
+- commit `caec23a`, `sram_128x64.sv`: each history bank's clock passes a
+  clock gate (ICGx1) enabled by the bank's read or write, since the power
+  report of run signoff-part-10 counted 2.819 mW a history bank against the
+  specification's 1 mW; `make bank-power` (a step of `make signoff`) now
+  checks every bank's power on the workload.
 
 Two timing exceptions joined the top's functional constraints, each with a
 proof or a bench assertion that is seen to fail on a bad input (doc/plan.rst,
@@ -175,14 +187,15 @@ their proofs, scan stitching and the scan flush at both levels, the
 partition's fixed outline (172.632 um, 53.2% routed), the partition
 (routed, streamed to GDS, rebuilt byte for byte from a clean checkout in
 run make-signoff-1 and again in run make-signoff-5, though not in run
-make-signoff-6, runs/repeat-1.rst, SIGNOFF PASS at the
-current commit in run signoff-part-10), the top's build from a clean
+make-signoff-6, runs/repeat-1.rst, SIGNOFF PASS at commit
+`8a1ad16` in run signoff-part-10, before the history banks' gates), the top's build from a clean
 checkout to GDS with the four copies (run make-signoff-5: routed without
 violation, IR drop within its split at both levels, flat timing met),
 `make signoff` from a clean checkout to its end at one commit (run
 make-signoff-5, about five hours), and SIGNOFF PASS at both levels with
 every step of `make signoff RECORD=1` passing at commit `8a1ad16` (run
-make-signoff-8, in a clone whose earlier stages were up to date).
+make-signoff-8, in a clone whose earlier stages were up to date); the gated
+netlist since then has not passed at the partition).
 
 Open:
 
@@ -234,16 +247,22 @@ Open:
   figures still fails its `record` check until such a run is committed.
 - Cell counts above the specification's ceilings at both levels, listed in
   `signoff/pending`.
-- A history bank counts 2.819 mW in power and IR drop against the
-  specification's 1 mW (doc/plan.rst, Power). Tried again with signoff
-  1.6d on 2026-12-24: `power.macro_mw` of -1.819 for `fakeram7_128x64`
-  passes `signoff validate`, but the run refuses it ("must be a macro of
-  the layout, with a power above zero"). The figure is not met; power and
-  IR drop are overestimated by 3.6 mW a partition (the arithmetic in
-  doc/plan.rst stands in for a check). A way not taken: gating each
-  history bank's clock with its enable, so that the Liberty's figure per
-  clock edge falls with the bank's activity and `power.macro_mw` tops it
-  up; that is an RTL change after the freeze and rebuilds both levels.
+- History bank power: met on the gated netlist in run signoff-part-12
+  (`make bank-power`: history banks 0.997 and 1.004 mW, strip banks
+  4.006 mW, against 1 and 4 mW), whose files were lost with the machine;
+  run make-signoff-10 measures it again. `power.macro_mw` of 0.861 mW for
+  `fakeram7_128x64` tops the gated bank's Liberty figure up to 1 mW
+  (doc/plan.rst, Power).
+- Partition port skew at SS: 58.3 ps against sign-off's 50 ps in run
+  signoff-part-11 (pending). The tree builder put the clock gates of the
+  lane request registers (`ln_req_addr`, `ln_req_bank`, `rp_addr_q`)
+  behind a delay buffer, `delaybuf_0_core_clk`, and those registers were
+  clocked 44 ps after the mean at the tree; the tree stage delays early
+  port registers only.
+- Partition VDD drop: 0.530% against its 0.5% share in run signoff-part-11
+  (pending), at a cluster of the tree's buffers in lane 1 (three BUFx12 and
+  two BUFx8 within 6 um of (51.3, 89.2) in run make-signoff-10's tree). No
+  fix has been tried.
 - Two known limitations after an abandoned frame, given in doc/plan.rst,
   Frames and settings.
 - Three mutants of the top's draw survive the top bench (runs signoff-top-4,
