@@ -286,7 +286,11 @@ Open:
 - DRC is judged on sign-off's draw of windows (296 of 1,476 at the top, 65 of
   324 in the partition); the rest of the die was not checked.
 
-CI note: a dry run of CI (`.ci/run` in a clean clone of commit `9457022`,
+CI note: a dry run of CI (`.ci/run` in a clean clone of commit `5c4fb80`,
+empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all 25
+steps in 30 minutes on 2026-12-25, on the gated history banks; the commits
+after it up to the merge into main change records and docs only. Before it,
+a dry run of commit `9457022`,
 empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all
 25 steps in 32 minutes on 2026-12-24; the commit after it changes this note
 only. A dry run of commit `bb6109b` passed all 25 steps too. Before it, a dry run of commit `73875cc` (clean clone,
