@@ -216,6 +216,99 @@ proc balance_port_registers {round} {
   return [dict size $early]
 }
 
+# Take late port registers' clock gates off the tree builder's delay
+# buffers. In runs make-signoff-9 and make-signoff-10 the tree builder put
+# the gates of the lane request registers (ln_req_addr, ln_req_bank,
+# rp_addr_q) behind delaybuf_0_core_clk, and those registers were clocked
+# 44 ps after the mean at the tree, 58 ps at sign-off against 50 ps. A gate
+# whose registers include a port register over +30 ps from the mean, and
+# whose clock comes through delay buffers, takes its clock from ahead of
+# them; a delay buffer left without a load is removed. The early rounds
+# below then bring any register that this makes early back to the mean.
+proc clock_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc bypass_late_gates {} {
+  set registers [port_register_pins]
+  set all [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set sum 0.0
+  dict for {pin corners} $all {
+    set sum [expr {$sum + [dict get $corners slow]}]
+  }
+  set mean [expr {$sum / [dict size $all]}]
+  set gates {}
+  set late 0
+  dict for {pin corners} $all {
+    if {![dict exists $registers [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set offset [expr {([dict get $corners slow] - $mean) * 1e12}]
+    if {$offset <= 30.0} {
+      continue
+    }
+    incr late
+    # Up through the clock buffers to a clock gate, if there is one
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set gate ""
+    while {[set driver [clock_driver $net]] ne ""} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate [$driver getInst]
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$gate ne ""} {
+      dict set gates [$gate getName] $gate
+    }
+  }
+  set moved 0
+  set removed 0
+  dict for {name gate} $gates {
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    set chain {}
+    while {[set driver [clock_driver $net]] ne "" && [string match delaybuf_* [[$driver getInst] getName]]} {
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$chain eq ""} {
+      puts "Clock gate $name of late port registers has no delay buffer ahead of it"
+      continue
+    }
+    $clock disconnect
+    $clock connect $net
+    incr moved
+    puts "Clock gate $name: taken from [$net getName], ahead of [join [lmap inst $chain {$inst getName}] {, }]"
+    foreach inst $chain {
+      set out [[$inst findITerm Y] getNet]
+      if {[llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+        puts "Removed [$inst getName], left without a load"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr removed
+      }
+    }
+  }
+  puts [format "Late port registers over +30 ps from the mean of %.1f ps: %d; clock gates moved ahead of delay buffers: %d; delay buffers removed: %d" \
+    [expr {$mean * 1e12}] $late $moved $removed]
+  return $moved
+}
+
+if {[bypass_late_gates] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   if {[balance_port_registers $round] == 0} {
     break
