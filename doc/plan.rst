@@ -662,6 +662,17 @@ section "Handling clocks in budgets". The partition is built with its own tree,
 and the top balances its tree to the latency that the partition's timing views
 give.
 
+Sign-off wants the partition's port registers within 50 ps of the mean
+arrival. The partition's tree stage (``flow/scripts/part_cts.tcl``) delays
+early port registers with a buffer on their leaf, in up to three rounds. A
+late one cannot be delayed into place: since commit ``8739800`` the stage
+takes the clock gate of any port register over +30 ps from the mean off the
+tree builder's delay buffers ahead of it, which put the lane request
+registers 44 ps late at the tree and 58.3 ps late at sign-off in runs
+make-signoff-9 and make-signoff-10 (pending row). In run part-cts-1 the
+latest port register fell to +28.8 ps at the tree; that database was not
+routed or signed off.
+
 Hold is budgeted with a minimum delay of 0 on both sides (section "Exceptions,
 hold and multi-mode", hold budgets). The partition must then meet hold on its
 own input paths with no help from outside, and its output paths must not

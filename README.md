@@ -11,7 +11,7 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Placed top level: four partitions around the spine, the notch at the south](doc/images/pdaf_top_placed.png)
 
-![Routed partition (run part-route-3): strip banks on the north edge, history banks at the south, pins on the east edge's south half](doc/images/pdaf_part_routed.png)
+![Routed partition (run make-signoff-10, gated history banks): strip banks on the north edge, history banks at the south, pins on the east edge's south half](doc/images/pdaf_part_routed.png)
 
 ![Routed top (run make-signoff-7): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
