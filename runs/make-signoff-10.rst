@@ -10,7 +10,7 @@ Beside it, at low priority: a CI dry run of the same commit (01:22 to
 01:52) and the trial of the partition's tree change (run part-cts-1), whose
 first detailed route was stopped when the two routes together left under
 1 GB free, and which was started again at 03:25 at six threads with a
-memory guard.
+memory guard; the guard stopped it at 04:44, in its ECO's route.
 
 .. list-table::
    :header-rows: 1

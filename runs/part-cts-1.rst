@@ -45,9 +45,45 @@ listing on the stage's ``4_cts.odb`` put the latest port registers at
 no delay buffer). Global route then read setup -4.45 ps and hold +2.69 ps
 after its repairs (run make-signoff-10: -2.82 and +3.84).
 
-Not done: the detailed route was stopped at 90% of its first pass (16
+First start: the detailed route was stopped at 90% of its first pass (16
 minutes, 23.7 GB), since beside run make-signoff-10's ECO route (25 GB) it
-left under 1 GB of the machine's 47 GB. The change has not been routed or
-signed off; whether sign-off's port skew falls under 50 ps is not known.
-On the routed databases of runs make-signoff-9 and -10 the late registers
-read about 15 ps more at sign-off than at the tree.
+left under 1 GB of the machine's 47 GB.
+
+Second start at 03:25, at six threads (``ROUTE_THREADS=6``, so not the
+database that the flow's fourteen threads give), low priority, with a guard
+that stops it when under 4 GB stays free. Tree stage as above (latest port
+register +28.8 ps after the rounds). Detailed route 3,175 s, 0 violations.
+Its ECO read setup +4.3 ps at SS and hold -0.4 ps at FF before its repairs
+(run make-signoff-10: +0.6 and -3.2), and the guard stopped it at 04:44 in
+the ECO's route, beside the top's ECO route.
+
+Port registers on the routed databases, by
+``flow/scripts/port_register_report.tcl`` (slow views, the stage's
+extracted SPEF; a report, no verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Mean arrival
+     - Port registers from the mean
+     - Latest
+   * - make-signoff-10, final (sign-off read 58.28 ps, mean 356.2 ps)
+     - 356.2 ps
+     - -6.9 to +58.3 ps
+     - ``ln_req_addr[13]``, behind ``_1027_`` and ``delaybuf_0_core_clk``
+   * - make-signoff-10, route before the ECO
+     - 356.0 ps
+     - up to +58.8 ps
+     - ``ln_req_addr[10]``
+   * - this run, route before the ECO
+     - 357.0 ps
+     - -6.7 to +40.2 ps
+     - ``u_part_ctl/res_defocus[15]``, behind ``u_part_ctl/_108_``, no
+       delay buffer
+
+The report reads sign-off's figure on the final database of run
+make-signoff-10, and the ECO moved that run's latest register by 0.5 ps.
+Not done: the change's ECO, final stage and sign-off. Whether sign-off's
+port skew falls under 50 ps is therefore not shown; the report puts it at
+about 40 ps before the ECO.
