@@ -33,6 +33,28 @@ memory guard; the guard stopped it at 04:44, in its ECO's route.
    * - bank-power
      - pass
      - 5 s
+   * - top-build (``make top-gds``)
+     - pass: abstract 50 s, synthesis 102 s, floorplan 18 s, global
+       placement 112 s, scan 16 s, placement 40 s, tree 680 s, global
+       route 344 s, route 4,180 s, ECO 4,374 s, final 405 s, GDS 39 s
+     - 10,366 s
+   * - power-sources, utilization, slvt-share, scan-in-proof
+     - pass
+     - 5 s to 35 s
+   * - scan-flush
+     - pass
+     - 655 s
+   * - top-signoff (``-j 13 --record``, run signoff-top-15)
+     - SIGNOFF FAIL: 26 passed; ``electrical`` failed on data slew at FF
+       (5 pins, 0.3224 ns against 0.32 ns); ``levels`` open, since the
+       partition's report says OPEN
+     - 2,009 s in the check ``drc``, the last to end
+   * - flat-timing, ir-split
+     - not run by the step runner, which holds them back after a failed
+       top sign-off; run by hand in the clone at 05:57 and 06:13 (run
+       flat-timing-10): flat timing met; the IR split failed on the
+       partition's VDD share alone
+     - 480 s, 5 s
 
 The partition
 -------------
@@ -76,5 +98,47 @@ straps or the rows' start is a floorplan change.
 The top
 -------
 
-Under way at the time of writing: top-build started at 02:47 (tree 680 s,
-global route 344 s, route 4,180 s; the ECO then running).
+- Tree stage: at SS setup +0.6 ps and hold +13.0 ps after its hold repair,
+  at FF hold +10.0 ps. Global route: setup -7.96 ps, hold +10.0 ps after
+  repair (314 hold buffers). Route: 0 violations.
+- ECO: routed, setup +2.9 ps at SS; five clock leaves over 45 um split or
+  moved (8 cells added or moved, 4 copies); after threshold swaps and the
+  repair at SS, -0.5 ps; at FF hold -0.6 ps repaired to +10.0 ps with 48
+  hold buffers; 61 cells changed, every net routed again, 0 violations.
+- Final stage on the ECO's wires: setup at SS -10.6 ps, +0.7 ps after two
+  setup swaps; hold at SS +22.9 ps; one slew swap; at FF hold +3.2 ps, all
+  3 swaps kept. Clock slew at TT: worst 26.8 ps
+  (``u_read_xbar/out_data_q[2][125]``), 0 of 7,890 register clock pins over
+  60 ps; no register beyond 39.0 um of its leaf buffer.
+- Sign-off (run signoff-top-15): setup +0.715 ps at SS
+  (``u_kalman/parity_q`` to ``u_kalman/divisor_q[30]``), hold +3.198 ps
+  at FF (``u_read_xbar/data_in_q[5][117]`` to ``out_data_q[5][117]``) and
+  +22.9 ps at SS; shift setup +4,497.6 ps. Clock slew 26.77 ps at TT; port
+  registers within 25.5 ps (SS), 26.4 ps (TT) and 26.1 ps (FF) of the mean
+  on ``core_clk``, 8.8 ps on ``axil_clk``. Data slew: 0.3101 ns at SS,
+  0.3085 ns at TT, and at FF 5 pins over 0.32 ns, the worst
+  ``u_read_xbar/_15538_/A2`` at 0.3224 ns (``electrical`` fails, listed in
+  ``signoff/pending`` after the run). IR drop VSS 1.583%, VDD 1.539%.
+  Power on the workload 188.9 mW (202.9 mW before the gates, run
+  signoff-top-14), wire 465,600 um, cell area 7,286.2 um2, 41,011 cells at
+  synthesis. DRC on 296 of 1,476 windows clean; LVS (metal traced to the
+  pins) clean; coverage 97.0% lines and 96.1% branches; mutants 28 of 30
+  and 19 of 20.
+- The final stage swaps drivers for slew at SS alone, with a target of
+  304 ps; these nets read 310.1 ps at SS and 322.4 ps at FF.
+
+Flat timing (run flat-timing-10): the spine and all four copies with their
+extracted wires, both modes: setup +0.7 ps at SS, hold +3.2 ps at FF in
+func and in shift, shift setup +4,477.8 ps; the farthest-bank paths' worst
+stage +359.0 ps for setup and +18.6 ps for hold. IR split: VDD 0.530% in the
+partition (over its 0.5%) and 1.539% at the top, 2.070% in all; VSS
+0.485%, 1.583%, 2.068% in all (at most 3%).
+
+Project measurements on the final databases: partition outline 172.632 um
+square, (cells + macros) over the core 53.3%; die 405.258 x 351.384 um,
+notch 30.000 x 60.210 um; north-south channel 6.120 um at both sides; SLVT
+share 10.8% in the partition and 13.6% in the spine; scan flush through
+every chain at both levels.
+
+Logs in the clone's ``build/steps/``; the sign-off figures were copied to
+runs/signoff.csv.

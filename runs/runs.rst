@@ -771,4 +771,55 @@ figure.
      - \-
      - SIGNOFF OPEN; 43.365 mW; make bank-power: history banks 0.997 and 1.004 mW
 
+   * - make-signoff-10
+     - 5c4fb80
+     - both
+     - make signoff RECORD=1 from a clean checkout, every stage from nothing (runs/make-signoff-10.rst)
+     - partition +2.17, top +0.7 at their final stages
+     - \-
+     - partition +4.19; top +3.2 (FF), +22.9 (SS) at the final stage
+     - 0
+     - \-
+     - partition 52,069 cells at synthesis
+   * - signoff-part-13
+     - 5c4fb80, database of make-signoff-10
+     - partition
+     - sign-off with --record, step of make-signoff-10
+     - +4.48
+     - \-
+     - +4.93
+     - 0
+     - 0 on 65 of 324 windows
+     - SIGNOFF OPEN, 24 passed; open on the pending rows alone (port skew 58.28 ps at SS, VDD drop 0.530%); 43.365 mW; make bank-power passes
+   * - signoff-top-15
+     - 5c4fb80, database of make-signoff-10
+     - top
+     - sign-off with --record, step of make-signoff-10
+     - +0.7
+     - \-
+     - +22.9 (SS), +3.2 (FF)
+     - 0
+     - 0 on 296 of 1,476 windows
+     - SIGNOFF FAIL, 26 passed: data slew at FF 0.3224 ns on 5 pins (now pending); levels open; 188.9 mW; clock slew 26.77 ps at TT
+   * - flat-timing-10
+     - 5c4fb80, layouts of signoff-top-15 and signoff-part-13
+     - both
+     - flat timing and IR split, by hand after make-signoff-10's steps
+     - +0.7
+     - \-
+     - +3.2 (FF)
+     - \-
+     - \-
+     - flat timing met in both modes; farthest-bank paths +359.0 setup, +18.6 hold at their worst stage; IR split fails on the partition's VDD 0.530% alone (2.070% in all)
+   * - part-cts-1
+     - 8739800 (tree stage), beside make-signoff-10
+     - partition
+     - tree stage with late port gates taken off the delay buffers; route at six threads; ECO stopped by the memory guard (runs/part-cts-1.rst)
+     - +4.3 before the ECO
+     - \-
+     - -0.4 (FF) before the ECO
+     - 0
+     - \-
+     - latest port register +28.8 ps at the tree, +40.2 ps routed (make-signoff-10: +43.7, +58.8); not signed off
+
 Records of the runs that changed the design are in this folder.
