@@ -17,9 +17,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 
-# Hold every flop in shift, so that each one takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-
 # Keep the reset released while the chains shift
 set_case_analysis 1 [get_ports sync_rst_n]
 
@@ -31,7 +28,9 @@ if {![info exists ::pdaf_views]} {
 }
 set_load 4 [all_outputs]
 
-# Port budgets: the functional share of 35% inside, at the shift period
+# Port budgets: the functional share of 35% inside, at the shift period.
+# scan_en takes the same budget rather than a case analysis, so that its
+# tree to every SE pin and clock gate is timed for setup and hold in shift.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 6500 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]

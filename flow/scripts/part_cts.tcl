@@ -323,10 +323,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin 0 -repair_tns 100
 report_worst_slack -max
 
-# Time the scan shift paths for hold too. Shift holds scan_en at 1, so the
-# case analysis is lifted and only the enable's own net is left out.
+# Time the scan shift paths for hold too, scan_en's own tree among them.
+# Its setup is judged at the shift period alone, so it is left out here.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # Free the delay cells, which the platform's list bars, for hold alone.
 # With buffers only, the repair reached its limit of 20% of the instances

@@ -191,7 +191,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses 
   repair_design -slew_margin 15 -cap_margin 10
   repair_timing -setup -setup_margin 0 -repair_tns 100
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 
   # Free the delay cells for hold alone, as in the clock tree stage
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]

@@ -54,7 +54,7 @@ global_route -end_incremental -congestion_report_file [build_path congestion_rep
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # Free the delay cells, which the platform's list bars, for hold alone:
 # one of them replaces several buffers on a scan chain
