@@ -127,12 +127,13 @@ Stream input
 ------------
 
 A beat is accepted when ``s_axis_tvalid`` and ``s_axis_tready`` are both high
-at a ``core_clk`` edge. ``s_axis_tready`` is low during core reset, while the
-writer waits for a line of a set that the lanes still read (``OVERRUN``), and
-for a cycle when the next word would be the third for one partition within
-four cycles (only after short lines). A frame-start beat that arrives while
-the writer waits is held like any other beat. Otherwise ``s_axis_tready`` is
-high.
+at a ``core_clk`` edge. ``s_axis_tready`` is low during core reset, and while
+the writer waits for a line of a set that the lanes still read (``OVERRUN``).
+It can also be low for one or two cycles at a time within six cycles after it
+accepts the first word of a line that follows a short line, or a frame start
+in mid-line, while the writer spaces the words so that no partition receives
+a third word within four cycles. A frame-start beat that arrives while the
+writer waits is held like any other beat. Otherwise ``s_axis_tready`` is high.
 
 - The beat with ``s_axis_tuser`` starts a frame. Beats before the first frame
   start after reset, and beats after the 128th line of a frame until the next
@@ -161,8 +162,10 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers. Writes honour
-``s_axil_wstrb``. A read of an unused address returns 0 and a write to it, or
-to a read-only register, does nothing. Both respond OKAY.
+``s_axil_wstrb``. Bits that the table does not name (``HIST_SLOT`` 31:2,
+``CTRL`` 31:1, ``STATUS`` 31:5, ``ZONE_LAST`` 30:16) read 0 and ignore writes.
+A read of an unused address returns 0 and a write to it, or to a read-only
+register, does nothing. Both respond OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +183,7 @@ to a read-only register, does nothing. Both respond OKAY.
    * - 0x004
      - ``CTRL``
      - RW
-     - 0
+     - 0x00000001
      - bit 0 ``APPLY``: write 1 to apply the staging settings at the next
        frame start; reads 1 until then. Writing 0 does nothing.
    * - 0x008
@@ -354,6 +357,10 @@ Where requests meet
      - Outcome
    * - AXI4-Lite write and read of one register accepted in the same cycle
      - The read returns the value before the write.
+   * - History read and ``HIST_SLOT`` write accepted in the same cycle
+     - The read uses the slot before the write.
+   * - Status event in the cycle of a W1C clear of its bit
+     - The bit stays set.
    * - Write of a staged register, or of ``APPLY``, in the cycle of a frame
      - A write that completes (``bvalid`` rises) before the ``core_clk``
        edge that accepts the frame's first beat is part of that frame's
@@ -380,7 +387,12 @@ Where requests meet
        The first beat after the reset must carry ``tuser``, or it is dropped.
    * - ``axil_rst_n`` alone in mid-traffic
      - The register file returns to its reset values and an apply of the
-       defaults is pending. A history answer to a request made before the
+       defaults is pending. ``FRAME_COUNT``, ``LENS_LAST`` and ``ZONE_LAST``
+       keep their values. A frame that starts while the register file is in
+       reset (until four ``core_clk`` edges after ``axil_rst_n`` rises)
+       takes either the settings that it would have taken without the reset
+       or the defaults, and the defaults' apply stays pending for the next
+       frame start. A history answer to a request made before the
        reset is dropped; a new history request waits until the core side has
        no earlier request or answer outstanding. The stream and the lens
        output run on.

@@ -148,8 +148,9 @@ Update (``init`` is 1 and the frame has a measurement)::
 Without a measurement the prediction alone is kept (``x = x'``, ``P = P'``)
 and the status bit ``NO_MEAS`` is set. With ``init`` still 0 and no
 measurement, nothing changes, the target is ``t`` and ``NO_MEAS`` is set too.
-``ZONE_LAST`` then shows 0 in bits 15:0 with bit 31 clear. ``LENS_LAST`` and
-``ZONE_LAST`` are cleared by a core reset.
+With ``D`` = 0, ``ZONE_LAST`` shows 0 in bits 15:0, and after an update
+skipped for ``S`` it shows ``M``. Bit 31 is clear in both cases. ``LENS_LAST``
+and ``ZONE_LAST`` are cleared by a core reset.
 
 Target
    ``t = x0 + x1 + (x2 >>> 1)`` from the state after the update (or the
@@ -204,10 +205,14 @@ Reads and writes at a bank
    the same cycle waits in the partition's write queue, one entry behind the
    write port register, so two words in all. A bank sees
    at most one read in four cycles. Full lines send a partition at most two
-   words in any four consecutive words, and the writer holds
-   ``s_axis_tready`` low for a cycle whenever the next word would be the
-   third for one partition within four cycles, which only short lines can
-   cause. The queue therefore never overflows.
+   words in any four consecutive words. A short line or a frame start in
+   mid-line restarts the stripe at bank 0, and the writer then spaces the
+   words so that no partition receives a third word within four cycles. The
+   queue therefore never overflows. Each beat passes an input register and a
+   skid register ahead of that check, so the port can take one more word
+   before ``s_axis_tready`` falls. ``s_axis_tready`` can be low for one or two
+   cycles at a time within six cycles after the port accepts the first word
+   of a line that follows a short line, or a frame start in mid-line.
 
 Overrun
    Line ``y`` of a row is read for the last time at step ``384 + 16y + 15``.
@@ -271,21 +276,17 @@ complete. Windows of a closed row that end later are not.
 While the lanes run through a closed row, the new frame's first row is being
 written, so afterwards the lanes can trail the writer by up to one row. They
 catch up only when the stream pauses, and until then a row can complete up to
-about 100 cycles later than 2,048 cycles after its last line pair. The two
-active settings copies also assume that a frame lasts long enough for the
-previous frame's filter run to end before the next frame of the same parity
-starts. An abandoned frame shorter than about 2,000 cycles can break that
-assumption, and the older frame is then filtered with the newer settings.
-Both are known limitations.
+about 100 cycles later than 2,048 cycles after its last line pair. This is a
+known limitation.
 
 Settings are written to a staging copy and take effect when firmware sets the
 apply bit. At the first frame start after that write, the staging copy becomes
 the active copy of the new frame and the register file's applied copy, and the
-apply bit clears. The active copy is kept twice, by frame parity. Every unit
-uses the copy of the frame whose work it does, so the last row, the zone sum
-and the filter run of a frame use that frame's settings although the next
-frame has started. At a frame start with no apply pending, the new frame takes
-the previous frame's copy.
+apply bit clears. A frame's active copy is kept until its work has ended,
+whatever frame starts follow. Every unit uses the copy of the frame whose work
+it does, so the last row, the zone sum and the filter run of a frame use that
+frame's settings although the next frame has started. At a frame start with no
+apply pending, the new frame takes the previous frame's copy.
 
 Clocks, resets and modes
 ------------------------
@@ -312,11 +313,13 @@ request, response or stream beat that a partition still in reset would lose,
 whatever the length of the reset pulse. The divider stops and ``axil_clk`` has no edge
 until the reset ends, so an AXI4-Lite transfer in flight pauses and resumes.
 The register file keeps its contents, the active copies included; the active
-copy of the latest frame is the applied copy. Both active copies are loaded
+copy of the latest frame is the applied copy. The active copies are loaded
 from the applied copy at the first frame start after the core reset, unless
 an apply is pending, which loads the staging copy. The active copies have no
 reset of their own, so ``axil_rst_n`` must be asserted at power-up, which
-leaves the defaults pending for the first frame.
+leaves the defaults pending for the first frame. A core reset keeps the
+history. A result whose update the reset cuts is not written, and its point
+keeps its older results.
 
 ``axil_rst_n`` resets the register file and the AXI4-Lite slave. The datapath
 keeps running, and the reset leaves an apply pending with the default settings,

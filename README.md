@@ -279,8 +279,8 @@ Open:
   three BUFx12 and two BUFx8 of the tree stand on them
   (runs/make-signoff-10.rst). No fix has been tried: moving the straps or
   the rows' start is a floorplan change that rebuilds both levels.
-- Two known limitations after an abandoned frame, given in doc/plan.rst,
-  Frames and settings.
+- After an abandoned frame the lanes can trail the writer by up to one row,
+  a known limitation given in doc/plan.rst, Frames and settings.
 - Three mutants of the top's draw survive the top bench (runs signoff-top-4,
   signoff-top-6, signoff-top-8, signoff-top-9 and signoff-top-14), and no test at the ports is known that catches them:
   survivors 6 and 33 change no port, and survivor 104 (lane 1's void flag in
