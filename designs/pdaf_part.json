@@ -53,7 +53,10 @@
       "+test=lines",
       "+test=lens_hold",
       "+test=settings",
-      "+test=abandon"
+      "+test=abandon",
+      "+test=settings_short",
+      "+test=settings_short_1500",
+      "+test=abandon_burst"
     ]
   },
   "spec": "doc/plan.rst",

@@ -21,6 +21,8 @@ module pdaf_tb;
   localparam int OP_SAME_CYCLE = 13;
   localparam int OP_WATCHDOG   = 14;
   localparam int OP_READ_BLOCK = 16;
+  localparam int OP_OFFER_EDGE = 17;
+  localparam int OP_LOOP_LIMIT = 18;
 
   localparam logic [31:0] SCRIPT_MAGIC = 32'h7DAF5C01;
   localparam int SCRIPT_WORDS = 32768;
@@ -170,6 +172,9 @@ module pdaf_tb;
   int stream_queue[$];
   int item_beats[MAX_ITEMS];
   bit item_done[MAX_ITEMS];
+  longint item_offer_edge[MAX_ITEMS];
+  longint item_first_edge[MAX_ITEMS];
+  longint item_last_edge[MAX_ITEMS];
   int items_queued = 0;
   bit stream_cut = 1'b0;
   longint stall_cycles = 0;
@@ -182,6 +187,7 @@ module pdaf_tb;
   logic [31:0] offered_target;
   bit offer_open = 1'b0;
   longint targets_taken = 0;
+  longint loop_limit = 0;
 
   // AXI4-Lite monitor state
   longint ar_count = 0;
@@ -242,6 +248,12 @@ module pdaf_tb;
           loop_cycles = longint'(cycle) - frame_end_edges.pop_front();
           if (loop_cycles > worst_frame_cycles)
             worst_frame_cycles = loop_cycles;
+          if (loop_limit > 0 && loop_cycles > loop_limit)
+            fail($sformatf("lens target 0x%08h offered %0d cycles after its frame's last line pair, limit %0d",
+                           lens_target, loop_cycles, loop_limit));
+          else if (loop_limit > 0)
+            $display("cycle %0d: lens target offered %0d cycles after its frame's last line pair",
+                     cycle, loop_cycles);
         end
       end
       else if (lens_target !== offered_target) begin
@@ -265,6 +277,18 @@ module pdaf_tb;
     end
     else begin
       offer_open = 1'b0;
+    end
+
+    // A frame whose target is overdue counts as lost, so later targets pair with their own frames
+    if (loop_limit > 0 && !offer_open && frame_end_edges.size() != 0
+        && longint'(cycle) - frame_end_edges[0] > loop_limit) begin
+      if (expected_targets.size() != 0)
+        fail($sformatf("no lens target within %0d cycles of the last line pair at edge %0d, expected 0x%08h",
+                       loop_limit, frame_end_edges[0], expected_targets.pop_front()));
+      else
+        fail($sformatf("no lens target within %0d cycles of the last line pair at edge %0d",
+                       loop_limit, frame_end_edges[0]));
+      void'(frame_end_edges.pop_front());
     end
   endtask
 
@@ -339,9 +363,14 @@ module pdaf_tb;
     s_axis_tlast = last;
     s_axis_tvalid = 1'b1;
     cut = 1'b0;
+    if (item_beats[item] == 0 && item_offer_edge[item] == 0)
+      item_offer_edge[item] = longint'(cycle) + 1;
     forever begin
       @(sampled);
       if (take_beat) begin
+        if (item_beats[item] == 0)
+          item_first_edge[item] = longint'(cycle) + 1;
+        item_last_edge[item] = longint'(cycle) + 1;
         item_beats[item]++;
         break;
       end
@@ -380,6 +409,10 @@ module pdaf_tb;
     int long_line;
     int long_beats;
     logic [127:0] invert;
+    int lead;
+    logic [31:0] limit;
+    int played;
+    bit stopped;
     int beats;
     bit cut;
     seed = script[at + 1];
@@ -392,7 +425,16 @@ module pdaf_tb;
     long_line = script[at + 8];
     long_beats = script[at + 9];
     invert = {128{script[at + 10][0]}};
-    for (int line = 0; line < lines; line++) begin
+    lead = script[at + 11];
+    limit = script[at + 12];
+    played = 0;
+    stopped = 1'b0;
+    cut = 1'b0;
+
+    // wait before the first beat
+    if (lead != 0)
+      idle_cycles(lead, cut);
+    for (int line = 0; line < lines && !cut; line++) begin
       beats = 256;
       if (line == short_line)
         beats = short_beats;
@@ -413,13 +455,23 @@ module pdaf_tb;
                  beat == beats - 1, cut);
         if (cut)
           break;
+
+        // stop at the beat count, without tlast
+        played++;
+        if (limit != NONE && played == int'(limit)) begin
+          stopped = 1'b1;
+          break;
+        end
       end
-      if (cut)
+      if (cut || stopped)
         break;
     end
     if (cut) begin
       stream_cut = 1'b0;
       $display("cycle %0d: stream item %0d cut after %0d beats", cycle, item, item_beats[item]);
+    end
+    else if (stopped) begin
+      $display("cycle %0d: stream item %0d stopped after %0d beats", cycle, item, played);
     end
     else if (lines == 128) begin
       frame_end_edges.push_back(longint'(cycle));
@@ -816,6 +868,24 @@ module pdaf_tb;
     to_drive();
   endtask
 
+  // Check when an item's first beat was offered
+  task automatic do_offer_edge(input int at);
+    int item;
+    int reference;
+    longint edges;
+    item = script[at + 1];
+    reference = script[at + 2];
+    edges = script[at + 3];
+    while (!(item < items_queued && item_beats[item] > 0))
+      @(sampled);
+    if (item_offer_edge[item] - item_last_edge[reference] != edges)
+      fail($sformatf("stream item %0d offered %0d edges after the last beat of item %0d, planned %0d",
+                     item, item_offer_edge[item] - item_last_edge[reference], reference, edges));
+    else
+      $display("cycle %0d: stream item %0d offered %0d and taken %0d edges after the last beat of item %0d",
+               cycle, item, edges, item_first_edge[item] - item_last_edge[reference], reference);
+  endtask
+
   task automatic wait_targets(input int limit);
     int waited;
     waited = 0;
@@ -864,6 +934,8 @@ module pdaf_tb;
         OP_AXIL_RESET: do_reset(at, 1'b0);
         OP_CYCLES:     repeat (script[at + 1]) to_drive();
         OP_SAME_CYCLE: do_same_cycle(at);
+        OP_OFFER_EDGE: do_offer_edge(at);
+        OP_LOOP_LIMIT: loop_limit = script[at + 1];
         OP_WATCHDOG:   ;
         OP_STALLS: begin
           if (stall_cycles != longint'(script[at + 1]))

@@ -129,7 +129,7 @@ BENCH_MAGIC = 0x7DAF5C01
 BENCH_OP = {
     "frame": 1, "junk": 2, "wait": 3, "write": 4, "read": 5, "lens": 6, "target": 7,
     "core_reset": 8, "axil_reset": 9, "cycles": 10, "end": 11, "stalls": 12,
-    "same_cycle": 13, "watchdog": 14, "read_block": 16,
+    "same_cycle": 13, "watchdog": 14, "read_block": 16, "offer_edge": 17, "loop_limit": 18,
 }
 BENCH_NONE = 0xFFFFFFFF
 BENCH_ALL_BITS = 0xFFFFFFFF
@@ -153,16 +153,21 @@ class BenchScript:
         self.drained = False
         self.read_slots = []     # (command, word offset, address, must)
         self.cut = {}            # item -> beats delivered before a core reset
+        self.overlaps = []       # (complete frame item, item that must start before its filter run)
+        self.tolerated = ()      # model warnings that the run is built to meet
 
     # stream
 
     def frame(self, seed, flat=None, lines=128, idle=0, gap_after_five=0, short=None, long=None,
-              invert=False):
+              invert=False, lead=0, beats=None):
+        """A frame of the scene; lead idle cycles come before its first beat, and
+        beats, if given, cuts it after that many beats without a tlast."""
         left, right = scene.frame_samples(seed, flat)
         if invert:
             left = 0xFFFF - left
             right = 0xFFFF - right
         words = scene.pack_words(left, right)
+        limit = beats
         beats = []
         for line in range(lines):
             count = 256
@@ -178,11 +183,15 @@ class BenchScript:
                         pause += gap_after_five
                 beats.append(pdaf.Beat(words[line][beat % 256], user=line == 0 and beat == 0,
                                      last=beat == count - 1, idle=pause))
+        beats[0].idle += lead
+        if limit is not None:
+            beats = beats[:limit]
         self.items.append(beats)
         flat_code = 0 if flat is None else flat.encode()
         self._command("frame", seed, flat_code, lines, idle, gap_after_five,
                       short[0] if short else BENCH_NONE, short[1] if short else 0,
-                      long[0] if long else BENCH_NONE, long[1] if long else 0, int(invert))
+                      long[0] if long else BENCH_NONE, long[1] if long else 0, int(invert),
+                      lead, BENCH_NONE if limit is None else limit)
         return len(self.items) - 1
 
     def junk(self, count, idle=0):
@@ -265,6 +274,19 @@ class BenchScript:
     def axil_reset(self, pre, post, write, hold=8, gap=2):
         self._reset("axil_reset", hold, pre, post, write, gap)
 
+    def offer_edge(self, item, reference, edges):
+        """Check that an item's first beat is offered exactly edges after the
+        reference item's last beat is taken."""
+        self._command("offer_edge", item, reference, edges)
+
+    def overlap(self, complete, item):
+        """Require the model to start an item before a complete frame's filter run."""
+        self.overlaps.append((complete, item))
+
+    def loop_limit(self, cycles=pdaf.FRAME_LOOP):
+        """Check that every full frame's target is offered within cycles of its last beat."""
+        self._command("loop_limit", cycles)
+
     def drain(self, cycles=pdaf.FRAME_LOOP + 2048):
         """Wait for every target, then let the model run on for the reads after it."""
         self._command("end", cycles)
@@ -300,8 +322,19 @@ class BenchScript:
         model = pdaf.PdafModel()
         model.run(self.model_items())
         model.finish()
-        if model.warnings:
-            raise RuntimeError(f"{self.name}: model warnings: {model.warnings}")
+        warnings = [text for text in model.warnings
+                    if not any(allowed in text for allowed in self.tolerated)]
+        if warnings:
+            raise RuntimeError(f"{self.name}: model warnings: {warnings}")
+
+        # A frame that starts after the filter run would not meet the hazard
+        starts = [index for index, beats in enumerate(self.items) if beats and beats[0].user]
+        for complete, item in self.overlaps:
+            filtered = model.frames[starts.index(complete)].target_time
+            started = model.frames[starts.index(item)].start
+            if filtered is None or started >= filtered:
+                raise RuntimeError(f"{self.name}: item {item} starts at {started}, "
+                                   f"not before the filter run of item {complete} at {filtered}")
 
         # fill the expected reads in command order
         values = iter(model.reads)
@@ -614,6 +647,11 @@ def bench_window_ends(script, item):
             for row in frame.rows]
 
 
+def bench_frame_number(script, item):
+    """FRAME_COUNT of a frame item, with no core reset before it."""
+    return sum(1 for beats in script.items[:item + 1] if beats and beats[0].user)
+
+
 def bench_history():
     script = BenchScript("history")
     for seed in (600, 601, 602):
@@ -707,6 +745,110 @@ def bench_abandon():
     return script
 
 
+# Settings of a complete frame and of the short frame that follows it. The
+# zones differ in the last row, which the lanes still read after the complete
+# frame's last beat, and the filter settings differ in every term written.
+SHORT_SETTINGS = (
+    dict(gain=0x00018000, q0=0x00000200, r=0x00020000, mask=bench_mask_words(range(12, 16), 0, 31)),
+    dict(gain=0x00008000, q0=0x00001000, r=0x00008000,
+         mask=bench_mask_words(range(0, 4), 0, 31)[:15] + [0x0000FFFF]),
+    dict(gain=0x00014000, q0=0x00000080, r=0x00010000,
+         mask=bench_mask_words(range(8, 12), 8, 23)[:15] + [0xFFFF0000]),
+)
+
+# The model keeps every frame's own settings, and warns where a frame start
+# takes the parity of a frame not yet filtered. These runs do that on purpose.
+SETTINGS_TOLERATED = ("settings copy reused before its filter ran",)
+
+
+def bench_short_after_apply(script, seed, complete, short_beats, settings):
+    """New settings applied while a complete frame runs, then a short frame
+    offered two edges after its last beat and a full frame right after that."""
+    short = script.frame(seed, lead=1, beats=short_beats)
+    full = script.frame(seed + 1)
+    script.wait(complete, 20000)
+    bench_write_settings(script, **settings)
+    script.offer_edge(short, complete, 2)
+    script.offer_edge(full, short, 1)
+    script.overlap(complete, full)
+
+    # the complete frame's zone and target, read during the full frame
+    script.wait(full, 6000)
+    script.read(pdaf.REG_ZONE_LAST)
+    script.read(pdaf.REG_LENS_LAST)
+    script.read(pdaf.REG_STATUS)
+    script.write(pdaf.REG_STATUS, pdaf.STATUS_BITS)
+    return full
+
+
+def bench_settings_short():
+    script = BenchScript("settings_short")
+    script.tolerated = SETTINGS_TOLERATED
+    script.loop_limit()
+    bench_write_settings(script, **SHORT_SETTINGS[0])
+    complete = script.frame(901)
+    complete = bench_short_after_apply(script, 902, complete, 1, SHORT_SETTINGS[1])
+    last = bench_short_after_apply(script, 904, complete, 40, SHORT_SETTINGS[2])
+    script.wait(last)
+    script.drain()
+    script.read(pdaf.REG_ZONE_LAST)
+    script.read(pdaf.REG_LENS_LAST)
+    script.read(pdaf.REG_FRAME_COUNT)
+    return script
+
+
+def bench_settings_short_1500():
+    script = BenchScript("settings_short_1500")
+    script.tolerated = SETTINGS_TOLERATED
+    script.loop_limit()
+    bench_write_settings(script, **SHORT_SETTINGS[0])
+    complete = script.frame(911)
+    last = bench_short_after_apply(script, 912, complete, 1500, SHORT_SETTINGS[1])
+    script.wait(last)
+    script.drain()
+    script.read(pdaf.REG_ZONE_LAST)
+    script.read(pdaf.REG_LENS_LAST)
+    script.read(pdaf.REG_FRAME_COUNT)
+    return script
+
+
+def bench_abandon_burst():
+    script = BenchScript("abandon_burst")
+    script.tolerated = SETTINGS_TOLERATED
+    script.loop_limit()
+    complete = script.frame(921)
+    bursts = []
+    for count in (4, 5, 9):
+        starts = [script.frame(922 + count + k, beats=1) for k in range(count)]
+        full = script.frame(940 + count)
+        bursts.append((complete, starts, full))
+        complete = full
+
+    # One-beat frames are offered on consecutive edges after the complete
+    # frame's last beat, and the full frame on the edge after them. The
+    # complete frame's zone, target and history slot are read during the full
+    # frame.
+    for complete, starts, full in bursts:
+        previous = complete
+        for item in starts + [full]:
+            script.offer_edge(item, previous, 1)
+            previous = item
+        script.overlap(complete, full)
+        script.wait(full, 6000)
+        script.read(pdaf.REG_ZONE_LAST)
+        script.read(pdaf.REG_LENS_LAST)
+        script.read(pdaf.REG_STATUS)
+        script.read(pdaf.REG_FRAME_COUNT)
+        script.write(pdaf.REG_STATUS, pdaf.STATUS_BITS)
+        script.write(pdaf.REG_HIST_SLOT, bench_frame_number(script, complete) % 4)
+        script.read_block(BENCH_HIST, 512)
+    script.wait(bursts[-1][2])
+    script.drain()
+    script.read(pdaf.REG_ZONE_LAST)
+    script.read(pdaf.REG_LENS_LAST)
+    return script
+
+
 BENCH_RUNS = {
     "bench_workload": bench_workload,
     "bench_resets": bench_resets,
@@ -716,6 +858,9 @@ BENCH_RUNS = {
     "bench_lens_hold": bench_lens_hold,
     "bench_settings": bench_settings,
     "bench_abandon": bench_abandon,
+    "bench_settings_short": bench_settings_short,
+    "bench_settings_short_1500": bench_settings_short_1500,
+    "bench_abandon_burst": bench_abandon_burst,
 }
 
 
