@@ -24,6 +24,10 @@ module axil_regs (
   output logic          s_axil_rvalid,
   input  logic          s_axil_rready,
 
+  input  logic          s_axis_tvalid,
+  input  logic          s_axis_tready,
+  input  logic          s_axis_tuser,
+  input  logic          s_axis_tlast,
   input  logic          frame_start,
   input  logic [31:0]   frame_count,
   input  logic          ev_overrun,
@@ -235,31 +239,80 @@ module axil_regs (
     end
   end
 
-  // The active copy of the latest frame is also the applied copy, so only its
-  // parity is kept. Neither copy is reset, because a core reset keeps them and
-  // the first frame start after it loads both.
+  // Follow the stream's frame position as the line writer does, but at the
+  // accepting edge. The writer learns that a frame start abandons its frame
+  // only when it takes the beat, after the frame start has loaded a copy.
+  logic       in_frame_q;
+  logic [6:0] line_q;
+  logic [7:0] word_q;
+  logic       long_drop_q;
+  logic       abandoning_q;
+  logic       accept;
+  logic       beat_write;
+  logic [6:0] beat_line;
+  logic [7:0] beat_word;
+  logic       line_end;
+
+  assign accept     = s_axis_tvalid && s_axis_tready;
+  assign beat_write = s_axis_tuser || (in_frame_q && !long_drop_q);
+  assign beat_line  = s_axis_tuser ? 7'd0 : line_q;
+  assign beat_word  = s_axis_tuser ? 8'd0 : word_q;
+  assign line_end   = beat_write && (s_axis_tlast || beat_word == 8'd255);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      in_frame_q   <= 1'b0;
+      line_q       <= 7'd0;
+      word_q       <= 8'd0;
+      long_drop_q  <= 1'b0;
+      abandoning_q <= 1'b0;
+    end else begin
+      abandoning_q <= accept && s_axis_tuser && in_frame_q;
+      if (accept && beat_write) begin
+        in_frame_q  <= !(line_end && beat_line == 7'd127);
+        long_drop_q <= !s_axis_tlast && beat_word == 8'd255;
+        if (line_end) begin
+          line_q <= beat_line + 7'd1;
+          word_q <= 8'd0;
+        end else begin
+          line_q <= beat_line;
+          word_q <= beat_word + 8'd1;
+        end
+      end else if (accept && s_axis_tlast) begin
+        long_drop_q <= 1'b0;
+      end
+    end
+  end
+
+  // Keep the active copies in two slots. A frame that follows a complete
+  // frame takes the other slot, and a frame that abandons its frame takes that
+  // frame's slot, so the copy of a complete frame stays until the next
+  // complete frame has started, long after its filter run. The latest frame's
+  // copy is also the applied copy. Neither copy is reset, because a core reset
+  // keeps them and the first frame start after it loads both, into slot 1 as
+  // the zone sum and filter expect.
   logic [511:0] active_mask_q [2];
   logic [191:0] active_kf_q [2];
-  logic         applied_parity_q;
+  logic         applied_slot_q;
   logic         reload_both_q;
   logic [511:0] mask_source;
   logic [191:0] kf_source;
-  logic         frame_parity;
+  logic         frame_slot;
 
-  assign frame_parity = frame_count[0];
-  assign mask_source  = apply_pending_q ? stage_mask_q : active_mask_q[applied_parity_q];
-  assign kf_source    = apply_pending_q ? stage_kf_q : active_kf_q[applied_parity_q];
+  assign frame_slot  = reload_both_q || (applied_slot_q ^ !abandoning_q);
+  assign mask_source = apply_pending_q ? stage_mask_q : active_mask_q[applied_slot_q];
+  assign kf_source   = apply_pending_q ? stage_kf_q : active_kf_q[applied_slot_q];
 
   // Load the new frame's copy
   always_ff @(posedge core_clk) begin
     for (int copy = 0; copy < 2; copy++) begin
-      if (frame_start && (frame_parity == copy[0] || reload_both_q)) begin
+      if (frame_start && (frame_slot == copy[0] || reload_both_q)) begin
         active_mask_q[copy] <= mask_source;
         active_kf_q[copy]   <= kf_source;
       end
     end
     if (frame_start) begin
-      applied_parity_q <= frame_parity;
+      applied_slot_q <= frame_slot;
     end
   end
 

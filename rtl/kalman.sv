@@ -5,7 +5,7 @@ module kalman (
   input  logic               rst_n,
 
   input  logic               zone_valid,
-  input  logic [1:0]         zone_frame,
+  input  logic               zone_slot,
   input  logic signed [40:0] zone_num,
   input  logic [24:0]        zone_den,
   output logic               zone_ready,
@@ -146,7 +146,7 @@ module kalman (
   logic        started_q;
   logic        meas_q;
   logic        init_q;
-  logic        parity_q;
+  logic        slot_q;
   logic [15:0] zone_m_q;
   logic        accept;
 
@@ -172,7 +172,7 @@ module kalman (
   // Select the settings of the frame being filtered
   logic [191:0] settings;
 
-  assign settings = act_kf[192*parity_q +: 192];
+  assign settings = act_kf[192*slot_q +: 192];
 
   // Read the two operand ports
   logic [13:0][31:0] regs_q;
@@ -447,7 +447,7 @@ module kalman (
   always_ff @(posedge clk) begin
     if (accept) begin
       meas_q   <= zone_den != 25'd0;
-      parity_q <= zone_frame[0];
+      slot_q   <= zone_slot;
       zone_m_q <= 16'b0;
     end else if (run_q && op_kind == K_WAITM && meas_q && quotient_valid_q) begin
       zone_m_q <= quotient_q[15:0];

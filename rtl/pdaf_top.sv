@@ -94,9 +94,6 @@ module pdaf_top (
   logic          ev_lens_drop;
   logic          row_start;
   logic [3:0]    row_idx;
-  logic [1:0]    row_frame;
-  logic          frame_abandon;
-  logic [1:0]    abandon_frame;
   logic [1023:0] act_mask;
   logic [383:0]  act_kf;
   logic [31:0]   lens_last;
@@ -104,7 +101,7 @@ module pdaf_top (
 
   // Zone sum to filter
   logic               zone_valid;
-  logic [1:0]         zone_frame;
+  logic               zone_slot;
   logic signed [40:0] zone_num;
   logic [24:0]        zone_den;
   logic               zone_ready;
@@ -170,6 +167,10 @@ module pdaf_top (
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
     .frame_start    (frame_start),
     .frame_count    (frame_count),
     .ev_overrun     (ev_overrun),
@@ -215,9 +216,9 @@ module pdaf_top (
     .ev_line_err   (ev_line_err),
     .row_start     (row_start),
     .row_idx       (row_idx),
-    .row_frame     (row_frame),
-    .frame_abandon (frame_abandon),
-    .abandon_frame (abandon_frame)
+    .row_frame     (),
+    .frame_abandon (),
+    .abandon_frame ()
   );
 
   // Read crossbar
@@ -246,12 +247,10 @@ module pdaf_top (
     .res_conf      (res_conf),
     .row_start     (row_start),
     .row_idx       (row_idx),
-    .row_frame     (row_frame),
-    .frame_abandon (frame_abandon),
-    .abandon_frame (abandon_frame),
+    .row_void      (ctl_rd_void[0]),
     .act_mask      (act_mask),
     .zone_valid    (zone_valid),
-    .zone_frame    (zone_frame),
+    .zone_slot     (zone_slot),
     .zone_num      (zone_num),
     .zone_den      (zone_den),
     .zone_ready    (zone_ready)
@@ -261,7 +260,7 @@ module pdaf_top (
     .clk          (core_clk),
     .rst_n        (spine_reset_n),
     .zone_valid   (zone_valid),
-    .zone_frame   (zone_frame),
+    .zone_slot    (zone_slot),
     .zone_num     (zone_num),
     .zone_den     (zone_den),
     .zone_ready   (zone_ready),

@@ -11,14 +11,12 @@ module zone_accum (
 
   input  logic               row_start,
   input  logic [3:0]         row_idx,
-  input  logic [1:0]         row_frame,
-  input  logic               frame_abandon,
-  input  logic [1:0]         abandon_frame,
+  input  logic               row_void,
 
   input  logic [1023:0]      act_mask,
 
   output logic               zone_valid,
-  output logic [1:0]         zone_frame,
+  output logic               zone_slot,
   output logic signed [40:0] zone_num,
   output logic [24:0]        zone_den,
   input  logic               zone_ready
@@ -45,18 +43,14 @@ module zone_accum (
   // all come before the next row's first, so two entries are enough.
   logic       head_valid_q;
   logic [3:0] head_row_q;
-  logic [1:0] head_frame_q;
   logic       head_void_q;
   logic       next_valid_q;
   logic [3:0] next_row_q;
-  logic [1:0] next_frame_q;
   logic       next_void_q;
-  logic [3:0] abandoned_q;
   logic [5:0] head_count_q;
   logic [2:0] arrivals;
   logic [5:0] head_count_sum;
   logic       head_done;
-  logic       push_void;
   logic       head_void_now;
   logic       next_void_now;
 
@@ -69,24 +63,13 @@ module zone_accum (
 
   assign head_count_sum = head_count_q + {3'b0, arrivals};
   assign head_done      = head_valid_q && (head_count_sum == 6'd32);
-  assign push_void      = (abandoned_q[row_frame] && row_idx != 4'd0) || (frame_abandon && abandon_frame == row_frame);
-  assign head_void_now  = head_void_q || (frame_abandon && abandon_frame == head_frame_q);
-  assign next_void_now  = next_void_q || (frame_abandon && abandon_frame == next_frame_q);
 
-  // Mark frames given up by the writer
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      abandoned_q <= 4'b0;
-    end else begin
-      for (int frame = 0; frame < 4; frame++) begin
-        if (frame_abandon && abandon_frame == frame[1:0]) begin
-          abandoned_q[frame] <= 1'b1;
-        end else if (row_start && row_idx == 4'd0 && row_frame == frame[1:0]) begin
-          abandoned_q[frame] <= 1'b0;
-        end
-      end
-    end
-  end
+  // Void the latest row while the writer's steps mark it closed. The writer
+  // closes only a row of the frame that a frame start abandons, and clears
+  // the mark with the next row's first step, the cycle that row_start pushes
+  // that row. A closed row is always stepped again before its last results.
+  assign head_void_now  = head_void_q || (row_void && !next_valid_q);
+  assign next_void_now  = next_void_q || row_void;
 
   // Queue the started rows
   always_ff @(posedge clk) begin
@@ -104,14 +87,12 @@ module zone_accum (
       if ((head_done || !head_valid_q) && next_valid_q) begin
         head_valid_q <= 1'b1;
         head_row_q   <= next_row_q;
-        head_frame_q <= next_frame_q;
         head_void_q  <= next_void_now;
         next_valid_q <= row_start;
       end else if (head_done || !head_valid_q) begin
         head_valid_q <= row_start;
         head_row_q   <= row_idx;
-        head_frame_q <= row_frame;
-        head_void_q  <= push_void;
+        head_void_q  <= 1'b0;
       end else begin
         head_void_q  <= head_void_now;
         next_valid_q <= next_valid_q || row_start;
@@ -119,19 +100,21 @@ module zone_accum (
 
       if (row_start && (next_valid_q || (head_valid_q && !head_done))) begin
         next_row_q   <= row_idx;
-        next_frame_q <= row_frame;
-        next_void_q  <= push_void;
+        next_void_q  <= 1'b0;
       end else begin
         next_void_q  <= next_void_now;
       end
     end
   end
 
-  // Pick the head row's mask word from its frame's copy
+  // Pick the head row's mask word from its frame's copy. The register file
+  // moves to the other slot only after a complete frame, and so does this
+  // module, when it offers that frame's sums.
   logic [31:0] mask_word_q;
+  logic        slot_q;
 
   always_ff @(posedge clk) begin
-    mask_word_q <= act_mask[{head_frame_q[0], head_row_q, 5'b0} +: 32];
+    mask_word_q <= act_mask[{slot_q, head_row_q, 5'b0} +: 32];
   end
 
   // Keep the results that fall in the zone
@@ -250,12 +233,12 @@ module zone_accum (
 
   // Close the frame after the last result of row 15
   logic       end_pending_q;
-  logic [1:0] end_frame_q;
   logic       idle;
   logic       drained;
   logic       frame_last;
+  logic       offer;
   logic       zone_valid_q;
-  logic [1:0] zone_frame_q;
+  logic       zone_slot_q;
   logic signed [40:0] zone_num_q;
   logic [24:0] zone_den_q;
 
@@ -265,33 +248,34 @@ module zone_accum (
   assign drained = idle && (in_zone == 4'b0);
 
   assign frame_last = head_done && (head_row_q == 4'd15) && !head_void_now;
+  assign offer      = end_pending_q && drained && !zone_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       end_pending_q <= 1'b0;
     end else if (frame_last) begin
       end_pending_q <= 1'b1;
-    end else if (end_pending_q && drained && !zone_valid_q) begin
+    end else if (offer) begin
       end_pending_q <= 1'b0;
-    end
-    if (frame_last) begin
-      end_frame_q <= head_frame_q;
     end
   end
 
-  // Offer the sums to the filter
+  // Offer the sums to the filter with their slot, and move to the other slot.
+  // The first frame after a core reset is in slot 1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       zone_valid_q <= 1'b0;
-    end else if (end_pending_q && drained && !zone_valid_q) begin
+      slot_q       <= 1'b1;
+    end else if (offer) begin
       zone_valid_q <= 1'b1;
+      slot_q       <= !slot_q;
     end else if (zone_ready) begin
       zone_valid_q <= 1'b0;
     end
-    if (end_pending_q && drained && !zone_valid_q) begin
-      zone_frame_q <= end_frame_q;
-      zone_num_q   <= num_q;
-      zone_den_q   <= den_q;
+    if (offer) begin
+      zone_slot_q <= slot_q;
+      zone_num_q  <= num_q;
+      zone_den_q  <= den_q;
     end
   end
 
@@ -320,7 +304,7 @@ module zone_accum (
   end
 
   assign zone_valid = zone_valid_q;
-  assign zone_frame = zone_frame_q;
+  assign zone_slot  = zone_slot_q;
   assign zone_num   = zone_num_q;
   assign zone_den   = zone_den_q;
 

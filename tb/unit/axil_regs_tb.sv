@@ -39,6 +39,10 @@ module axil_regs_tb;
   logic [1:0]    s_axil_rresp;
   logic          s_axil_rvalid;
   logic          s_axil_rready = 1'b0;
+  logic          s_axis_tvalid = 1'b0;
+  logic          s_axis_tready = 1'b1;
+  logic          s_axis_tuser = 1'b0;
+  logic          s_axis_tlast = 1'b0;
   logic          frame_start = 1'b0;
   logic [31:0]   frame_count = '0;
   logic          ev_overrun = 1'b0;
@@ -171,6 +175,25 @@ module axil_regs_tb;
     frame_start = 1'b0;
   endtask
 
+  // Stream a frame of one-beat lines, line 0 long if asked (256 beats and
+  // three dropped ones), and raise frame_start after the first beat's edge
+  task automatic stream_frame(input int lines, input bit long_first);
+    int beats = lines + (long_first ? 258 : 0);
+    for (int k = 0; k <= beats; k++) begin
+      @(posedge core_clk) #0.2;
+      frame_start = (k == 1);
+      if (k == 1) begin
+        frame_count = frame_count + 1;
+      end
+      s_axis_tvalid = (k < beats);
+      s_axis_tuser = (k == 0);
+      s_axis_tlast = !long_first || k >= 258;
+    end
+    @(posedge core_clk) #0.2;
+    frame_start = 1'b0;
+    s_axis_tvalid = 1'b0;
+  endtask
+
   task automatic pulse_event(input int bit_index);
     @(posedge core_clk) #0.2;
     case (bit_index)
@@ -262,8 +285,10 @@ module axil_regs_tb;
     endcase
   endfunction
 
-  // Frame start in the model: the new parity copy, or both after a core reset
+  // Frame start in the model: the other slot after a complete frame, the same
+  // slot when the frame start abandons a frame, both slots after a core reset
   logic model_reload = 1'b1;
+  logic model_copy = 1'b0;
 
   always @(negedge core_clk) begin
     if (!core_rst_n) begin
@@ -271,11 +296,16 @@ module axil_regs_tb;
     end
   end
 
-  task automatic model_frame(input logic [31:0] number, input logic [703:0] applied);
+  task automatic model_frame(input logic [703:0] applied, input bit abandoning = 1'b0);
     logic [703:0] copy = model_pending ? model_staging() : applied;
-    model_active[number[0]] = copy;
     if (model_reload) begin
-      model_active[!number[0]] = copy;
+      model_copy = 1'b1;
+    end else if (!abandoning) begin
+      model_copy = !model_copy;
+    end
+    model_active[model_copy] = copy;
+    if (model_reload) begin
+      model_active[!model_copy] = copy;
     end
     model_reload = 1'b0;
     model_pending = 1'b0;
@@ -623,8 +653,8 @@ module axil_regs_tb;
     write_checked(12'h004, 32'h1, 4'h1);
     read_checked(12'h004);
     accept_frame();
-    model_frame(frame_count, 'x);
-    applied = model_active[frame_count[0]];
+    model_frame('x);
+    applied = model_active[model_copy];
     repeat (2) @(posedge core_clk);
     #0.2;
     check_active("apply");
@@ -632,7 +662,7 @@ module axil_regs_tb;
     for (int n = 0; n < 3; n++) begin
       write_checked(12'h040, $urandom(), 4'hF);
       accept_frame();
-      model_frame(frame_count, applied);
+      model_frame(applied);
       repeat (2) @(posedge core_clk);
     #0.2;
       check_active("no apply");
@@ -642,10 +672,10 @@ module axil_regs_tb;
     write_checked(12'h024, 32'h0000_7777, 4'hF);
     write_checked(12'h004, 32'h1, 4'hF);
     accept_frame();
-    model_frame(frame_count, applied);
-    applied = model_active[frame_count[0]];
+    model_frame(applied);
+    applied = model_active[model_copy];
     accept_frame();
-    model_frame(frame_count, applied);
+    model_frame(applied);
     repeat (2) @(posedge core_clk);
     #0.2;
     check_active("two frame starts");
@@ -659,7 +689,7 @@ module axil_regs_tb;
   task automatic test_apply_edge();
     logic [703:0] applied;
     $display("axil_regs_tb: writes at the edge of a frame start");
-    applied = model_active[frame_count[0]];
+    applied = model_active[model_copy];
     for (int variant = 0; variant < 2; variant++) begin
       for (int offset = -3; offset <= 3; offset++) begin
         logic [31:0] value = $urandom();
@@ -703,7 +733,7 @@ module axil_regs_tb;
           if (included) begin
             model_kf[4] = value;
           end
-          model_frame(frame_count, applied);
+          model_frame(applied);
           if (!included) begin
             model_kf[4] = value;
           end
@@ -711,23 +741,52 @@ module axil_regs_tb;
           if (included) begin
             model_pending = 1'b1;
           end
-          model_frame(frame_count, applied);
+          model_frame(applied);
           if (!included) begin
             model_pending = 1'b1;
           end
         end
-        applied = model_active[frame_count[0]];
+        applied = model_active[model_copy];
         $display("axil_regs_tb:   variant %0d bvalid edge %0d accept edge %0d included %0d", variant, bvalid_edge, accept_edge, included);
         check_active($sformatf("variant %0d offset %0d", variant, offset));
         read_checked(12'h004);
         accept_frame();
-        model_frame(frame_count, applied);
-        applied = model_active[frame_count[0]];
+        model_frame(applied);
+        applied = model_active[model_copy];
         repeat (2) @(posedge core_clk);
     #0.2;
         check_active("next frame");
       end
     end
+  endtask
+
+  // A frame start that abandons a frame keeps its slot, so the copy of the
+  // complete frame before it stays
+  task automatic test_slots();
+    logic [703:0] applied;
+    bit open = 1'b0;
+    int lines [6] = '{128, 1, 1, 127, 128, 128};
+    $display("axil_regs_tb: settings slots of complete and abandoned frames");
+    applied = model_active[model_copy];
+    for (int n = 0; n < 6; n++) begin
+      if (n != 2) begin
+        write_checked(12'h040 + 12'(4 * n), $urandom(), 4'hF);
+        write_checked(12'h020, $urandom(), 4'hF);
+        write_checked(12'h004, 32'h1, 4'h1);
+      end
+      stream_frame(lines[n], n == 0 || n == 3 || n == 5);
+      model_frame(applied, open);
+      applied = model_active[model_copy];
+      open = lines[n] < 128;
+      repeat (2) @(posedge core_clk);
+      #0.2;
+      check_active($sformatf("frame of %0d lines", lines[n]));
+    end
+    accept_frame();
+    model_frame(applied);
+    repeat (2) @(posedge core_clk);
+    #0.2;
+    check_active("frame start after a complete frame");
   endtask
 
   task automatic test_history(input int reads);
@@ -779,7 +838,7 @@ module axil_regs_tb;
     logic [31:0] data;
     logic [703:0] applied;
     $display("axil_regs_tb: core reset alone in mid-traffic");
-    applied = model_active[frame_count[0]];
+    applied = model_active[model_copy];
     for (int round = 0; round < 6; round++) begin
       int delay = $urandom_range(0, 12);
       int g = $urandom_range(0, 511);
@@ -820,7 +879,7 @@ module axil_regs_tb;
     read_checked(12'h044);
     test_reset_values("after core reset");
     accept_frame();
-    model_frame(frame_count, applied);
+    model_frame(applied);
     repeat (2) @(posedge core_clk);
     #0.2;
     check_active("first frame after core reset");
@@ -835,7 +894,7 @@ module axil_regs_tb;
     wait_axil_release();
     @(posedge core_clk) #0.2;
     accept_frame();
-    model_frame(frame_count, 'x);
+    model_frame('x);
     repeat (2) @(posedge core_clk);
     #0.2;
     check_active("core reset with apply pending");
@@ -847,7 +906,7 @@ module axil_regs_tb;
     bit sampled;
     logic [703:0] applied;
     $display("axil_regs_tb: axil reset alone in mid-traffic");
-    applied = model_active[frame_count[0]];
+    applied = model_active[model_copy];
     for (int round = 0; round < 8; round++) begin
       int g_old = $urandom_range(0, 511);
       int g_new = (g_old + 1 + $urandom_range(0, 509)) % 512;
@@ -904,7 +963,7 @@ module axil_regs_tb;
     first_write(12'h02C, 32'h0000_0042);
     test_reset_values("after axil reset");
     accept_frame();
-    model_frame(frame_count, applied);
+    model_frame(applied);
     repeat (2) @(posedge core_clk);
     #0.2;
     check_active("defaults after axil reset");
@@ -983,6 +1042,7 @@ module axil_regs_tb;
     test_status();
     test_apply();
     test_apply_edge();
+    test_slots();
     test_history(60);
     test_history_stray();
     test_core_reset();

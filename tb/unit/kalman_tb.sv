@@ -7,7 +7,7 @@ module kalman_tb;
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
   logic               zone_valid = 1'b0;
-  logic [1:0]         zone_frame = 2'd0;
+  logic               zone_slot = 1'b0;
   logic signed [40:0] zone_num = '0;
   logic [24:0]        zone_den = '0;
   logic               zone_ready;
@@ -122,7 +122,7 @@ module kalman_tb;
         act_kf[32*k +: 32] = copy[k];
       end
       zone_valid = 1'b1;
-      zone_frame = number[1:0];
+      zone_slot  = number[0];
       zone_num   = num;
       zone_den   = den;
       do begin

@@ -16,12 +16,10 @@ module zone_accum_tb;
   logic [63:0]        res_conf = '0;
   logic               row_start = 1'b0;
   logic [3:0]         row_idx = '0;
-  logic [1:0]         row_frame = '0;
-  logic               frame_abandon = 1'b0;
-  logic [1:0]         abandon_frame = '0;
+  logic               row_void = 1'b0;
   logic [1023:0]      act_mask = '0;
   logic               zone_valid;
-  logic [1:0]         zone_frame;
+  logic               zone_slot;
   logic signed [40:0] zone_num;
   logic [24:0]        zone_den;
   logic               zone_ready = 1'b1;
@@ -32,7 +30,7 @@ module zone_accum_tb;
 
   // Frames read from the vectors
   int          frames;
-  logic [1:0]  tag [FRAMES_MAX];
+  logic        slot [FRAMES_MAX];
   int          abandon_row [FRAMES_MAX];
   int          abandon_at [FRAMES_MAX];
   logic [40:0] want_num [FRAMES_MAX];
@@ -61,6 +59,7 @@ module zone_accum_tb;
     int number;
     int row;
     int at;
+    logic next_slot;
     logic [40:0] num;
     logic [24:0] den;
     logic [31:0] value;
@@ -74,9 +73,13 @@ module zone_accum_tb;
       $display("BENCH FAIL: bad header in %s", path);
       $finish;
     end
+
+    // A frame after a complete frame takes the other settings slot
+    next_slot = 1'b1;
     for (int f = 0; f < frames; f++) begin
       count = $fscanf(file, "%d %d %d %h %h\n", number, row, at, num, den);
-      tag[f] = number[1:0];
+      slot[f] = next_slot;
+      next_slot = next_slot ^ (row == NOT_ABANDONED);
       abandon_row[f] = row;
       abandon_at[f] = at;
       want_num[f] = num;
@@ -111,7 +114,9 @@ module zone_accum_tb;
     $fclose(file);
   endtask
 
-  // Start rows, at most one ahead of the row whose results are coming
+  // Start rows, at most one ahead of the row whose results are coming. The
+  // writer marks the latest row closed from its frame's abandonment until the
+  // next row starts, and a frame abandoned before its row 0 shows nothing.
   task automatic start_rows();
     for (int k = 0; k < rows_total; k++) begin
       int f = row_of_frame[k];
@@ -120,13 +125,10 @@ module zone_accum_tb;
       end
       repeat ($urandom_range(0, 40)) @(negedge clk);
       @(negedge clk);
-      if (row_number[k] < 0) begin
-        frame_abandon = 1'b1;
-        abandon_frame = tag[f];
-      end else begin
+      if (row_number[k] >= 0) begin
         row_start = 1'b1;
         row_idx = 4'(row_number[k]);
-        row_frame = tag[f];
+        row_void = 1'b0;
       end
       rows_started = k + 1;
       if (row_number[k] < 0) begin
@@ -134,7 +136,11 @@ module zone_accum_tb;
       end
       @(negedge clk);
       row_start = 1'b0;
-      frame_abandon = 1'b0;
+
+      // Close a row at once, often while the row before it still sends
+      if (row_number[k] >= 0 && abandon_row[f] == row_number[k] && abandon_at[f] < 8) begin
+        row_void = 1'b1;
+      end
     end
   endtask
 
@@ -154,15 +160,19 @@ module zone_accum_tb;
       repeat ($urandom_range(5, 30)) @(negedge clk);
       if (r == 0) begin
         for (int w = 0; w < 16; w++) begin
-          act_mask[512 * tag[f][0] + 32 * w +: 32] = mask[f][w];
+          act_mask[512 * slot[f] + 32 * w +: 32] = mask[f][w];
         end
       end
       repeat ($urandom_range(60, 120)) @(negedge clk);
-      rows_begun = k + 1;
+
+      // The next frame starts only with the abandonment
+      abandon_due = (abandon_row[f] == r);
+      if (!abandon_due) begin
+        rows_begun = k + 1;
+      end
 
       // Send each window's results, two from every partition within 40 cycles.
       // Windows end 512 cycles apart in the design; here 60 to 160.
-      abandon_due = (abandon_row[f] == r);
       for (int n = 0; n < 4; n++) begin
         int due [4][2];
         if (n > 0) begin
@@ -178,11 +188,10 @@ module zone_accum_tb;
         for (int t = 0; t < 40; t++) begin
           @(negedge clk);
           res_valid = '0;
-          frame_abandon = 1'b0;
           if (abandon_due && sent >= abandon_at[f]) begin
-            frame_abandon = 1'b1;
-            abandon_frame = tag[f];
+            row_void = 1'b1;
             abandon_due = 1'b0;
+            rows_begun = k + 1;
           end
           for (int p = 0; p < 4; p++) begin
             for (int l = 0; l < 2; l++) begin
@@ -199,17 +208,15 @@ module zone_accum_tb;
         end
         @(negedge clk);
         res_valid = '0;
-        frame_abandon = 1'b0;
       end
       if (abandon_due) begin
         @(negedge clk);
         res_valid = '0;
-        frame_abandon = 1'b1;
-        abandon_frame = tag[f];
+        row_void = 1'b1;
+        rows_begun = k + 1;
       end
       @(negedge clk);
       res_valid = '0;
-      frame_abandon = 1'b0;
       res_point = 'x;
       res_conf = 'x;
       res_defocus = 'x;
@@ -225,9 +232,9 @@ module zone_accum_tb;
         errors++;
       end else begin
         f = expected.pop_front();
-        if (zone_frame !== tag[f] || zone_num !== $signed(want_num[f]) || zone_den !== want_den[f]) begin
-          $display("ERROR frame %0d: got frame %0d N %0d D %0d, model frame %0d N %0d D %0d",
-                   f, zone_frame, zone_num, zone_den, tag[f], $signed(want_num[f]), want_den[f]);
+        if (zone_slot !== slot[f] || zone_num !== $signed(want_num[f]) || zone_den !== want_den[f]) begin
+          $display("ERROR frame %0d: got slot %0d N %0d D %0d, model slot %0d N %0d D %0d",
+                   f, zone_slot, zone_num, zone_den, slot[f], $signed(want_num[f]), want_den[f]);
           errors++;
         end
         seen++;

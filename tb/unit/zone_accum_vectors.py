@@ -60,12 +60,14 @@ def main():
         mask = mask_words(rng, mask_kind)
         words = results(rng, result_kind)
 
-        # Abandon some frames in mid-row or before their first row
+        # Abandon some frames in mid-row or before their first row, often in
+        # row 0 while the frame before still sends. Row 15 is closed before its
+        # last result, since it ends only with its frame.
         abandon_row = NOT_ABANDONED
         abandon_at = 0
         if index > 0 and rng.random() < 0.25:
-            abandon_row = rng.choice((BEFORE_ROW_0, rng.randrange(16)))
-            abandon_at = rng.randint(0, 32)
+            abandon_row = rng.choice((BEFORE_ROW_0, 0, rng.randrange(16)))
+            abandon_at = rng.randint(0, 31 if abandon_row == 15 else 32)
 
         selected = [bool(mask[p // 32] >> (p % 32) & 1) for p in range(POINTS)]
         num, den, _ = kalman.zone_sum([split_result(w) for w in words], selected)
