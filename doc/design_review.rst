@@ -46,9 +46,13 @@ each test is kept in the README and in ``signoff/pending``.
      - Settings copied at the stream's frame start reach the previous
        frame's last row, zone sum and filter run.
      - high
-     - Two active copies by frame parity; each unit uses its frame's copy.
+     - Two active slots, advanced only past a complete frame; each unit uses
+       its frame's slot.
      - Bench ``settings``: settings changed every frame, each target
-       compared with the model on its own frame's settings.
+       compared with the model on its own frame's settings. Benches
+       ``settings_short``, ``settings_short_1500`` and ``abandon_burst``:
+       short frames right after a complete frame, with and without an
+       apply (each failed on the parity slots of commit ``74e6c07``).
    * - R5
      - 900 ps of output delay on ``axil_phase`` leaves 70 ps inside, less
        than a flip-flop and a port buffer at SS.
@@ -123,7 +127,7 @@ each test is kept in the README and in ``signoff/pending``.
      - After a core reset alone the datapath runs on reset settings while
        the register file still shows the applied ones.
      - medium
-     - The register file keeps an applied copy, and both active copies load
+     - The register file keeps an applied copy, and both active slots load
        from it at the first frame start after a core reset.
      - Bench ``resets``: settings applied, core reset, next frames checked
        against the model on the applied settings.

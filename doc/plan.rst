@@ -282,11 +282,19 @@ known limitation.
 Settings are written to a staging copy and take effect when firmware sets the
 apply bit. At the first frame start after that write, the staging copy becomes
 the active copy of the new frame and the register file's applied copy, and the
-apply bit clears. A frame's active copy is kept until its work has ended,
-whatever frame starts follow. Every unit uses the copy of the frame whose work
-it does, so the last row, the zone sum and the filter run of a frame use that
-frame's settings although the next frame has started. At a frame start with no
-apply pending, the new frame takes the previous frame's copy.
+apply bit clears. At a frame start with no apply pending, the new frame takes
+the previous frame's copy. Every unit uses the copy of the frame whose work it
+does, so the last row, the zone sum and the filter run of a frame use that
+frame's settings although the next frame has started.
+
+The active copies are kept in two slots. A frame that follows a complete frame
+takes the other slot, and a frame start that abandons a frame loads the
+abandoned frame's slot. The zone sum and the filter move to the other slot
+each time they take a complete frame's sums, so a complete frame's copy stays
+until the next complete frame has started, which is long after its filter run.
+The zone sum drops the rows of an abandoned frame by the writer's close mark on
+the lanes' steps, so no number of abandoned frames can void a complete frame's
+last row.
 
 Clocks, resets and modes
 ------------------------

@@ -571,11 +571,6 @@ class PdafModel:
             copy = self.active[(number - 1) % 2]
         self.reload = False
         self.active[number % 2] = copy
-
-        for frame in self.frames:
-            if (frame.number % 2 == number % 2 and not frame.abandoned and not frame.lost
-                    and frame.target_time is None and frame.number != number):
-                self.warnings.append(f"frame {frame.number}: settings copy reused before its filter ran")
         self.frame = Frame(number, time, copy)
         self.frames.append(self.frame)
         self.line = 0

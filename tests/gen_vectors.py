@@ -154,7 +154,6 @@ class BenchScript:
         self.read_slots = []     # (command, word offset, address, must)
         self.cut = {}            # item -> beats delivered before a core reset
         self.overlaps = []       # (complete frame item, item that must start before its filter run)
-        self.tolerated = ()      # model warnings that the run is built to meet
 
     # stream
 
@@ -322,10 +321,8 @@ class BenchScript:
         model = pdaf.PdafModel()
         model.run(self.model_items())
         model.finish()
-        warnings = [text for text in model.warnings
-                    if not any(allowed in text for allowed in self.tolerated)]
-        if warnings:
-            raise RuntimeError(f"{self.name}: model warnings: {warnings}")
+        if model.warnings:
+            raise RuntimeError(f"{self.name}: model warnings: {model.warnings}")
 
         # A frame that starts after the filter run would not meet the hazard
         starts = [index for index, beats in enumerate(self.items) if beats and beats[0].user]
@@ -756,11 +753,6 @@ SHORT_SETTINGS = (
          mask=bench_mask_words(range(8, 12), 8, 23)[:15] + [0xFFFF0000]),
 )
 
-# The model keeps every frame's own settings, and warns where a frame start
-# takes the parity of a frame not yet filtered. These runs do that on purpose.
-SETTINGS_TOLERATED = ("settings copy reused before its filter ran",)
-
-
 def bench_short_after_apply(script, seed, complete, short_beats, settings):
     """New settings applied while a complete frame runs, then a short frame
     offered two edges after its last beat and a full frame right after that."""
@@ -783,7 +775,6 @@ def bench_short_after_apply(script, seed, complete, short_beats, settings):
 
 def bench_settings_short():
     script = BenchScript("settings_short")
-    script.tolerated = SETTINGS_TOLERATED
     script.loop_limit()
     bench_write_settings(script, **SHORT_SETTINGS[0])
     complete = script.frame(901)
@@ -799,7 +790,6 @@ def bench_settings_short():
 
 def bench_settings_short_1500():
     script = BenchScript("settings_short_1500")
-    script.tolerated = SETTINGS_TOLERATED
     script.loop_limit()
     bench_write_settings(script, **SHORT_SETTINGS[0])
     complete = script.frame(911)
@@ -814,7 +804,6 @@ def bench_settings_short_1500():
 
 def bench_abandon_burst():
     script = BenchScript("abandon_burst")
-    script.tolerated = SETTINGS_TOLERATED
     script.loop_limit()
     complete = script.frame(921)
     bursts = []
