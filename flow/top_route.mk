@@ -53,8 +53,9 @@ TOP_HOLD_MARGIN := $(PART_HOLD_MARGIN)
 # (flow/scripts/top_hold.tcl)
 TOP_VIEW_HOLD_DERATE := 0.90
 
-# Slew at SS in the final stage's threshold swaps (flow/scripts/top_final_swaps.tcl):
-# the limit is the cells' Liberty default_max_transition, which sign-off's
+# Slew in the final stage's threshold swaps, at SS (flow/scripts/top_final_swaps.tcl)
+# and at FF (flow/scripts/top_final_hold_ff.tcl): the limit is the cells'
+# Liberty default_max_transition at every corner, which sign-off's
 # electrical check applies, and the swaps aim 5% under it. The final stage's
 # extraction and sign-off's read the same 0.4175 ns on the worst net of run
 # make-signoff-6.
@@ -138,13 +139,15 @@ top-final: top-eco
 	$(FLOW_STAGE) $(TOP_BUILD)/final.stamp \
 	  --in $(TOP_BUILD)/5_3_eco.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) $(TOP_ROUTE_COMMON) \
 	       flow/scripts/top_relink.tcl flow/scripts/top_final_swaps.tcl flow/scripts/top_final_hold_ff.tcl \
-	       flow/scripts/top_final.tcl flow/scripts/top_routed_image.tcl flow/scripts/top_clock_report.tcl \
+	       flow/scripts/top_final_check_ss.tcl flow/scripts/top_final.tcl flow/scripts/top_routed_image.tcl flow/scripts/top_clock_report.tcl \
 	       flow/scripts/top_clock_slew.tcl flow/scripts/clock_leaves.tcl \
 	  --out $(TOP_FINAL) \
 	  -- sh -c "$(call top_relink,top_final_script,5_3_eco,5_3_eco_linked) \
 	         && $(call top_final_script,top_final_swaps,6_final_swaps,SLEW_LIMIT_PS=$(TOP_SLEW_LIMIT_PS) \
 	              SLEW_SWAP_MARGIN=$(TOP_SLEW_SWAP_MARGIN)) \
-	         && $(call top_final_script,top_final_hold_ff,6_final_hold_ff,HOLD_MARGIN=$(TOP_HOLD_MARGIN)) \
+	         && $(call top_final_script,top_final_hold_ff,6_final_hold_ff,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	              SLEW_LIMIT_PS=$(TOP_SLEW_LIMIT_PS) SLEW_SWAP_MARGIN=$(TOP_SLEW_SWAP_MARGIN)) \
+	         && $(call top_final_script,top_final_check_ss,6_final_check_ss) \
 	         && $(call top_final_script,top_final,6_final) \
 	         && $(TOP_FINAL_ORFS) do-gds $(TOP_GDS_ARGS) GDS_ALLOW_EMPTY='fakeram.*|pdaf_part' \
 	              GDS_MERGED_FILE=$(CURDIR)/$(TOP_BUILD)/6_1_top.gds GDS_FINAL_FILE=$(CURDIR)/$(TOP_BUILD)/6_top.gds \

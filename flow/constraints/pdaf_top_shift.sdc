@@ -19,9 +19,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Hold every flop in shift, so that each one takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-
 # Keep both resets released while the chains shift
 set_case_analysis 1 [get_ports {core_rst_n axil_rst_n}]
 
@@ -62,3 +59,11 @@ set_input_delay {*}$core -max 5000 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 5000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Scan enable, timed like scan_in rather than held at 1, since the tester
+# changes it within half a shift period of the clock edge, between the last
+# shift and the capture. It reaches the SE pin of every scan flop and the
+# test enable of every clock gate, the divider's among them. Left free, it
+# also lets every flop's functional D path be timed in this mode.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]

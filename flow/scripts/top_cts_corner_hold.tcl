@@ -35,8 +35,7 @@ if {$corner eq "WC"} {
 estimate_parasitics -placement
 
 # Time the scan shift paths for hold too, as in the session before
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable_for_hold
 puts [format "At %s before the hold repair: worst setup %.1f ps, worst hold %.1f ps" $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 report_tns -min
@@ -54,8 +53,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable_for_hold
 puts [format "At %s after the hold repair: worst setup %.1f ps, worst hold %.1f ps" $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 sta::redirect_file_begin [build_path cts_hold_$view.txt]

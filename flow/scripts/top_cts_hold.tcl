@@ -21,10 +21,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Time the scan shift paths for hold too. Shift holds scan_en at 1, so the
-# case analysis is lifted and only the enable's own net is left out.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+# Time the scan shift paths and the scan enable's tree for hold too
+time_scan_enable_for_hold
 
 # Leave axil_clk's paths out of the hold repair. With both corners loaded
 # the timer gives axil_clk the slow corner's latency up to the divider at

@@ -9,6 +9,7 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/top_hold.tcl
 set start [stage_clock]
 
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(PARTITION_DIR)/pdaf_part_fast.lib] {
@@ -22,8 +23,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 read_spef [build_path 5_2_route.spef]
 
 # Time scan shift for hold too, as in the earlier stages
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable_for_hold
 
 set routed [read_places [build_path 5_3_eco_places.txt]]
 set before [instance_places]

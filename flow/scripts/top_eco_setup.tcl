@@ -10,6 +10,7 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/eco_common.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/top_hold.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/top_ports.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
 set start [stage_clock]
@@ -44,8 +45,7 @@ puts [format "Routed, at SS: worst setup slack %.1f ps; %d slew and %d capacitan
 set setup_ss [sta::worst_slack_cmd max]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable_for_hold
 set hold_ss [sta::worst_slack_cmd min]
 read_sdc $::env(SDC_FILE)
 puts [format "Routed, at SS: hold %.1f ps with shift paths" [expr {$hold_ss * 1e12}]]
@@ -96,8 +96,7 @@ if {[sta::worst_slack_cmd max] < 0} {
 # Hold at SS as well: the scan_in ports' paths into the axil_clk registers
 # missed hold by 103 ps at SS against 41 ps at FF (run signoff-top-1), since
 # the divided clock's branch is slower there. Shift paths count too.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable_for_hold
 report_worst_slack -min
 if {[sta::worst_slack_cmd min] < 0} {
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]

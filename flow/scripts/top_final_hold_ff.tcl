@@ -1,5 +1,5 @@
 # Top final stage, second session: hold at FF of the threshold swaps that
-# the first session (top_final_swaps.tcl) listed
+# the first session (top_final_swaps.tcl) listed, then slew at FF
 #
 # That session loads the slow corner alone. Its setup and slew swaps give a
 # cell a faster twin, which lowers hold at FF, and nothing else after the
@@ -9,9 +9,12 @@
 # swaps are made one at a time in the list's order; a swap stays only if
 # the worst hold slack at FF stays at or above the lower of its value
 # before any swap and HOLD_MARGIN. The list is written again with the swaps
-# that stay, for the final session (top_final.tcl).
+# that stay, for the final session (top_final.tcl). The slew swaps at FF go
+# to a list of their own, which the next session (top_final_check_ss.tcl)
+# judges at SS.
 
 source $::env(PROJECT_ROOT)/flow/scripts/session.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/top_hold.tcl
 set start [stage_clock]
 
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(PARTITION_DIR)/pdaf_part_fast.lib] {
@@ -24,8 +27,7 @@ read_sdc $::env(SDC_FILE)
 read_spef [build_path 6_final_swaps.spef]
 
 # Scan shift paths count for hold too, as in the ECO
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable_for_hold
 
 set swaps {}
 set file [open [build_path final_swaps.txt]]
@@ -78,4 +80,107 @@ foreach {name master} $kept {
 }
 close $out
 file rename -force [build_path final_swaps.txt.partial] [build_path final_swaps.txt]
-report_stage_time "final hold check at FF" $start
+
+# Slew at FF on the same wires, against the first session's target. Sign-off
+# read 5 load pins in u_read_xbar over the limit at FF alone, the worst
+# u_read_xbar/_15538_/A2 at 322.4 ps against 320 ps, on nets that read
+# 310.1 ps at SS (run signoff-top-15), and the first session judges slew at
+# SS alone. The driver of each net above the target at FF goes to its next
+# faster twin (R to L, L to SL) until the net meets the target. A swap stays
+# only if the net's slew falls and the worst hold slack at FF stays at or
+# above the floor above. A drive twin would serve only with the same
+# outline and pin shapes, which among the platform's cells only the clock
+# inverters and the barred xp cells share, so threshold twins alone are
+# tried. Setup and hold at SS are judged in the next session.
+proc faster_twin {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+    return [expr {$vt eq "R" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_SL"}]
+  }
+  return ""
+}
+# The worst slew over a net's pins, in ps
+proc net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc nets_over {target} {
+  set over {}
+  foreach net [get_nets -hierarchical *] {
+    set slew [net_slew $net]
+    if {$slew > $target} {
+      lappend over $net $slew
+    }
+  }
+  return $over
+}
+set slew_limit $::env(SLEW_LIMIT_PS)
+set slew_target [expr {$slew_limit * (1.0 - $::env(SLEW_SWAP_MARGIN) / 100.0)}]
+set over [nets_over $slew_target]
+puts [format "At FF: %d nets above the slew target of %.1f ps (limit %.1f ps), %d slew misses" \
+  [expr {[llength $over] / 2}] $slew_target $slew_limit [sta::max_slew_violation_count]]
+set slew_swaps {}
+foreach {net slew} $over {
+  set name [get_full_name $net]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    puts [format "Slew at FF: %s (%.1f ps) has %d driving cell pins; left as it is" $name $slew [llength $drivers]]
+    continue
+  }
+  set cell [get_cells -of_objects $drivers]
+  set master [get_property $cell ref_name]
+  if {[faster_twin $master] eq ""} {
+    puts [format "Slew at FF: %s (%.1f ps) is driven by %s (%s), which has no faster twin; left as it is" \
+      $name $slew [get_full_name $cell] $master]
+    continue
+  }
+  set start_master $master
+  set start_slew $slew
+  while {$slew > $slew_target} {
+    set twin [faster_twin $master]
+    if {$twin eq ""} {
+      break
+    }
+    set hold_before [sta::worst_slack_cmd min]
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    set slew_after [net_slew $net]
+    set hold_after [sta::worst_slack_cmd min]
+    if {$slew_after < $slew && ($hold_after >= $floor || $hold_after >= $hold_before)} {
+      set master $twin
+      set slew $slew_after
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      puts [format "Slew at FF: %s to %s undone (slew %.1f to %.1f ps, worst hold %.1f to %.1f ps)" \
+        [get_full_name $cell] $twin $slew $slew_after [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
+      break
+    }
+  }
+  # List the database's name, which the later sessions look up
+  if {$master ne $start_master} {
+    lappend slew_swaps [[sta::sta_to_db_inst $cell] getName] $master
+  }
+  puts [format "Slew at FF: %s driven by %s, %s to %s, %.1f to %.1f ps" $name [get_full_name $cell] \
+    $start_master $master $start_slew $slew]
+}
+
+# Check again over every net
+set left [nets_over $slew_target]
+puts [format "After %d slew swaps, at FF: %d nets above the slew target, %d slew misses; worst hold %.1f ps" \
+  [expr {[llength $slew_swaps] / 2}] [expr {[llength $left] / 2}] [sta::max_slew_violation_count] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}]]
+foreach {net slew} $left {
+  puts [format "Above the slew target at FF: %s %.1f ps" [get_full_name $net] $slew]
+}
+
+set out [open [build_path final_slew_ff.txt.partial] w]
+foreach {name master} $slew_swaps {
+  puts $out "$name $master"
+}
+close $out
+file rename -force [build_path final_slew_ff.txt.partial] [build_path final_slew_ff.txt]
+report_stage_time "final hold and slew check at FF" $start

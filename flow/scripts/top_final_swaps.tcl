@@ -201,7 +201,8 @@ puts [format "After %d hold swaps, at SS: worst hold slack %.1f ps, worst setup 
 # the worst hold slack at SS falls below the lower of its value before and
 # zero. The target leaves SLEW_SWAP_MARGIN percent of the limit for the
 # difference between this extraction and sign-off's. Hold at FF, which a
-# faster cell lowers, is judged in the next session (top_final_hold_ff.tcl).
+# faster cell lowers, and slew at FF are judged in the next session
+# (top_final_hold_ff.tcl).
 # The worst slew over a net's pins at SS, in ps
 proc net_slew {net} {
   set worst 0

@@ -50,8 +50,7 @@ global_route -end_incremental -congestion_report_file [build_path congestion_rep
 # Repair setup, then hold with scan shift timed as in the clock tree stage
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable_for_hold
 
 # Leave axil_clk's paths out of the hold repair. With both corners loaded
 # the timer gives axil_clk the slow corner's latency up to the divider at

@@ -1,5 +1,4 @@
-# Top hold repair settings, sourced by the sessions that repair hold before
-# routing
+# Top hold repair settings, sourced by the sessions that repair or judge hold
 
 # Derate the partition views' early delays for the top's hold repairs
 # before routing. write_timing_model gives each arc one table, its
@@ -22,3 +21,14 @@ proc derate_views_for_hold {} {
   puts "Early cell derate $::env(VIEW_HOLD_DERATE) on [llength $cells] partition view cells for the hold repair"
 }
 
+# Time scan_en for hold in a session of the functional constraints. Its
+# case analysis is lifted, so that the scan shift paths and the enable's own
+# tree to every SE pin and clock gate get hold repair. The enable then takes
+# the shift constraints' -min 0, since a hold check does not depend on the
+# period. It gets no -max, so that no setup repair at 1 ns is asked of it:
+# its setup counts at the 10 ns shift period, where sign-off's shift mode
+# times it.
+proc time_scan_enable_for_hold {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+}
