@@ -76,7 +76,7 @@ TOP_GRT_ITERATIONS ?= 30
 TOP_GRT_ALLOW_CONGESTION ?= 0
 TOP_ROUTE_END_ITER ?= 64
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-views
 
 top-cts: top-place
 	$(FLOW_STAGE) $(TOP_BUILD)/cts.stamp \
@@ -163,3 +163,19 @@ top-gds: top-final
 	  --in $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.odb $(TOP_PART_GDS) $(TOP_FINAL_VIEW_FILES) $(TOP_CONFIG) \
 	  --out $(TOP_BUILD)/6_final.gds \
 	  -- $(TOP_FINAL_ORFS) do-gds $(TOP_GDS_ARGS) ADDITIONAL_GDS=$(abspath $(TOP_PART_GDS)) GDS_ALLOW_EMPTY='fakeram.*'
+
+# Hand-off views for chip integration: the LEF abstract and a timing model at
+# each sign-off corner, written from the final database and its extracted
+# wires one session a corner, since with several corners loaded the fast
+# model takes the slow delays. The sessions are mostly serial.
+TOP_VIEW_THREADS := 2
+TOP_HANDOFF_VIEWS := $(addprefix $(TOP_BUILD)/views/,pdaf_top.lef pdaf_top_slow.lib pdaf_top_typ.lib pdaf_top_fast.lib)
+
+top-views: top-final
+	$(FLOW_STAGE) $(TOP_BUILD)/views.stamp \
+	  --in $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_CONFIG) $(TOP_SDC) $(TOP_FINAL_VIEW_FILES) \
+	       $(TOP_ROUTE_COMMON) flow/scripts/top_views.tcl \
+	  --out $(TOP_HANDOFF_VIEWS) \
+	  -- sh -c "$(call top_final_script,top_views,6_views_slow,VIEW_CORNER=WC NUM_CORES=$(TOP_VIEW_THREADS)) \
+	         && $(call top_final_script,top_views,6_views_typ,VIEW_CORNER=TC NUM_CORES=$(TOP_VIEW_THREADS)) \
+	         && $(call top_final_script,top_views,6_views_fast,VIEW_CORNER=BC NUM_CORES=$(TOP_VIEW_THREADS))"

@@ -52,6 +52,7 @@ SIGNOFF_STEPS = {
     "fourstate": ("bash tests/fourstate/run.sh", [], 1),
     "latency": ("bash tests/latency/run.sh", [], 1),
     "top-build": ("make top-gds", ["part-build"], 8),
+    "top-views": ("make top-views", ["top-build"], 2),
     "part-signoff": ("signoff run signoff/pdaf_part.toml -j 6", ["part-build"], 6),
     "power-sources": ("python3 flow/power_sources.py --check", ["top-build"], 1),
     "top-signoff": ("signoff run signoff/pdaf_top.toml -j 13 -D part_views=build/flow/pdaf_part/views",

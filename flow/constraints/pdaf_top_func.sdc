@@ -5,10 +5,13 @@ source /opt/signoff/sdc.tcl
 # Clocks
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 
-# Divide core_clk by two at the clock gate's output, where the divider's
-# enable register lets every other edge through
-create_generated_clock -name axil_clk -source [get_ports core_clk] -divide_by 2 \
-  [get_pins u_clk_div/u_gate/u_icg/GCLK]
+# Divided clock, left out of the hand-off views (see the AXI4-Lite ports)
+if {![info exists ::pdaf_views]} {
+  # Divide core_clk by two at the clock gate's output, where the divider's
+  # enable register lets every other edge through
+  create_generated_clock -name axil_clk -source [get_ports core_clk] -divide_by 2 \
+    [get_pins u_clk_div/u_gate/u_icg/GCLK]
+}
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -54,8 +57,10 @@ set_input_delay {*}$core -min 0 [get_ports lens_ready]
 set_output_delay {*}$core -max 450 [get_ports axil_phase]
 set_output_delay {*}$core -min 0 [get_ports axil_phase]
 
-# AXI4-Lite registers on axil_clk
-set axil [at_mean_arrival axil_clk]
+# AXI4-Lite registers on axil_clk. A timing model relates its arcs to its
+# own clock pins alone, and gives none to ports on a clock created inside,
+# so the hand-off views time these ports against core_clk through the gate.
+set axil [at_mean_arrival [expr {[info exists ::pdaf_views] ? "core_clk" : "axil_clk"}]]
 set axil_in [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
                         s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
 set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid
