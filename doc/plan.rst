@@ -337,11 +337,15 @@ so the next frame start loads them.
 mode         core_clk  axil_clk  held
 ============ ========= ========= ==========================================
 ``func``     1.0 ns    2.0 ns    ``scan_en`` = 0
-``shift``    10 ns     10 ns     ``scan_en`` = 1, resets released
+``shift``    10 ns     10 ns     resets released
 ============ ========= ========= ==========================================
 
 In ``shift`` the clock gate's test enable follows ``scan_en``, so ``axil_clk``
-equals ``core_clk``. The partition has four scan chains and the spine four.
+equals ``core_clk``. ``scan_en`` is not held in ``shift``: it is timed like
+``scan_in``, with half the shift period outside at the top and the port
+budget inside a partition, so that its tree to every SE pin and clock gate is
+checked for setup and hold, and every flop's functional input is timed at
+the shift period too. The partition has four scan chains and the spine four.
 The partition chains run to top-level ports. No chain ends on a synchronizer
 stage.
 
