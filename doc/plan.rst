@@ -475,6 +475,18 @@ RTL changes after the freeze:
        history bank at 2.819 mW (the Liberty's charge for every clock edge)
        against the specification's 1 mW, and sign-off refuses the negative
        ``power.macro_mw`` that would have brought it down (Power, above).
+   * - ``17c0f7b``
+     - ``axil_regs.sv``, ``zone_accum.sv``, ``kalman.sv``, ``pdaf_top.sv``:
+       the settings slot moves on only past a complete frame, and the zone
+       sum voids a row by the writer's close mark instead of a two-bit frame
+       number (Frames and settings, above). The partition's RTL is
+       unchanged.
+     - A frame start soon after a complete frame gave that frame a wrong
+       lens target (new settings loaded into the slot that its last row,
+       zone sum and filter still read) or none (a fourth abandoning frame
+       start voided its last row). The bench runs ``settings_short``,
+       ``settings_short_1500`` and ``abandon_burst`` fail on commit
+       ``74e6c07`` and pass on the fix.
 
 Constraints after the freeze
 ----------------------------
