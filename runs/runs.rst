@@ -821,5 +821,45 @@ figure.
      - 0
      - \-
      - latest port register +28.8 ps at the tree, +40.2 ps routed (make-signoff-10: +43.7, +58.8); not signed off
+   * - make-signoff-11
+     - 89c1242 (partition), d398bc2 (top and later steps)
+     - both
+     - make signoff RECORD=1 from a clean checkout, every stage from nothing (runs/make-signoff-11.rst)
+     - partition +15.73, top +7.1 at their final stages
+     - \-
+     - partition -14.86; top +2.5 (FF), +25.7 (SS) at the final stage
+     - 0
+     - \-
+     - partition 52,069 and spine 40,907 cells at synthesis; rail-end straps; scan_en timed in shift
+   * - signoff-part-14
+     - 89c1242, database of make-signoff-11
+     - partition
+     - sign-off with --record, step of make-signoff-11
+     - +15.73
+     - \-
+     - -14.86 (FF), one scan hop
+     - 0
+     - 0 on 65 of 324 windows
+     - SIGNOFF FAIL, 23 passed: hold at one endpoint (now pending); port skew 36.8 ps and VDD drop 0.256% met, their pending rows removed; 43.361 mW
+   * - signoff-top-16
+     - d398bc2, database of make-signoff-11
+     - top
+     - sign-off with --record, by hand after the step runner held it back
+     - +7.08
+     - \-
+     - +20.1 (SS), +2.48 (FF)
+     - 0
+     - 0 on 296 of 1,476 windows
+     - SIGNOFF FAIL, 26 passed: only the two FF slew pending rows, which no longer fail, and levels; data slew 0.3137 ns at FF; 188.9 mW; clock slew 32.6 ps at TT
+   * - flat-timing-11
+     - d398bc2, layouts of signoff-top-16 and signoff-part-14
+     - both
+     - flat timing and IR split, by hand after make-signoff-11's steps
+     - +7.1
+     - \-
+     - -14.9 (FF), the partition's scan hop in each copy
+     - \-
+     - \-
+     - flat setup met in both modes (+127.7 in shift); hold fails on 4 endpoints, the partition's miss in each copy; farthest-bank paths +354.8 setup, +9.7 hold at their worst stage; IR split passes (1.795% VDD, 1.819% VSS in all)
 
 Records of the runs that changed the design are in this folder.

@@ -11,31 +11,24 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Placed top level: four partitions around the spine, the notch at the south](doc/images/pdaf_top_placed.png)
 
-![Routed partition (run make-signoff-10, gated history banks): strip banks on the north edge, history banks at the south, pins on the east edge's south half](doc/images/pdaf_part_routed.png)
+![Routed partition (run make-signoff-11): strip banks on the north edge, history banks at the south, pins on the east edge's south half](doc/images/pdaf_part_routed.png)
 
-![Routed top (run make-signoff-10): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
+![Routed top (run make-signoff-11): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
-**Status (figures from run make-signoff-10, a `make signoff RECORD=1` from a
-clean checkout of commit `5c4fb80`, every stage from nothing): the
-partition is SIGNOFF OPEN, failing only on its two pending rows (run
-signoff-part-13: port skew 58.3 ps at SS against 50 ps, VDD drop 0.530%
-against 0.5%); the top is SIGNOFF FAIL on one item, data slew at FF on 5
-pins (0.3224 ns against 0.32 ns, run signoff-top-15), now in
-`signoff/pending`; flat timing met (run flat-timing-10); the IR split fails
-on the partition's VDD share alone. Each history bank now stands behind a
-clock gate (commit `caec23a`, the third RTL change after the freeze) and
-counts 0.997 and 1.004 mW on the workload (`make bank-power`), against the
-specification's 1 mW. After that run, commit `8739800` changed the
-partition's tree stage against the late port registers (runs/part-cts-1.rst:
-+40.2 ps routed, against +58.8 ps); it has not been through the ECO or
-sign-off, so `make signoff` at the current commit builds a partition that
-no run has signed off. The last SIGNOFF PASS at both levels is run
-make-signoff-8 at commit `8a1ad16`, before the gates. The flow is not
-repeatable bit for bit from the partition's tree stage on
-(runs/repeat-1.rst), though runs make-signoff-9 and make-signoff-10 gave
-the same partition figures.**
+**Status (figures from run make-signoff-11: the partition built from a clean
+checkout of commit `89c1242`, the top and every later step at commit
+`d398bc2`, whose partition inputs are the same files): the top passes every
+check of sign-off but `levels` (run signoff-top-16: SIGNOFF FAIL only
+because the partition's report is FAIL, and because its two pending rows
+for FF data slew no longer fail and are now removed); the partition is
+SIGNOFF FAIL on one scan hop's hold, -14.9 ps at FF (run signoff-part-14,
+now pending), while its two earlier misses are met: port registers within
+36.8 ps of the mean at SS against 50 ps, and VDD drop 0.256% against 0.5%.
+Flat timing meets setup and fails hold on that hop in each copy (run
+flat-timing-11); the IR split passes. No run has given SIGNOFF PASS at both levels
+since run make-signoff-8 at commit `8a1ad16`.**
 The RTL was frozen at commit
-`311c122` and changed three times since, each for a failing test or a
+`311c122` and changed four times since, each for a failing test or a
 report (doc/plan.rst, RTL changes after the freeze):
 
 - commit `99d94cd`, `pdaf_top.sv`: the spine is held in reset until the
@@ -52,6 +45,13 @@ report (doc/plan.rst, RTL changes after the freeze):
   report of run signoff-part-10 counted 2.819 mW a history bank against the
   specification's 1 mW; `make bank-power` (a step of `make signoff`) now
   checks every bank's power on the workload.
+- commit `17c0f7b`, `axil_regs.sv`, `zone_accum.sv`, `kalman.sv`,
+  `pdaf_top.sv`: the settings slot moves on only past a complete frame, and
+  the zone sum voids a row by the writer's close mark instead of a two-bit
+  frame number, since frame starts soon after a complete frame gave it a
+  wrong lens target or none (bench runs `settings_short`,
+  `settings_short_1500` and `abandon_burst`, which fail on commit
+  `74e6c07`).
 
 Two timing exceptions joined the top's functional constraints, each with a
 proof or a bench assertion that is seen to fail on a bad input (doc/plan.rst,
@@ -59,58 +59,62 @@ Constraints after the freeze): a two-cycle setup multicycle from `scan_in`
 into `core_clk` registers, and no setup check from the register file's reset
 registers to the handshake outputs that they hold low.
 
-- Partition: SIGNOFF OPEN at commit `5c4fb80` (run signoff-part-13,
-  database of run make-signoff-10): 24 checks pass, `clocks` and `ir` fail
-  only on their pending rows; setup +4.477 ps at SS, hold +4.929 ps at FF,
-  43.365 mW (46.884 mW before the gates).
-- Top: SIGNOFF FAIL at commit `5c4fb80` (run signoff-top-15, database of
-  run make-signoff-10): 26 checks pass, `electrical` fails on data slew at
-  FF (5 pins, worst `u_read_xbar/_15538_/A2` 0.3224 ns against 0.32 ns),
-  `levels` is open since the partition is; setup +0.715 ps at SS, hold
-  +3.198 ps at FF and +22.9 ps at SS, clock slew 26.77 ps at TT, IR drop
-  1.583%, 188.9 mW. The setup margin is thin.
-- Flat timing across the hierarchy met setup (+0.7 ps at SS) and hold
-  (+3.2 ps at FF) on those databases (run flat-timing-10); the
-  farthest-bank paths +359.0 ps setup and +18.6 ps hold at their worst
-  stage; the IR split passes at the top and in all (VDD 2.070%, VSS
-  2.068%) and fails on the partition's VDD 0.530%.
+- Partition: SIGNOFF FAIL at commit `89c1242` (run signoff-part-14,
+  database of run make-signoff-11): 23 checks pass; `slack` fails on hold
+  at one endpoint in both modes (-14.86 ps at FF, -13.22 ps at TT,
+  -11.89 ps at SS, the scan hop `wr_data_q[77]/QN` to
+  `ln_rsp_data_q[59]/SI`), now pending; `clocks` and `ir` fail only on
+  their pending rows, which no longer fail and are removed. Setup
+  +15.73 ps at SS, 43.361 mW.
+- Top: SIGNOFF FAIL at commit `d398bc2` (run signoff-top-16, database of
+  run make-signoff-11): 26 checks pass; `electrical` fails only on its two
+  pending rows, which no longer fail and are removed (data slew 0.3137 ns
+  at FF, 0.2999 ns at SS), and `levels` on the partition's FAIL. Setup
+  +7.08 ps at SS, hold +2.48 ps at FF and +20.1 ps at SS, shift setup
+  +1,654 ps (`scan_en` to an SE pin, now timed), clock slew 32.6 ps at
+  TT, IR drop 1.583%, 188.9 mW. The hold margin is thin.
+- Flat timing across the hierarchy met setup (+7.1 ps at SS, +127.7 ps in
+  shift) and failed hold at FF on the partition's hop in all four copies
+  (-14.9 ps, run flat-timing-11); the farthest-bank paths +354.8 ps setup
+  and +9.7 ps hold at their worst stage; the IR split passes (VDD 1.795%,
+  VSS 1.819% in all).
 
 See "What is closed and what is open" below. Sign-off is the installed
 `signoff` command, which the project needs and does not contain. Only its
 SIGNOFF PASS counts as signed off.
 
-All figures in the table below come from run make-signoff-10 at commit
-`5c4fb80` (runs signoff-part-13 and signoff-top-15, flat timing run
-flat-timing-10, and its steps' logs), unless a row names another run; the
-latency figures come from `make latency`, unchanged since commit `311c122`.
+All figures in the table below come from run make-signoff-11 (runs
+signoff-part-14 and signoff-top-16, flat timing run flat-timing-11, and its
+steps' logs), unless a row names another run; the latency figures come from
+`make latency`, unchanged since commit `311c122`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +4.48 ps in func, +3,154.5 ps in shift; top alone: +0.7 ps in func, +4,497.6 ps in shift; flat across the hierarchy: +0.7 ps, the farthest-bank paths +359.0 ps at their worst stage | `signoff-part-13`, `signoff-top-15`, `flat-timing-10` |
-| Hold, FF corner, with extracted parasitics | no negative slack | partition: +4.93 ps in both modes; top alone: +3.2 ps at FF, +22.9 ps at SS; flat at FF: +3.2 ps, the farthest-bank paths +18.6 ps | `signoff-part-13`, `signoff-top-15`, `flat-timing-10` |
-| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 58.3 ps at SS (miss, pending; sign-off's limit 50 ps), 45.1 ps at TT, 38.0 ps at FF; top: within 25.5 ps at SS, 26.4 ps at TT, 26.1 ps at FF | `signoff-part-13`, `signoff-top-15` |
-| Clock slew | 60 ps | partition: 47.4 ps at TT; top 26.8 ps at TT | `signoff-part-13`, `signoff-top-15` |
-| Data slew | 0.32 ns | partition: 0.2791 ns at SS, 0.2775 ns at FF; top 0.3101 ns at SS, at FF 5 pins over, worst 0.3224 ns (miss, pending) | `signoff-part-13`, `signoff-top-15` |
-| Routing violations, DRC, LVS | none | partition: 0, 0 on 65 of 324 windows, clean; top: 0, 0 on 296 of 1,476 windows, clean (metal traced to the pins; ASAP7 has no LVS deck) | `signoff-part-13`, `signoff-top-15` |
+| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +15.73 ps in func, +851.7 ps in shift; top alone: +7.08 ps in func, +1,654.3 ps in shift; flat across the hierarchy: +7.1 ps, +127.7 ps in shift, the farthest-bank paths +354.8 ps at their worst stage | `signoff-part-14`, `signoff-top-16`, `flat-timing-11` |
+| Hold, FF corner, with extracted parasitics | no negative slack | partition: -14.86 ps in both modes, one scan hop (miss, pending); top alone: +2.48 ps at FF, +20.1 ps at SS; flat at FF: -14.9 ps on the partition's hop in each copy (miss), the farthest-bank paths +9.7 ps | `signoff-part-14`, `signoff-top-16`, `flat-timing-11` |
+| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 36.8 ps at SS, 28.3 ps at TT, 23.6 ps at FF (sign-off's limit 50 ps); top: within 18.8 ps at SS, 15.3 ps at TT, 13.7 ps at FF | `signoff-part-14`, `signoff-top-16` |
+| Clock slew | 60 ps | partition: 47.3 ps at TT; top 32.6 ps at TT | `signoff-part-14`, `signoff-top-16` |
+| Data slew | 0.32 ns | partition: 0.2732 ns at SS, 0.2604 ns at FF; top 0.2999 ns at SS, 0.3137 ns at FF | `signoff-part-14`, `signoff-top-16` |
+| Routing violations, DRC, LVS | none | partition: 0, 0 on 65 of 324 windows, clean; top: 0, 0 on 296 of 1,476 windows, clean (metal traced to the pins; ASAP7 has no LVS deck) | `signoff-part-14`, `signoff-top-16` |
 | Read latency, lane to bank | 15 cycles or fewer, one count for all 64 | 12 cycles in all 64 entries, writer idle and running | `make latency` |
 | Row completion after its last line pair | 2,048 cycles | 1,517 cycles | `make latency` |
 | Frame loop, last beat to lens target | 4,096 cycles | 1,775 cycles (`bench_frame_cycles`) | bench `workload` |
 | Stream stalls at full rate | 0 | 0 (`bench_stream_stall_cycles`) | bench `workload` |
-| Partition outline and utilization | 54% | 172.632 um square (fixed), 53.3% routed | `make utilization` in `make-signoff-10` |
-| Die and notch | plan | 405.258 x 351.384 um, notch 30.000 x 60.210 um | `make utilization` in `make-signoff-10` |
-| North-south channel | 10 um at most | 6.120 um | `make utilization` in `make-signoff-10` |
-| SLVT share of cells | 35% at each level | partition 10.8%, spine 13.6%, both routed | `make slvt-share` in `make-signoff-10` |
-| Cells, partition | 48,000 ceiling | 52,069 at synthesis (miss) | `signoff-part-13` |
-| Cells, spine | 32,000 ceiling | 41,011 at synthesis (miss) | `signoff-top-15` |
+| Partition outline and utilization | 54% | 172.632 um square (fixed), 53.3% routed | `make utilization` in `make-signoff-11` |
+| Die and notch | plan | 405.258 x 351.384 um, notch 30.000 x 60.210 um | `make utilization` in `make-signoff-11` |
+| North-south channel | 10 um at most | 6.120 um | `make utilization` in `make-signoff-11` |
+| SLVT share of cells | 35% at each level | partition 10.8%, spine 12.4%, both routed | `make slvt-share` in `make-signoff-11` |
+| Cells, partition | 48,000 ceiling | 52,069 at synthesis (miss) | `signoff-part-14` |
+| Cells, spine | 32,000 ceiling | 40,907 at synthesis (miss) | `signoff-top-16` |
 | Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow (earlier placement) | `top-route-2` |
-| Static IR drop | 0.5% partition, 2.5% top, 3% in all | partition VSS 0.485%, VDD 0.530% (miss, pending); top VSS 1.583%, VDD 1.539%; in all 2.068% and 2.070% | `signoff-part-13`, `signoff-top-15`, `make ir-split` in `flat-timing-10` |
-| Power on the workload | \- | partition 43.4 mW; top 188.9 mW | `signoff-part-13`, `signoff-top-15` |
-| SRAM power on the workload | 4 mW a strip bank, 1 mW a history bank | strip banks 4.006 mW each; history banks 0.997 and 1.004 mW | `make bank-power` in `make-signoff-10` |
-| Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20 with the history bench (95% control by the top bench alone); top 28 of 30 and 19 of 20 (survivors 6, 33, 104) | `mutants-4`, `signoff-part-13`, `signoff-top-15` |
-| Coverage | 90% lines and branches | top 97.0% lines, 96.1% branches; partition 99.1% and 99.0% | `signoff-top-15`, `signoff-part-13`, in CI |
-| Scan chains flushed | every chain, both levels | partition 4 of 4, top 20 of 20, on the final databases of run make-signoff-10 | `make scan-flush` in `make-signoff-10` |
+| Static IR drop | 0.5% partition, 2.5% top, 3% in all | partition VSS 0.236%, VDD 0.256%; top VSS 1.583%, VDD 1.539%; in all 1.819% and 1.795% | `signoff-part-14`, `signoff-top-16`, `make ir-split` in `make-signoff-11` |
+| Power on the workload | \- | partition 43.4 mW; top 188.9 mW | `signoff-part-14`, `signoff-top-16` |
+| SRAM power on the workload | 4 mW a strip bank, 1 mW a history bank | strip banks 4.006 mW each; history banks 0.997 and 1.004 mW | `make bank-power` in `make-signoff-11` |
+| Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (survivors 5, 34 and 104) | `signoff-part-14`, `signoff-top-16` |
+| Coverage | 90% lines and branches | top 97.7% lines, 96.8% branches; partition 99.1% and 99.0% | `signoff-top-16`, `signoff-part-14`, in CI |
+| Scan chains flushed | every chain, both levels | partition 4 of 4, top 20 of 20, on the final databases of run make-signoff-11 | `make scan-flush` in `make-signoff-11` |
 
 ## Building and testing
 
@@ -152,6 +156,7 @@ figures to runs/signoff.csv.
 | `make part-views` | partition clock tree, global and detailed routing, ECO, final database and GDS, and its views for the top, one session per corner |
 | `make top-place` | top: synthesis, floorplan with the four copies and the notch, placement |
 | `make top-gds` | top clock tree, routing, ECO, final database and the GDS with the four copies |
+| `make top-views` | the top's hand-off LEF abstract and timing models at SS, TT and FF (build/flow/pdaf_top/views/) |
 | `make scan-flush` | scan shift simulation through every chain at both levels |
 | `make flat-timing`, `make utilization`, `make slvt-share`, `make ir-split` | the project's own measurements (doc/measurements.rst) |
 | `make latency` | lane-to-bank latency table and row times (build/latency/latency_table.txt) |
@@ -162,6 +167,17 @@ figures to runs/signoff.csv.
 
 Build products go to `build/`. Stages rerun when the content of their inputs
 changes.
+
+The hand-off views of the block are in `build/flow/pdaf_top/` after `make
+signoff`: `6_final.gds` (with the four partition copies merged),
+`views/pdaf_top.lef`, `views/pdaf_top_{slow,typ,fast}.lib`, the netlist
+`6_final.v`, the extracted wires `6_final.spef` and the constraints in
+`flow/constraints/`. Each timing model is written in a session of its own
+corner. The models time the AXI4-Lite ports against `core_clk`, since a
+timing model has no arcs for a clock created inside the block: at the chip,
+constrain them on the `core_clk` edges that `axil_phase` marks. The LEF's
+outline is the full rectangle, since ASAP7's technology LEF has no overlap
+layer, and the notch is left free of obstructions on every layer.
 
 ## Layout of the repository
 
@@ -179,11 +195,14 @@ changes.
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the reference model, the full RTL at
-both levels (frozen at `311c122`, two changes since at `99d94cd` and
-`89e64ba`, each with its failing test in doc/plan.rst, RTL changes after the
-freeze), the top-level bench (eight runs, all passing on the RTL at both
-levels and from four power-up states each), the partition's history
+Closed: the specification and interface (issue 22: `s_axis_tready` after
+short lines, `CTRL`'s reset value and the outcomes that were left open), the
+reference model, the full RTL at both levels (frozen at `311c122`, four
+changes since, each with its failing test in doc/plan.rst, RTL changes after
+the freeze; the last, commit `17c0f7b`, mends the settings slots and the
+abandonment marks of issue 23), the top-level bench (eleven runs, all
+passing on the RTL at both levels, the eight older ones also from four
+power-up states each), the partition's history
 handshake bench, the top's register probe, the core reset pulse test and
 the power-up state test, the latency table, mutants and coverage in CI, the
 constraints with the partition's port budgets and the two exceptions with
@@ -204,10 +223,23 @@ make-signoff-8, in a clone whose earlier stages were up to date); the gated
 netlist since then has not passed at either level). Issue 3's figures:
 both levels routed and streamed, a full sign-off of each and flat timing
 recorded, every miss in `signoff/pending`, coverage in CI, the freeze and
-the outline figures in this file.
+the outline figures in this file. From issue 23: `scan_en` timed in shift at
+both levels, its tree repaired for hold like the rest (partition shift setup
++851.7 ps, top +1,654.3 ps, run make-signoff-11); the top's hand-off LEF
+and timing models built by `make top-views`, a step of `make signoff`; the
+settings-slot fix and its three bench runs. The partition's port skew
+(36.8 ps against 50 ps) and VDD drop (0.256% against 0.5%), and the top's
+data slew at FF (0.3137 ns against 0.32 ns), all met in run
+make-signoff-11.
 
 Open:
 
+- Partition hold at one scan hop: -14.86 ps at FF, -13.22 ps at TT and
+  -11.89 ps at SS in both modes (run signoff-part-14, pending), from
+  `wr_data_q[77]` to the port register `ln_rsp_data_q[59]`, clocked 41 ps
+  later; flat timing fails on it in every copy. The ECO buffered the hop's
+  net for slew and judged its hold on the net's old extracted wire
+  (+21.3 ps), and its full route left a 2 fF wire (runs/make-signoff-11.rst).
 - The top's tree stage still builds leaves that reach far: behind
   `u_line_writer`'s clock gates, seven leaves reached 55 to 95 um, and
   sign-off read 100.84 ps of clock slew at TT on 9 pins (run
@@ -216,16 +248,6 @@ Open:
   leaves (flow/scripts/clock_leaves.tcl; 30.98 ps in run signoff-top-14),
   and the final stage reports clock slew at TT; the tree stage itself was
   not changed, since that needs the top's whole route again.
-- Top data slew at FF: 5 pins of `u_read_xbar` (`_15538_/A2`, `_15532_/A2`
-  and three more) at up to 0.3224 ns against 0.32 ns in run signoff-top-15
-  (pending), 0.3101 ns at SS. The final stage (flow/scripts/top_final_swaps.tcl)
-  swaps drivers for slew at SS alone, against a target of 304 ps; it does
-  not read FF. Judging slew at FF there too is the next change; it reruns
-  the top's final stage and sign-off.
-- The current commit's `make signoff` has not been run: the partition's
-  tree change of commit `8739800` (run part-cts-1) was routed at six
-  threads but its ECO was stopped by a memory guard, since two routes of
-  about 24 GB each do not fit the machine's 47 GB side by side.
 - The top's ECO route (all nets again) left setup at SS -13.0 ps on
   `scan_out[7]` in run make-signoff-8 (-12.5 ps in make-signoff-7), mended
   in the final stage by two threshold swaps to +1.3 ps; the resizer's own
@@ -245,12 +267,10 @@ Open:
   the changed cells' nets among the kept wires was tried (run eco-test):
   the router took up every net that has a guide, reached 270 violations at
   30% of its first pass in 8 minutes and 17.5 GB, and was stopped.
-- Thin margins: the top's setup slack is +0.7 ps at SS (run
-  signoff-top-15, `u_kalman/parity_q` to `u_kalman/divisor_q[30]`), the
-  same in flat timing; hold is +3.2 ps at FF at the top and in flat timing
-  (`u_read_xbar/data_in_q[5][117]`); the partition's setup is +4.5 ps and
-  hold +4.9 ps. The top's port registers lie within 26.4 ps of the mean
-  arrival against sign-off's 50 ps.
+- Thin margins: the top's hold is +2.5 ps at FF (run signoff-top-16, the
+  scan hop `u_kalman/regs_q[93]` to `regs_q[65]`) and its setup +7.1 ps at
+  SS, the same in flat timing. The top's port registers lie within 18.8 ps
+  of the mean arrival against sign-off's 50 ps.
 - The checks behind the handshake exception (tests/powerup) read RTL
   signals and run on the RTL alone, not on the netlists.
 - `make signoff` runs the sign-off steps without `--record`; `make signoff
@@ -260,36 +280,32 @@ Open:
   figures still fails its `record` check until such a run is committed.
 - Cell counts above the specification's ceilings at both levels, listed in
   `signoff/pending`.
-- Partition port skew at SS: 58.3 ps against sign-off's 50 ps in runs
-  signoff-part-11 and signoff-part-13 (pending). The tree builder put the
-  clock gates of the lane request registers (`ln_req_addr`, `ln_req_bank`,
-  `rp_addr_q`) behind a delay buffer, `delaybuf_0_core_clk`, and those
-  registers were clocked 44 ps after the mean at the tree. Commit
-  `8739800` takes such gates ahead of the delay buffers: +28.8 ps at the
-  tree and +40.2 ps on the routed wires before the ECO in run part-cts-1
-  (flow/scripts/port_register_report.tcl, which reads sign-off's 58.3 ps
-  on run make-signoff-10's final database); not yet through the ECO or
-  sign-off.
-- Partition VDD drop: 0.530% against its 0.5% share in runs
-  signoff-part-11 and signoff-part-13 (pending), 3.71 mV at
-  `clkbuf_6_35__f_core_clk_regs` (51.3, 89.37). The rows there start at
-  x 50.76 um, east of strip bank 1 and its halo, and the nearest M5 straps
-  (VDD 50.172 um, VSS 49.980 um) pass west of them, so the rails up to the
-  next straps at about 55.5 um are fed from their east end alone, and
-  three BUFx12 and two BUFx8 of the tree stand on them
-  (runs/make-signoff-10.rst). No fix has been tried: moving the straps or
-  the rows' start is a floorplan change that rebuilds both levels.
 - After an abandoned frame the lanes can trail the writer by up to one row,
   a known limitation given in doc/plan.rst, Frames and settings.
-- Three mutants of the top's draw survive the top bench (runs signoff-top-4,
-  signoff-top-6, signoff-top-8, signoff-top-9 and signoff-top-14), and no test at the ports is known that catches them:
-  survivors 6 and 33 change no port, and survivor 104 (lane 1's void flag in
-  `u_part_ne` toggling between loads, read always on an odd edge) gave the
-  same ports in every cycle as the RTL in all eight runs and a random stress
-  (doc/verification.rst, Register probe). The register probe (tests/probe,
-  in CI with bad cases for 33 and 104, outside sign-off's mutant check since
-  sign-off's bench may not reach inside the design) catches scratch copies
-  of all three.
+- Three mutants of the top's draw survive the top bench in run
+  signoff-top-16: 5 (`min_search`'s result load inverted for `res_void_q`,
+  survivor 6 in runs signoff-top-4 to signoff-top-15), 104 (lane 1's void
+  flag in `u_part_ne` toggling between loads, read always on an odd edge)
+  and 34, new among the survivors: `strip_banks.sv` line 52, the read-hit
+  bank compare stuck at 1 in `u_part_se`. No test at the ports is known
+  that catches 5 or 104 (doc/verification.rst, Register probe), and 34 has
+  not yet been studied. The line writer's `row_frame_q`, survivor 33 before,
+  reaches no logic since commit `17c0f7b`, so that mutant is now
+  equivalent. The register probe (tests/probe, in CI with bad cases for the
+  old 33 and for 104, outside sign-off's mutant check since sign-off's
+  bench may not reach inside the design) catches scratch copies of 5, 33
+  and 104.
+- After commit `17c0f7b` the register file follows the stream's line
+  position by the line writer's own rules (18 flip-flops in `axil_regs`),
+  so a change to one must be made in the other; the writer's `row_frame`,
+  `frame_abandon` and `abandon_frame` outputs are left unconnected in
+  `pdaf_top` (three Verilator PINCONNECTEMPTY warnings), and synthesis
+  removes their registers.
+- The partition's timing views are written from its functional
+  constraints, so they carry no arcs for `scan_en`: the top's sign-off does
+  not time `scan_en` into the four copies. The partition's own sign-off
+  times it against its port budget, and flat timing times it across the
+  hierarchy in shift.
 - The top-level bench's `resets` run plays the same scene in every frame,
   so it did not see the lost first beat that the core reset pulse test
   found; it was left as it is, and the reset pulse test covers that case.
