@@ -37,7 +37,7 @@ GRT_ALLOW_CONGESTION ?= 0
 # time box asks for less
 ROUTE_END_ITER ?= 64
 
-.PHONY: part-cts part-grt part-route part-eco part-final part-views
+.PHONY: part-cts part-grt part-route part-eco part-eco2 part-final part-views
 
 part-cts: part-place
 	$(ROUTE_STAGE) $(ROUTE_BUILD)/cts.stamp \
@@ -69,15 +69,30 @@ part-eco: part-route
 	         && $(call route_script,part_eco,5_3_eco,HOLD_MARGIN=$(PART_HOLD_MARGIN) ROUTE_END_ITER=$(ROUTE_END_ITER) \
 	              CLOCK_SLEW_SS_PS=$(PART_CLOCK_SLEW_SS_PS) TRIM_SETUP_PS=$(PART_TRIM_SETUP_PS))"
 
+# Repair again what the ECO's own full route shows. The first pass judges
+# a net that it buffers on the wire extracted before the buffer, and its
+# route can then leave a path shorter than that pass saw: in run
+# make-signoff-11 a scan hop read +21.3 ps of hold in the ECO and -14.9 ps
+# at sign-off. This pass keeps the database when nothing fails.
+part-eco2: part-eco
+	$(ROUTE_STAGE) $(ROUTE_BUILD)/eco2.stamp \
+	  --in $(ROUTE_BUILD)/5_3_eco.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) \
+	       flow/scripts/extract.tcl flow/scripts/eco_common.tcl flow/scripts/part_eco.tcl \
+	  --out $(ROUTE_BUILD)/5_4_eco.odb \
+	  -- sh -c "$(call route_script,extract,5_3_eco_extract,EXTRACT_STAGE=5_3_eco) \
+	         && $(call route_script,part_eco,5_4_eco,ECO_SOURCE=5_3_eco ECO_TARGET=5_4_eco \
+	              HOLD_MARGIN=$(PART_HOLD_MARGIN) ROUTE_END_ITER=$(ROUTE_END_ITER) \
+	              CLOCK_SLEW_SS_PS=$(PART_CLOCK_SLEW_SS_PS) TRIM_SETUP_PS=$(PART_TRIM_SETUP_PS))"
+
 # Stream from the folder of the DEF, since the layer file names the LEFs
 # relative to it. The banks have no layout and stay empty in the GDS.
 PART_FINAL := $(ROUTE_BUILD)/6_final.odb $(ROUTE_BUILD)/6_final.def $(ROUTE_BUILD)/6_final.gds \
               $(ROUTE_BUILD)/6_final.v $(ROUTE_BUILD)/6_final.spef \
               $(ROUTE_BUILD)/final_timing.txt $(ROUTE_BUILD)/routed.png
 
-part-final: part-eco
+part-final: part-eco2
 	$(ROUTE_STAGE) $(ROUTE_BUILD)/final.stamp \
-	  --in $(ROUTE_BUILD)/5_3_eco.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) \
+	  --in $(ROUTE_BUILD)/5_4_eco.odb $(ROUTE_CONFIG) $(ROUTE_SDC) $(ROUTE_COMMON) \
 	       flow/scripts/part_final.tcl flow/scripts/part_routed_image.tcl \
 	  --out $(PART_FINAL) \
 	  -- sh -c "$(call route_script,part_final,6_final) \

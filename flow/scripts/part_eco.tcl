@@ -11,7 +11,12 @@ foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner fast $lib
 }
-read_db [build_path 5_route.odb]
+# The first pass reads the routed database; a second reads the first's,
+# whose full route can move a path that the first pass judged on wires it
+# then replaced
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "5_3_eco"}]
+read_db [build_path $source.odb]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_wire_parasitics
@@ -19,8 +24,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Read the routed wires, extracted in a session of their own, at both
 # corners
-read_spef -corner slow [build_path 5_route.spef]
-read_spef -corner fast [build_path 5_route.spef]
+read_spef -corner slow [build_path $source.spef]
+read_spef -corner fast [build_path $source.spef]
 
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
@@ -185,7 +190,9 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses 
       break
     }
   }
-  lower_bank_clock_buffers 10
+  if {$source eq "5_route"} {
+    lower_bank_clock_buffers 10
+  }
 
   # The full route that follows lengthens some nets again (run part-eco-2)
   repair_design -slew_margin 15 -cap_margin 10
@@ -212,7 +219,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses 
     }
   }
   puts "New cells: $added; new, moved or resized: [llength $changed]; wires of [destroy_wires_of $changed] nets removed"
-  global_route -end_incremental -congestion_report_file [build_path congestion_eco.rpt]
+  global_route -end_incremental -congestion_report_file [build_path congestion_$target.rpt]
 
   # Route every net again on the kept guides. With the untouched wires kept,
   # the router's first pass left 999 violations and its second 443, among
@@ -228,7 +235,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses 
   }
   puts "Wires of all $wires routed nets removed"
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc [build_path 5_eco_drc.rpt] -drc_report_iter_step 1 \
+  detailed_route -output_drc [build_path ${target}_drc.rpt] -drc_report_iter_step 1 \
     -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
   filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
   global_connect
@@ -239,6 +246,6 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_misses == 0 && $cap_misses 
   check_antennas -report_file [build_path eco_antennas.log]
 }
 
-write_stage 5_3_eco.odb
+write_stage $target.odb
 report_design_area
 report_stage_time "timing ECO" $start

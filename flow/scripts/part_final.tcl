@@ -10,7 +10,7 @@ foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
 foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner fast $lib
 }
-read_db [build_path 5_3_eco.odb]
+read_db [build_path 5_4_eco.odb]
 
 # Write the views before extraction, which drops the router's patches
 write_stage 6_final.odb
