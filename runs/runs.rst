@@ -861,5 +861,15 @@ figure.
      - \-
      - \-
      - flat setup met in both modes (+127.7 in shift); hold fails on 4 endpoints, the partition's miss in each copy; farthest-bank paths +354.8 setup, +9.7 hold at their worst stage; IR split passes (1.795% VDD, 1.819% VSS in all)
+   * - part-eco-3
+     - 361bfd8 (second ECO pass), on make-signoff-11's first-pass database
+     - partition
+     - second ECO pass, final stage, views and sign-off in a scratch folder (runs/part-eco-3.rst)
+     - +17.48
+     - \-
+     - +6.19 (FF)
+     - 0
+     - 0 on 65 of 324 windows
+     - every check passes but the six hold pending rows, which no longer fail, and two figures recorded before make-signoff-11
 
 Records of the runs that changed the design are in this folder.

@@ -25,8 +25,14 @@ SIGNOFF FAIL on one scan hop's hold, -14.9 ps at FF (run signoff-part-14,
 now pending), while its two earlier misses are met: port registers within
 36.8 ps of the mean at SS against 50 ps, and VDD drop 0.256% against 0.5%.
 Flat timing meets setup and fails hold on that hop in each copy (run
-flat-timing-11); the IR split passes. No run has given SIGNOFF PASS at both levels
-since run make-signoff-8 at commit `8a1ad16`.**
+flat-timing-11); the IR split passes. Commit `361bfd8` adds a second ECO
+pass to the partition's flow, and on run make-signoff-11's database the
+partition then passes every sign-off check (trial part-eco-3: hold +6.19 ps
+at FF, setup +17.48 ps), but the top has not yet been built and signed off
+against that partition, so `make signoff` at the current commit builds a
+pair that no run has signed off together (run make-signoff-12, from commit
+`361bfd8`, was running when this was written). No run has given SIGNOFF
+PASS at both levels since run make-signoff-8 at commit `8a1ad16`.**
 The RTL was frozen at commit
 `311c122` and changed four times since, each for a failing test or a
 report (doc/plan.rst, RTL changes after the freeze):
@@ -240,6 +246,11 @@ Open:
   later; flat timing fails on it in every copy. The ECO buffered the hop's
   net for slew and judged its hold on the net's old extracted wire
   (+21.3 ps), and its full route left a 2 fF wire (runs/make-signoff-11.rst).
+  Commit `361bfd8` runs the ECO a second time on the first pass's extracted
+  wires (stage `part-eco2`); on that database the partition passes hold
+  (+6.19 ps at FF) and every other check (trial part-eco-3), so the six
+  hold rows left `signoff/pending`. Top and flat timing with that
+  partition: not yet run.
 - The top's tree stage still builds leaves that reach far: behind
   `u_line_writer`'s clock gates, seven leaves reached 55 to 95 um, and
   sign-off read 100.84 ps of clock slew at TT on 9 pins (run
