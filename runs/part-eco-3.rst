@@ -60,4 +60,6 @@ together left under 4 GB; the second ran from 17:11 to 18:16.
 The partition's timing views differ in their figures from run
 make-signoff-11's (the LEF is the same), so the top built against the
 one-pass partition is not the top that ``make signoff`` builds at commit
-``361bfd8``; run make-signoff-12 rebuilds it.
+``361bfd8``. Run make-signoff-12 built the same partition byte for byte from
+the flow and signed it off (SIGNOFF PASS, run signoff-part-15); its top was
+not rebuilt.

@@ -871,5 +871,25 @@ figure.
      - 0
      - 0 on 65 of 324 windows
      - every check passes but the six hold pending rows, which no longer fail, and two figures recorded before make-signoff-11
+   * - make-signoff-12
+     - 361bfd8
+     - partition
+     - make signoff RECORD=1 in make-signoff-11's clone: partition ECO, second ECO pass, final stage and views, its sign-off; the top stopped at its start (runs/make-signoff-12.rst)
+     - +17.48 at the final stage
+     - \-
+     - +6.01 at the final stage
+     - 0
+     - \-
+     - the partition's databases and views byte for byte those of part-eco-3; the top, whose tree stage reruns on the new views, not rebuilt
+   * - signoff-part-15
+     - 361bfd8, database of make-signoff-12
+     - partition
+     - sign-off with --record, step of make-signoff-12
+     - +17.48
+     - \-
+     - +6.19 (FF), +22.8 (SS)
+     - 0
+     - 0 on 65 of 324 windows
+     - SIGNOFF PASS, 26 passed; port skew 35.4 ps; VDD drop 0.257%; 43.361 mW
 
 Records of the runs that changed the design are in this folder.

@@ -21,18 +21,18 @@ checkout of commit `89c1242`, the top and every later step at commit
 check of sign-off but `levels` (run signoff-top-16: SIGNOFF FAIL only
 because the partition's report is FAIL, and because its two pending rows
 for FF data slew no longer fail and are now removed); the partition is
-SIGNOFF FAIL on one scan hop's hold, -14.9 ps at FF (run signoff-part-14,
-now pending), while its two earlier misses are met: port registers within
+SIGNOFF FAIL on one scan hop's hold, -14.9 ps at FF (run signoff-part-14;
+the second ECO pass below mends it), while its two earlier misses are met: port registers within
 36.8 ps of the mean at SS against 50 ps, and VDD drop 0.256% against 0.5%.
 Flat timing meets setup and fails hold on that hop in each copy (run
 flat-timing-11); the IR split passes. Commit `361bfd8` adds a second ECO
-pass to the partition's flow, and on run make-signoff-11's database the
-partition then passes every sign-off check (trial part-eco-3: hold +6.19 ps
-at FF, setup +17.48 ps), but the top has not yet been built and signed off
-against that partition, so `make signoff` at the current commit builds a
-pair that no run has signed off together (run make-signoff-12, from commit
-`361bfd8`, was running when this was written). No run has given SIGNOFF
-PASS at both levels since run make-signoff-8 at commit `8a1ad16`.**
+pass to the partition's flow, and run make-signoff-12 at that commit built
+the partition again and signed it off: SIGNOFF PASS (run signoff-part-15,
+hold +6.19 ps at FF, setup +17.48 ps). Its timing views changed, so the top
+reruns from its tree stage, and that run was stopped before it (about three
+hours with its sign-off): the top has not been built and signed off against
+the two-pass partition, and no run has given SIGNOFF PASS at both levels
+together since run make-signoff-8 at commit `8a1ad16`.**
 The RTL was frozen at commit
 `311c122` and changed four times since, each for a failing test or a
 report (doc/plan.rst, RTL changes after the freeze):
@@ -65,6 +65,10 @@ Constraints after the freeze): a two-cycle setup multicycle from `scan_in`
 into `core_clk` registers, and no setup check from the register file's reset
 registers to the handshake outputs that they hold low.
 
+- Partition at commit `361bfd8`: SIGNOFF PASS (run signoff-part-15,
+  database of run make-signoff-12, with the second ECO pass): 26 checks
+  pass; setup +17.48 ps at SS, hold +6.19 ps at FF, port registers within
+  35.4 ps of the mean, VDD drop 0.257%.
 - Partition: SIGNOFF FAIL at commit `89c1242` (run signoff-part-14,
   database of run make-signoff-11): 23 checks pass; `slack` fails on hold
   at one endpoint in both modes (-14.86 ps at FF, -13.22 ps at TT,
@@ -98,8 +102,8 @@ steps' logs), unless a row names another run; the latency figures come from
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +15.73 ps in func, +851.7 ps in shift; top alone: +7.08 ps in func, +1,654.3 ps in shift; flat across the hierarchy: +7.1 ps, +127.7 ps in shift, the farthest-bank paths +354.8 ps at their worst stage | `signoff-part-14`, `signoff-top-16`, `flat-timing-11` |
-| Hold, FF corner, with extracted parasitics | no negative slack | partition: -14.86 ps in both modes, one scan hop (miss, pending); top alone: +2.48 ps at FF, +20.1 ps at SS; flat at FF: -14.9 ps on the partition's hop in each copy (miss), the farthest-bank paths +9.7 ps | `signoff-part-14`, `signoff-top-16`, `flat-timing-11` |
+| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +17.48 ps in func, +830.5 ps in shift (signoff-part-15; +15.73 ps in signoff-part-14); top alone: +7.08 ps in func, +1,654.3 ps in shift; flat across the hierarchy: +7.1 ps, +127.7 ps in shift, the farthest-bank paths +354.8 ps at their worst stage | `signoff-part-15`, `signoff-top-16`, `flat-timing-11` |
+| Hold, FF corner, with extracted parasitics | no negative slack | partition: +6.19 ps in both modes with the second ECO pass (signoff-part-15; -14.86 ps on one scan hop in signoff-part-14); top alone: +2.48 ps at FF, +20.1 ps at SS; flat at FF: -14.9 ps on the one-pass partition's hop in each copy (miss), the farthest-bank paths +9.7 ps | `signoff-part-15`, `signoff-part-14`, `signoff-top-16`, `flat-timing-11` |
 | Port registers at the mean clock arrival | 5% or 30 ps | partition: within 36.8 ps at SS, 28.3 ps at TT, 23.6 ps at FF (sign-off's limit 50 ps); top: within 18.8 ps at SS, 15.3 ps at TT, 13.7 ps at FF | `signoff-part-14`, `signoff-top-16` |
 | Clock slew | 60 ps | partition: 47.3 ps at TT; top 32.6 ps at TT | `signoff-part-14`, `signoff-top-16` |
 | Data slew | 0.32 ns | partition: 0.2732 ns at SS, 0.2604 ns at FF; top 0.2999 ns at SS, 0.3137 ns at FF | `signoff-part-14`, `signoff-top-16` |
@@ -247,10 +251,11 @@ Open:
   net for slew and judged its hold on the net's old extracted wire
   (+21.3 ps), and its full route left a 2 fF wire (runs/make-signoff-11.rst).
   Commit `361bfd8` runs the ECO a second time on the first pass's extracted
-  wires (stage `part-eco2`); on that database the partition passes hold
-  (+6.19 ps at FF) and every other check (trial part-eco-3), so the six
-  hold rows left `signoff/pending`. Top and flat timing with that
-  partition: not yet run.
+  wires (stage `part-eco2`), and the partition then gives SIGNOFF PASS
+  (trial part-eco-3, and run signoff-part-15 on the database that
+  `make signoff` built, byte for byte the trial's), so the six hold rows
+  left `signoff/pending`. The top and flat timing against that partition
+  have not been run: the top reruns from its tree stage on the new views.
 - The top's tree stage still builds leaves that reach far: behind
   `u_line_writer`'s clock gates, seven leaves reached 55 to 95 um, and
   sign-off read 100.84 ps of clock slew at TT on 9 pins (run
