@@ -337,8 +337,10 @@ Open:
 CI note: a dry run of CI (`.ci/run` in a clean clone of branch commit
 `cf3dae1`, empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set)
 passed all 25 steps in 29 minutes on 2026-12-25; main's later commits differ
-from it only in README.md, doc/images, runs/ and signoff/pending, which no CI
-step reads, so the current commit was not run again. Before it, a dry run of
+from it only in README.md, doc/images, runs/ and signoff/pending, and at
+commit `c9d6d41` the steps that read signoff/ (lock, part-bench, top-bench,
+part-early and top-early) were run again in that clone and passed; the
+whole of CI was not run again. Before it, a dry run of
 commit `5c04df9` passed all 25 steps in 27 minutes, and a dry run of CI (`.ci/run` in a clean clone of commit `2076c15`,
 empty HOME, only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all 25
 steps in 28 minutes on 2026-12-25; the commit after it changes this note
