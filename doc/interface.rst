@@ -389,7 +389,7 @@ Where requests meet
      - The register file returns to its reset values and an apply of the
        defaults is pending. ``FRAME_COUNT``, ``LENS_LAST`` and ``ZONE_LAST``
        keep their values. A frame that starts while the register file is in
-       reset (until four ``core_clk`` edges after ``axil_rst_n`` rises)
+       reset (through the third ``core_clk`` edge after ``axil_rst_n`` rises)
        takes either the settings that it would have taken without the reset
        or the defaults, and the defaults' apply stays pending for the next
        frame start. A history answer to a request made before the
