@@ -173,6 +173,9 @@ falling edge, by hierarchical reference:
   slot and void flag are those that the lane's inputs gave with the window's
   last step, and it holds between loads (the sums are checked for holding
   only, not for value);
+- the strip banks in each copy: a bank's read enable (``bank_re_q``) rises
+  exactly for the cycle after a valid read port asks for that bank, and a
+  write is held back exactly when a valid port reads the write's bank;
 - the line writer's registers with a reset value hold it from reset until the
   first step.
 
@@ -197,6 +200,25 @@ builds that scratch copy and must see the bench fail on lane 1's snapshot
 changing between loads; CI runs it too. A copy with the register's input
 inverted instead, so that the flag is wrong at every read, fails the
 top-level bench's ``resets``, ``history`` and ``abandon`` runs.
+
+Survivor 34 of run signoff-top-16 sticks a bank compare of ``strip_banks`` at
+1 in the logic of ``u_part_se``'s ``read_hit``. In sign-off's mutated netlist
+it is the compare of read port 0 against local bank 1, in that copy only.
+Every valid read on port 0 of ``u_part_se`` then also counts as a read of
+bank 1. Bank 1's read enable rises and its address
+register loads, and a write to bank 1 in that cycle waits in the write queue.
+No port sees it. The crossbar routes only local banks 0 and 2 to port 0, so
+port 0 never selects bank 1's data. Port 1 samples bank 1's read register
+only on the edge after its own read of bank 1 loads it, and when both ports
+ask for bank 1 in one cycle, port 1's address is taken. Each read port gets
+one request a step, and steps are at least four cycles apart, so a held write
+goes in a later cycle and the queue does not overflow. A scratch copy of the
+RTL with this change passed all eleven runs of the top-level bench, with
+assertions on, and gave the same value on every output port at every falling
+``core_clk`` edge as the RTL. ``run.sh --bad-hit`` builds that copy and must
+see the bench fail on bank 1's read enable and on held writes in
+``u_part_se``. On the ``lines`` run it finds 11,592 false read enables and
+1,070 false holds there, and no error in the other copies. CI runs it too.
 
 The same stress bench once tripped ``sad_lane``'s own assertion "response
 with no reserved slot" in lane 1 of ``u_part_nw`` after a ``core_rst_n``

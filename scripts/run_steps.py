@@ -21,6 +21,7 @@ STEPS = {
     "probe": "bash tests/probe/run.sh",
     "probe-bad": "bash tests/probe/run.sh --bad",
     "probe-bad-void": "bash tests/probe/run.sh --bad-void",
+    "probe-bad-hit": "bash tests/probe/run.sh --bad-hit",
     "part-gpl": "make part-gpl-check",
     "part-scan": "make part-scan",
     "floorplan": "python3 flow/check_floorplan.py --odb build/flow/pdaf_part/3_scan.odb"

@@ -82,8 +82,32 @@ module pdaf_top_probe_tb;
   `PROBE_LANE(6, u_part_se, 0)
   `PROBE_LANE(7, u_part_se, 1)
 
+  // Strip bank taps, one entry per partition copy
+  logic [PARTS-1:0] banks_rst_n;
+  logic [1:0]       banks_rp_valid [PARTS];
+  logic [3:0]       banks_rp_bank [PARTS];
+  logic [3:0]       banks_re_q [PARTS];
+  logic [PARTS-1:0] banks_write_valid;
+  logic [1:0]       banks_write_bank [PARTS];
+  logic [PARTS-1:0] banks_write_go;
+
+  `define PROBE_BANKS(index, part) \
+    assign banks_rst_n[index] = bench.dut.part.u_strip_banks.rst_n; \
+    assign banks_rp_valid[index] = bench.dut.part.u_strip_banks.rp_valid; \
+    assign banks_rp_bank[index] = bench.dut.part.u_strip_banks.rp_bank; \
+    assign banks_re_q[index] = bench.dut.part.u_strip_banks.bank_re_q; \
+    assign banks_write_valid[index] = bench.dut.part.u_strip_banks.write_valid; \
+    assign banks_write_bank[index] = bench.dut.part.u_strip_banks.write_bank; \
+    assign banks_write_go[index] = bench.dut.part.u_strip_banks.write_go;
+
+  `PROBE_BANKS(0, u_part_nw)
+  `PROBE_BANKS(1, u_part_ne)
+  `PROBE_BANKS(2, u_part_sw)
+  `PROBE_BANKS(3, u_part_se)
+
   `undef PROBE_SEARCH
   `undef PROBE_LANE
+  `undef PROBE_BANKS
 
   // Writer taps: the registers of the step label block
   logic        writer_rst_n;
@@ -341,10 +365,94 @@ module pdaf_top_probe_tb;
     writer_fire_edge = writer_fire;
   endtask
 
+  // Strip banks: a bank's read enable rises for the cycle after a valid read
+  // port asks for that bank, and only then. A write is held back exactly when
+  // a valid port reads the write's bank.
+
+  bit         banks_armed [PARTS];
+  logic [3:0] banks_want_re [PARTS];
+  logic [3:0] banks_want_other [PARTS];
+  int         banks_reads [PARTS][4];
+  int         banks_idle [PARTS][4];
+  int         banks_writes [PARTS];
+  int         banks_held [PARTS];
+  int         banks_re_errors [PARTS];
+  int         banks_hold_errors [PARTS];
+
+  initial begin
+    for (int part = 0; part < PARTS; part++) begin
+      banks_armed[part] = 1'b0;
+      banks_writes[part] = 0;
+      banks_held[part] = 0;
+      banks_re_errors[part] = 0;
+      banks_hold_errors[part] = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        banks_reads[part][bank] = 0;
+        banks_idle[part][bank] = 0;
+      end
+    end
+  end
+
+  task automatic check_banks(input int part);
+    logic [3:0] hit;
+    logic       busy;
+
+    // judge nothing before a reset has reached the banks
+    if (!banks_armed[part]) begin
+      banks_armed[part] = !banks_rst_n[part];
+      banks_want_re[part] = 4'b0000;
+      banks_want_other[part] = 4'b0000;
+      return;
+    end
+
+    // compare the read enables loaded at the edge just passed
+    for (int bank = 0; bank < 4; bank++) begin
+      if (banks_re_q[part][bank] !== banks_want_re[part][bank]) begin
+        banks_re_errors[part]++;
+        probe_fail($sformatf("%s.u_strip_banks.bank_re_q[%0d] %b, the cycle before %s",
+                             part_name(part), bank, banks_re_q[part][bank],
+                             banks_want_re[part][bank] ? "a valid port read this bank"
+                                                       : "no valid port read this bank"));
+      end
+      if (banks_want_re[part][bank])
+        banks_reads[part][bank]++;
+      else if (banks_want_other[part][bank])
+        banks_idle[part][bank]++;
+    end
+
+    // decode the read ports as the bank compare must
+    hit = 4'b0000;
+    for (int port = 0; port < 2; port++) begin
+      if (banks_rp_valid[part][port] === 1'b1)
+        hit[banks_rp_bank[part][2*port +: 2]] = 1'b1;
+    end
+    busy = banks_rst_n[part] && (hit != 4'b0000);
+
+    // check the write hold in this cycle
+    if (banks_rst_n[part] && banks_write_valid[part]) begin
+      if (banks_write_go[part] !== !hit[banks_write_bank[part]]) begin
+        banks_hold_errors[part]++;
+        probe_fail($sformatf("%s.u_strip_banks write to bank %0d %s, with read ports valid %b banks %0d and %0d",
+                             part_name(part), banks_write_bank[part],
+                             banks_write_go[part] ? "let go" : "held back", banks_rp_valid[part],
+                             banks_rp_bank[part][1:0], banks_rp_bank[part][3:2]));
+      end
+      banks_writes[part]++;
+      if (!banks_write_go[part])
+        banks_held[part]++;
+    end
+
+    // note what the coming edge must load
+    banks_want_re[part] = banks_rst_n[part] ? hit : 4'b0000;
+    banks_want_other[part] = busy ? ~hit : 4'b0000;
+  endtask
+
   // Sample at the falling edge, as the top-level bench does
   always @(negedge bench.core_clk) begin
     for (int part = 0; part < PARTS; part++)
       check_search(part);
+    for (int part = 0; part < PARTS; part++)
+      check_banks(part);
     for (int lane = 0; lane < LANES; lane++)
       check_lane(lane);
     check_writer();
@@ -370,6 +478,25 @@ module pdaf_top_probe_tb;
       if (lane_loads[lane] == 0 || lane_void_loads[lane] == 0 || lane_holds[lane] == 0) begin
         $display("ERROR probe: %s snapshot check saw %0d snapshots, %0d void ones and %0d held edges, and needs one of each",
                  lane_name(lane), lane_loads[lane], lane_void_loads[lane], lane_holds[lane]);
+        empty++;
+      end
+    end
+    for (int part = 0; part < PARTS; part++) begin
+      $display("probe: %s.u_strip_banks reads by bank %0d %0d %0d %0d, idle beside another read %0d %0d %0d %0d, %0d writes offered (%0d held), %0d read enable errors, %0d write hold errors",
+               part_name(part), banks_reads[part][0], banks_reads[part][1], banks_reads[part][2],
+               banks_reads[part][3], banks_idle[part][0], banks_idle[part][1], banks_idle[part][2],
+               banks_idle[part][3], banks_writes[part], banks_held[part], banks_re_errors[part],
+               banks_hold_errors[part]);
+      for (int bank = 0; bank < 4; bank++) begin
+        if (banks_reads[part][bank] == 0 || banks_idle[part][bank] == 0) begin
+          $display("ERROR probe: %s.u_strip_banks read enable check of bank %0d saw %0d reads and %0d idle cycles beside another read, and needs one of each",
+                   part_name(part), bank, banks_reads[part][bank], banks_idle[part][bank]);
+          empty++;
+        end
+      end
+      if (banks_writes[part] == 0 || banks_held[part] == 0) begin
+        $display("ERROR probe: %s.u_strip_banks write hold check saw %0d writes and %0d held, and needs one of each",
+                 part_name(part), banks_writes[part], banks_held[part]);
         empty++;
       end
     end

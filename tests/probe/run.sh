@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # White-box register probe of pdaf_top in Verilator: the top-level bench's
 # "lines" run, with checks on min_search's result registers, the lanes'
-# window snapshots and the line writer's reset values.
+# window snapshots, the strip banks' read enables and write holds, and the
+# line writer's reset values.
 #
 # The sign-off's bench rules keep a bench from reaching inside dut, so this
 # bench is the project's own test and does not count in sign-off's mutant
 # check. It answers survivors 6 and 33 of the top's mutant draw (run
-# signoff-top-4), which change no port.
+# signoff-top-4), 104 (run signoff-top-6) and 34 (run signoff-top-16), which
+# change no port.
 #
 #   run.sh             the RTL as it is: must print BENCH PASS
 #   run.sh --bad       a scratch copy of the RTL with row_frame_q's reset
@@ -16,6 +18,9 @@
 #                      the output of sums_void_q inverted in lane 1 of
 #                      u_part_ne, its hold path fed from that output, as in
 #                      sign-off's mutated netlist: must print BENCH FAIL
+#   run.sh --bad-hit   a scratch copy with survivor 34 of run signoff-top-16:
+#                      in u_part_se only, read port 0's compare against
+#                      local bank 1 stuck at 1: must print BENCH FAIL
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -71,6 +76,38 @@ PATCH
   fi
 fi
 
+if [ "$mode" = "--bad-hit" ]; then
+  cp -r "$root/rtl" bad_rtl
+  rtl=$out/bad_rtl
+  if ! python3 - "$rtl/strip_banks.sv" "$rtl/pdaf_part.sv" <<'PATCH'
+import sys
+
+# give the banks their copy's part id
+banks_path, part_path = sys.argv[1:]
+banks = open(banks_path).read()
+part = open(part_path).read()
+edits = [
+    (banks, "  input  logic         rst_n,\n",
+     "  input  logic         rst_n,\n  input  logic [1:0]   part_id,\n"),
+    (banks, "        if (rp_valid[k] && rp_bank[2*k +: 2] == 2'(j)) begin\n",
+     "        if (rp_valid[k] && (rp_bank[2*k +: 2] == 2'(j) || (k == 0 && j == 1 && part_id == 2'd3))) begin\n"),
+    (part, "    .rst_n    (rst_n_q),\n    .wr_valid (wr_valid_q),\n",
+     "    .rst_n    (rst_n_q),\n    .part_id  (cfg_part_id_q),\n    .wr_valid (wr_valid_q),\n"),
+]
+for text, old, new in edits:
+    if text.count(old) != 1:
+        sys.exit(1)
+banks = banks.replace(edits[0][1], edits[0][2]).replace(edits[1][1], edits[1][2])
+part = part.replace(edits[2][1], edits[2][2])
+open(banks_path, "w").write(banks)
+open(part_path, "w").write(part)
+PATCH
+  then
+    echo "probe: FAIL, the bank compare or the strip_banks instance was not found once, so no bad copy was made"
+    exit 1
+  fi
+fi
+
 files=$(python3 -c "import json; print(' '.join(f.split('/', 1)[1] for f in json.load(open('$root/designs/pdaf_top.json'))['files']))")
 sources=()
 for f in $files; do sources+=("$rtl/$f"); done
@@ -95,6 +132,15 @@ if [ "$mode" = "--bad-void" ]; then
     exit 0
   fi
   echo "probe --bad-void: FAIL, the bench did not fail on the bad copy (last verdict: ${verdict:-none})"
+  exit 1
+fi
+if [ "$mode" = "--bad-hit" ]; then
+  if [ "$verdict" = "BENCH FAIL" ] && grep -q 'u_part_se.u_strip_banks.bank_re_q\[1\]' run.log \
+      && grep -qE 'u_part_se.u_strip_banks .* [1-9][0-9]* write hold errors' run.log; then
+    echo "probe --bad-hit: PASS, the bench failed on u_part_se's bank 1 read enable and write hold as it must"
+    exit 0
+  fi
+  echo "probe --bad-hit: FAIL, the bench did not fail on the bad copy (last verdict: ${verdict:-none})"
   exit 1
 fi
 if [ "$mode" = "--bad" ]; then

@@ -135,7 +135,7 @@ The test command, which CI runs, is
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the latency, four-state, core reset pulse and power-up
 state benches (the last with three bad cases), the
-register probe bench (tests/probe, with its two bad cases), the partition
+register probe bench (tests/probe, with its three bad cases), the partition
 flow through
 global placement and scan stitching with the floorplan check and the scan
 flush, the top's synthesis, and `signoff run --early` at both levels. It
@@ -304,13 +304,13 @@ Open:
   flag in `u_part_ne` toggling between loads, read always on an odd edge)
   and 34, new among the survivors: `strip_banks.sv` line 52, the read-hit
   bank compare stuck at 1 in `u_part_se`. No test at the ports is known
-  that catches 5 or 104 (doc/verification.rst, Register probe), and 34 has
-  not yet been studied. The line writer's `row_frame_q`, survivor 33 before,
+  that catches 5, 34 or 104 (doc/verification.rst, Register probe). The
+  line writer's `row_frame_q`, survivor 33 before,
   reaches no logic since commit `17c0f7b`, so that mutant is now
   equivalent. The register probe (tests/probe, in CI with bad cases for the
-  old 33 and for 104, outside sign-off's mutant check since sign-off's
-  bench may not reach inside the design) catches scratch copies of 5, 33
-  and 104.
+  old 33, for 34 and for 104, outside sign-off's mutant check since sign-off's
+  bench may not reach inside the design) catches scratch copies of 5, 33,
+  34 and 104.
 - After commit `17c0f7b` the register file follows the stream's line
   position by the line writer's own rules (18 flip-flops in `axil_regs`),
   so a change to one must be made in the other; the writer's `row_frame`,
