@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the
-requirements and working concrete cases through it. A second reading added
-cases P1 to P5. Each row gives the failing case, its severity, the fix taken
-into the specification, and the test or run that covers it. The status of
-each test is kept in the README and in ``signoff/pending``.
+Each row below is a fault of the plan, shown by a concrete case worked
+through it against the requirements. It gives the failing case, its
+severity, the fix in the specification, and the test or run that covers
+it. The status of each test is kept in the README and in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ each test is kept in the README and in ``signoff/pending``.
        compared with the model on its own frame's settings. Benches
        ``settings_short``, ``settings_short_1500`` and ``abandon_burst``:
        short frames right after a complete frame, with and without an
-       apply (each failed on the parity slots of commit ``74e6c07``).
+       apply.
    * - R5
      - 900 ps of output delay on ``axil_phase`` leaves 70 ps inside, less
        than a flip-flop and a port buffer at SS.
@@ -88,9 +88,10 @@ each test is kept in the README and in ``signoff/pending``.
      - With full scan the partition's cell area is a third larger than
        planned, and 136 um square gives about 60% utilization.
      - high
-     - The outline is sized from the scan-inserted trial synthesis.
-     - Trial synthesis cell count by module; floorplan check at global
-       placement.
+     - The outline is fixed at 172.632 um square, sized from the
+       scan-inserted synthesis.
+     - ``make utilization`` on the routed partition (53.3%, run
+       make-signoff-11); floorplan check at global placement in CI.
    * - R10
      - One feed point per bump gives about 2.5% drop at the top, over a 2.0%
        share.
@@ -104,8 +105,8 @@ each test is kept in the README and in ``signoff/pending``.
      - high
      - The spine is 60 um wide.
      - ``make top-route-check``: global route of the placed top, no
-       overflow; M5 56.7% and M7 37.6% of the tracks at the centre line
-       (run top-route-1).
+       overflow; M5 53.7% and M7 36.5% of the tracks at the centre line
+       (run top-route-2).
    * - P1
      - A frame start in mid-row leaves the lanes waiting for words that
        will never be written, and the stream stops for good.

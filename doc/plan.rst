@@ -275,9 +275,9 @@ complete. Windows of a closed row that end later are not.
 
 While the lanes run through a closed row, the new frame's first row is being
 written, so afterwards the lanes can trail the writer by up to one row. They
-catch up only when the stream pauses, and until then a row can complete up to
-about 100 cycles later than 2,048 cycles after its last line pair. This is a
-known limitation.
+catch up only when the stream pauses. Until then a row can complete up to
+about 100 cycles after the specification's limit of 2,048 cycles from its last
+line pair. This miss after an abandoned frame is a known limitation.
 
 Settings are written to a staging copy and take effect when firmware sets the
 apply bit. At the first frame start after that write, the staging copy becomes
@@ -345,7 +345,11 @@ equals ``core_clk``. ``scan_en`` is not held in ``shift``: it is timed like
 ``scan_in``, with half the shift period outside at the top and the port
 budget inside a partition, so that its tree to every SE pin and clock gate is
 checked for setup and hold, and every flop's functional input is timed at
-the shift period too. The partition has four scan chains and the spine four.
+the shift period too. The partition's sign-off checks the tree inside a copy,
+and flat timing checks it across the hierarchy. The top's sign-off reaches
+only the spine's SE pins and clock gates, because the partition's timing
+views carry no arcs from ``scan_en``. The partition has four scan chains and
+the spine four.
 The partition chains run to top-level ports. No chain ends on a synchronizer
 stage.
 
@@ -353,61 +357,72 @@ Size
 ----
 
 The requirements estimate 24,000 cells a partition and 16,000 in the spine.
-Trial synthesis (ORFS with Yosys, ASAP7 at the slow
-corner, clock gates inserted, counted by ``flow/scripts/cell_count.py``) gives
-these counts.
+Synthesis (ORFS with Yosys, ASAP7 at the slow corner, clock gates inserted,
+counted by ``flow/scripts/cell_count.py``) gives these counts in run
+make-signoff-11.
 
 ============== ========= ========= ==========================================
 Level          Cells     Flops     Largest units
 ============== ========= ========= ==========================================
-``pdaf_part``  50,650    9,819     ``sad_lane`` 19,688 and 19,628,
-                                   ``min_search`` 5,422, ``strip_banks`` 3,784
-spine          41,884    7,885     ``read_xbar`` 13,876, ``axil_regs`` 11,190,
-                                   ``kalman`` 8,610, ``zone_accum`` 5,279
+``pdaf_part``  52,069    9,813     ``sad_lane`` 20,847 and 20,555,
+                                   ``min_search`` 4,889, ``strip_banks`` 3,650
+spine          40,907    7,894     ``read_xbar`` 13,800, ``axil_regs`` 11,206,
+                                   ``kalman`` 8,205, ``zone_accum`` 4,963
 ============== ========= ========= ==========================================
 
-``LANES`` is 2, the smallest accepted value, so the lane count cannot bring the
-partition nearer its estimate. The planned size is corrected to about 51,000
-cells a partition and 42,000 in the spine, about 245,000 cells for the block.
+The block holds about 249,000 cells. ``LANES`` is 2, the smallest accepted
+value, so the lane count cannot bring the partition nearer its estimate.
 Each lane holds 32 shifts of 24-bit accumulation, a held copy of its 32 sums,
 and an eight-word input queue, about 3,900 flip-flops. The spine holds the
 1,024-bit crossbar return path, three 704-bit settings copies and a 32-bit
 multiplier. The partition is above the specification's ceiling of 48,000
-cells and the spine above its ceiling of 32,000. Both misses are listed as
-open items.
+cells and the spine above its ceiling of 32,000. Both misses stand in
+``signoff/pending``.
 
 Floorplan
 ---------
 
 The partition content is 6,340 um2 of SRAM (four 16.72 x 84.0 um strip banks
-and two 16.72 x 21.6 um history banks) and 7,649 um2 of cells after
+and two 16.72 x 21.6 um history banks) and 7,889 um2 of cells after
 synthesis, counted with every flip-flop at the area of its scan twin. The
-clock tree, the port-register balancing and hold repair add about 1,100 um2,
-most of it hold cells on the scan chains and the input ports. The outline is
-fixed at 172.632 um square (``PART_OUTLINE``), which gives a 170.370 um
-square core inside the 1.08 um margin for the power ring, at 48% after
-synthesis, 50% after placement and 53.2% after global and detailed
-routing (run part-route-3). Its side is 0.024 um above a multiple of the 0.192 um M4 and
-M6 track period, so a copy mirrored about the channel keeps its pins on the
-same tracks. The outline is one of the specification's limits from the RTL
-freeze on, so a change of synthesis or repair that no longer fits it must be
-undone rather than grow the partition.
+clock tree, the port-register balancing and the repairs add about 1,250 um2,
+half of it hold cells. The outline is fixed at 172.632 um square
+(``PART_OUTLINE``), which gives a 170.370 um square core inside the 1.08 um
+margin for the power ring. Cells and SRAMs fill 49% of the core after
+synthesis and 53.3% on the routed database (run make-signoff-11). Its side
+is 0.024 um above a multiple of the 0.192 um M4 and M6 track period, so a
+copy mirrored about the channel keeps its pins on the same tracks. The
+outline is one of the specification's limits from the RTL freeze on, so a
+change of synthesis or repair that no longer fits it must be undone rather
+than grow the partition.
 
 .. list-table:: Outline
    :header-rows: 1
 
    * - Item
      - Size
+     - Limit
    * - partition (each of four)
-     - 172.632 x 172.632 um
+     - 172.632 x 172.632 um, core 170.370 um square
+     - 172.632 um, fixed
+   * - (cells + macros) over the core
+     - 53.3% routed (run make-signoff-11)
+     - 54%, within 3 points
    * - spine
      - 59.994 um wide
+     - \-
    * - north-south channel
-     - 6.120 um
+     - 6.120 um on each side of the spine
+     - 10 um
    * - die
      - 405.258 x 351.384 um
+     - \-
    * - notch (sensor receiver PHY)
-     - 30.0 um wide, 60.21 um deep, centred on the south edge
+     - 30.000 x 60.210 um, centred on the south edge
+     - 30 x 60 um
+
+``make utilization`` (``flow/measure/utilization.py``) measures each row on
+the routed databases (doc/measurements.rst).
 
 Inside the partition (R0) the four strip banks stand along the north edge in
 two facing pairs, each pair sharing a channel for its address, write and read
@@ -474,7 +489,7 @@ RTL changes after the freeze:
      - The partition's power report of run signoff-part-10 counted each
        history bank at 2.819 mW (the Liberty's charge for every clock edge)
        against the specification's 1 mW, and sign-off refuses the negative
-       ``power.macro_mw`` that would have brought it down (Power, above).
+       ``power.macro_mw`` that would have brought it down (Power, below).
    * - ``17c0f7b``
      - ``axil_regs.sv``, ``zone_accum.sv``, ``kalman.sv``, ``pdaf_top.sv``:
        the settings slot moves on only past a complete frame, and the zone
@@ -501,56 +516,24 @@ and a check that is seen to fail on a bad input:
    * - Commit
      - Exception
      - Reason and check
-   * - ``70b6869``, a multicycle since ``489c850``, into ``core_clk``
-       registers only since ``3031c90``
+   * - ``70b6869``, ``489c850``, ``3031c90``
      - ``set_multicycle_path -setup 2`` and ``-hold 1`` from
-       ``[get_ports scan_in*]`` to ``[get_clocks core_clk]`` (first a setup
-       false path, which sign-off's crossing check then read as 16 asynchronous inputs in run
-       make-signoff-3; counted in ``axil_clk`` periods, the unscoped pair
-       moved the hold check of the spine's chain heads on ``axil_clk`` by
-       -1,148.7 ps)
+       ``[get_ports scan_in*]`` to ``[get_clocks core_clk]``
      - ``scan_en`` is held at 0 and each scan input reaches only SI pins of
        scan flops whose SE follows ``scan_en``: ``make scan-in-proof`` on the
-       routed netlists (doc/measurements.rst). Flat timing had read
-       -50.5 ps on these paths (run flat-timing-3), and met them in run
-       flat-timing-5.
+       routed netlists (doc/measurements.rst). A multicycle rather than a
+       false path keeps the inputs synchronous for sign-off's crossing
+       check, and it ends at ``core_clk`` registers because in ``axil_clk``
+       periods it would move the hold check of the spine's chain heads by a
+       whole period.
    * - ``c9ceae7``
      - ``set_false_path -setup`` from ``u_axil_reset/pipe_q[1]`` and
        ``u_axil_regs/reset_owed_q`` to the five AXI4-Lite handshake outputs
      - The hold of those outputs in reset (commit ``89e64ba``) leaves a
        ``core_clk`` register on any edge; no change of it needs the setup
        check: asserted in ``make powerup`` (doc/verification.rst, Power-up
-       states). After the clock tree the timer gave -296 ps on these paths
-       without the exception (run make-signoff-3).
-
-The first partition built from the frozen RTL (run part-route-2) was sized
-from its synthesized area and came out at 161.880 um square. After the clock
-tree and hold repair its core held 60.8k cells at 60.0%, and the router's
-first pass left 24,560 violations. The outline has since been fixed at
-172.632 um, and ``make utilization`` reports the routed figures of run
-part-route-3 against the specification's limits:
-
-.. list-table:: Outline at RTL freeze
-   :header-rows: 1
-
-   * - Item
-     - Measured
-     - Limit
-   * - partition outline
-     - 172.632 x 172.632 um, core 170.370 um square
-     - 172.632 um, fixed
-   * - (cells + macros) over the core
-     - 53.2% on the routed database (sign-off's own count: 53.6%)
-     - 54%, within 3 points
-   * - die
-     - 405.258 x 351.384 um
-     - \-
-   * - notch
-     - 30.000 x 60.210 um, centred on the south edge
-     - 30 x 60 um
-   * - north-south channel
-     - 6.120 um on each side of the spine
-     - 10 um
+       states). Without the exception the timer gives these paths one
+       ``core_clk`` period less the 900 ps output budget.
 
 Power
 -----
@@ -565,9 +548,7 @@ The top's grid carries the supply on M8 and M9 straps of 1.8 um, one of each
 rail every 6 um (30% of each layer to each rail), over M7 straps of 0.544 um
 every 10.8 um that join the copies' M6 supply pins. Sign-off feeds each rail
 at a point every 2 um along each of its M9 straps under a pad, from one strap
-width inside the pad's edge (2 or 3 straps a pad). With straps of 1.6 um every
-10 um and one point a strap, the top dropped 2.93% (run signoff-top-3); with
-these, 1.71% (run signoff-top-6).
+width inside the pad's edge (2 or 3 straps a pad).
 
 The memory models charge a fixed energy for every clock edge. Both macros'
 Liberty files give 1.345 pJ for each rising and each falling edge of ``clk``,
@@ -582,25 +563,27 @@ address and data inputs.
 
 A history bank's clock passes a clock gate of its own (``ICGx1_ASAP7_75t_R``
 in ``sram_128x64``), enabled in the cycles that read or write the bank, so
-its clock pin toggles only in those cycles. On sign-off's workload (the top
-bench's ``+test=workload``, 100,145 cycles) an RTL run counted 256 enabled
-cycles in history bank 0 and 512 in bank 1, in each of the four copies: the
-Liberty then gives 2 x 1.345 pJ x 256 / 100,145 ns = 0.007 mW and 0.014 mW
-of clock power, 0.136 mW and 0.143 mW with leakage. ``power.macro_mw`` is set
-for their mean, 1.000 - 0.139 = 0.861 mW, so that the banks count 0.997 mW
-and 1.004 mW. The figure follows the workload: a workload with more history
-traffic needs a new one. ``make bank-power`` reads each bank's figures from
-the partition's sign-off power run and checks them (doc/measurements.rst);
-run signoff-part-12 gave 0.9969 and 1.0039 mW for the history banks and
-4.0059 mW for each strip bank.
+its clock pin toggles only in those cycles. Without the gate a history bank
+would count the Liberty's 2.819 mW, and sign-off refuses the negative
+``power.macro_mw`` that would bring it down to 1 mW. On sign-off's workload
+(the top bench's ``+test=workload``, 100,145 cycles) an RTL run counted 256
+enabled cycles in history bank 0 and 512 in bank 1, in each of the four
+copies: the Liberty then gives 2 x 1.345 pJ x 256 / 100,145 ns = 0.007 mW
+and 0.014 mW of clock power, 0.136 mW and 0.143 mW with leakage.
+``power.macro_mw`` is set for their mean, 1.000 - 0.139 = 0.861 mW, so that
+the banks count 0.997 mW and 1.004 mW. The figure follows the workload: a
+workload with more history traffic needs a new one. ``make bank-power``
+reads each bank's figures from the partition's sign-off power run and checks
+them (doc/measurements.rst). In run make-signoff-11 it read 4.006 mW for
+each strip bank and 0.997 and 1.004 mW for the history banks.
 
 The partition's tree stage (``flow/scripts/part_cts.tcl``) takes each strip
 bank's clock pin and each history bank's gate's clock pin off the clock
 before the tree is built, and hangs each on the nearest leaf of the register
 tree afterwards; each bank's clock pin then gets a BUFx4 of its own beside
-it, behind the gate for a history bank. Left on the clock, the gate was put
-on the tree builder's macro tree and clocked its bank 290 ps before the
-bank's registers (first start of run make-signoff-9).
+it, behind the gate for a history bank. Left on the clock, the gate would
+go on the tree builder's macro tree and clock its bank far ahead of the
+bank's registers.
 
 .. list-table:: Power of one SRAM at 1.0 GHz on the workload
    :header-rows: 1
@@ -629,12 +612,6 @@ bank's registers (first start of run make-signoff-9).
      - 0.861 mW
      - 1.004 mW
      - 1 mW
-
-Until commit ``caec23a`` the history banks had no gate and counted the
-Liberty's 2.819 mW each: ``power.macro_mw`` must be above zero (signoff 1.6d
-refuses -1.819 mW: "must be a macro of the layout, with a power above
-zero"), so they stood 1.819 mW over the specification, 3.6 mW in each
-partition (runs up to signoff-part-10 and signoff-top-14).
 
 Budgets
 -------
@@ -690,15 +667,12 @@ and the top balances its tree to the latency that the partition's timing views
 give.
 
 Sign-off wants the partition's port registers within 50 ps of the mean
-arrival. The partition's tree stage (``flow/scripts/part_cts.tcl``) delays
-early port registers with a buffer on their leaf, in up to three rounds. A
-late one cannot be delayed into place: since commit ``8739800`` the stage
-takes the clock gate of any port register over +30 ps from the mean off the
-tree builder's delay buffers ahead of it, which put the lane request
-registers 44 ps late at the tree and 58.3 ps late at sign-off in runs
-make-signoff-9 and make-signoff-10 (pending row). In run part-cts-1 the
-latest port register fell to +28.8 ps at the tree; that database was not
-routed or signed off.
+arrival. A late register cannot be delayed into place, so the partition's
+tree stage (``flow/scripts/part_cts.tcl``) first takes the clock gate of any
+port register over +30 ps from the mean off the tree builder's delay buffers
+ahead of it. It then delays early port registers with a buffer on their
+leaf, in up to three rounds. Sign-off read the port registers within 35.4 ps
+of the mean at SS (run signoff-part-15).
 
 Hold is budgeted with a minimum delay of 0 on both sides (section "Exceptions,
 hold and multi-mode", hold budgets). The partition must then meet hold on its
@@ -707,82 +681,70 @@ change the pin before the hold uncertainty of 10 ps has passed. The top does
 the same with its spine registers. Because the outside delay is never
 negative, the joined paths meet hold when both sides do.
 
-The top reads the partition through its timing views, and two of their limits
-showed in flat timing (run flat-timing-3), where the top alone had met both
-checks:
+The top reads the partition through its timing views, which have two limits
+that only flat timing shows:
 
 - Each arc of a view is written once, with its max-delay figure. On the
   routed partition alone at FF, the min-delay path from the clock pin to each
   of the 360 outputs is 3.1 to 4.8% shorter than the max-delay path (median
   4.1%; ``ln_req_bank[7]`` 241.5 ps against 250.1 ps). Paths launched in a
-  copy therefore met hold at the top by up to 10 ps more than the copy's cells
-  give, and flat timing missed hold by 5.7 ps on 52 of them. The top's hold
-  repairs before routing now derate the views' early delays by 0.90 in place
-  of the constraints' 0.95 (``TOP_VIEW_HOLD_DERATE``,
-  ``flow/scripts/top_hold.tcl``). Sign-off and the final stage keep 0.95.
-  On the top built so (run make-signoff-3), flat timing met hold with
-  +4.6 ps, inside the spine (run flat-timing-4).
+  copy therefore meet hold at the top by up to 10 ps more than the copy's
+  cells give. The top's hold repairs before routing derate the views' early
+  delays by 0.90 in place of the constraints' 0.95
+  (``TOP_VIEW_HOLD_DERATE``, ``flow/scripts/top_hold.tcl``). Sign-off and the
+  final stage keep 0.95.
 - A view gives each input one setup figure, taken at a sharp edge. Behind
   each ``scan_in`` pin stand two hold cells whose delay grows fast with the
-  edge, and at an edge of 224 ps flat timing missed setup by 50.5 ps in the
-  functional mode. Views that took those figures at a 100 ps edge (32 to
-  37 ps stricter at SS) and limited the pins to it were tried: on the global
-  routes the far copies' scan inputs then missed setup by up to 119 ps, since
-  the route from the scan ports on the north edge and the two hold cells
-  (about 300 ps at SS) do not fit in the inside half of the 500 ps
-  functional budget. That budget is the project's own, not the
-  specification's, which sets the scan ports' budget in shift. The top's
-  functional constraints now give ``scan_in`` a two-cycle setup multicycle
-  and keep its hold check at its edge. The claim behind that exception
-  is proved on the routed netlists by ``flow/measure/scan_in_proof.py``
-  (``make scan-in-proof``, a step of ``make signoff``): each of the 20 scan
-  inputs reaches, through buffers, inverters, hold cells and partition pins
-  only, the SI pin of exactly one scan flop, and each such flop's SE pin
-  follows ``scan_en`` through buffers and an even number of inverters, so
-  with ``scan_en`` held at 0 in the functional mode no flop samples a scan
-  input. On the frozen top's netlists it passed; on a hand-written bad case
-  (a scan input into a NAND gate, an SE behind one inverter, an SE from a
-  NAND gate, no case analysis) it fails with each fault named
+  edge, so the view understates the copies' scan input paths, and the route
+  from the scan ports on the north edge and the two hold cells (about 300 ps
+  at SS) do not fit in the inside half of the 500 ps functional budget. That
+  budget is the project's own, not the specification's, which sets the scan
+  ports' budget in shift. The top's functional constraints give ``scan_in``
+  a two-cycle setup multicycle and keep its hold check at its edge. The
+  claim behind that exception is proved on the routed netlists by
+  ``flow/measure/scan_in_proof.py`` (``make scan-in-proof``, a step of
+  ``make signoff``): each of the 20 scan inputs reaches, through buffers,
+  inverters, hold cells and partition pins only, the SI pin of exactly one
+  scan flop, and each such flop's SE pin follows ``scan_en`` through buffers
+  and an even number of inverters, so with ``scan_en`` held at 0 in the
+  functional mode no flop samples a scan input. A hand-written bad case (a
+  scan input into a NAND gate, an SE behind one inverter, an SE from a NAND
+  gate, no case analysis) must fail with each fault named
   (``make check-scan-in-proof-bad``, in CI). The shift mode keeps the scan
   inputs' setup at its 10 ns period.
 
-The top's ECO repairs hold at FF in a session of its own, since with both
-corners loaded the timer mixes the corners on the divided clock, and once it
-adds a cell it routes every net again. Nothing in that session sees setup
-at SS: in run make-signoff-3 it put a 106 ps hold cell behind ``lens_ready``
-and left the path to a ``u_kalman`` clock gate 45.3 ps short in sign-off.
-The final stage now begins with a session at SS on the ECO's database
-(``flow/scripts/top_final_swaps.tcl``) that lets the resizer make threshold
-swaps only, each cell to its own twin, which keep every wire; it listed 10
-swaps there, -48.9 to +3.8 ps. The ECO itself still does not guard setup in
-its hold repair. Since commit ``e480178`` the hold repair at FF runs not only
-on a negative hold slack but also whenever the session at SS has changed a
-cell and the worst hold lies under the 10 ps margin, since every net is then
-routed again anyway and the route moves hold: in run make-signoff-3 sign-off
-read FF hold 5.4 ps under the flow's figure after that route. In run
-make-signoff-5 that repair gave +10.0 ps at FF and sign-off read +4.1 ps at
-FF after the route, but -2.6 ps at SS on a ``core_clk`` to ``axil_clk`` scan
-path in ``u_axil_regs`` that had held +3.0 ps at SS before the route; hold
-at SS after the ECO's last route is not checked by the flow.
+The top's ECO runs two sessions, each with one corner's views, because with
+both corners loaded the timer gives ``axil_clk`` the slow corner's latency
+up to its divider at FF too. The first (``flow/scripts/top_eco_setup.tcl``)
+repairs slew, setup and hold at SS. The second (``flow/scripts/top_eco.tcl``)
+repairs hold at FF, and once a cell has changed it routes every net again.
+Its hold repair runs on a negative hold slack, and also whenever the first
+session has changed a cell and the worst hold lies under the 10 ps margin,
+because that route moves hold. It does not guard setup at SS. The final
+stage therefore judges the ECO's routed database again and makes threshold
+swaps only, each cell to its own twin, which keep every wire. A session at
+SS swaps for setup, hold and slew (``flow/scripts/top_final_swaps.tcl``). A
+session at FF keeps each of those swaps only if the worst hold at FF stays
+at the margin or at its first value, whichever is lower, and swaps for slew
+at FF (``flow/scripts/top_final_hold_ff.tcl``). A last session at SS keeps
+a slew swap at FF only if neither the worst setup nor the worst hold at SS
+falls below zero or its first value, whichever is lower
+(``flow/scripts/top_final_check_ss.tcl``).
 
 The top's tree builder estimates clock wires on M5 (``set_wire_parasitics``),
 while the router lays the leaf wires on M2 to M4, with about twice the
-resistance a micron. Behind ``u_line_writer``'s two clock gates, whose
-registers stand in a column 125 um tall at the line ports, the tree left
-seven leaf buffers 55 to 95 um from some of their registers, and sign-off
-read 100.84 ps of clock slew at TT against 60 ps on 9 pins (run
-signoff-top-12); every other leaf reached at most 41 um and read at most
-24 ps on that database. The ECO's first session now splits such leaves
-before its repairs (``flow/scripts/clock_leaves.tcl``): the registers of a
-leaf that reaches over 45 um are grouped by single linkage at 20 um, the
-groups within 45 um stay on the buffer, and each other group gets a copy of
-the buffer at its centre, fed from the buffer's input; a leaf with no group
-left moves to its largest group. On run make-signoff-8's routed database
-this made six copies and one move, and the final stage's report at TT
-(``clock_slew_6_final_typ.txt``, ``flow/scripts/top_clock_slew.tcl``) read
-a worst clock slew of 31.0 ps with no leaf beyond 43.2 um. The tree stage
-itself still builds the far leaves; the mend comes in the ECO, whose route
-takes every net again in any case.
+resistance a micron. A leaf buffer far from its registers can then miss the
+60 ps clock slew limit at TT once routed, as behind ``u_line_writer``'s two
+clock gates, whose registers stand in a column 125 um tall at the line
+ports. The ECO's first session splits such leaves before its repairs
+(``flow/scripts/clock_leaves.tcl``): the registers of a leaf that reaches
+over 45 um are grouped by single linkage at 20 um, the groups within 45 um
+stay on the buffer, and each other group gets a copy of the buffer at its
+centre, fed from the buffer's input; a leaf with no group left moves to its
+largest group. The final stage reports the clock slew at TT
+(``flow/scripts/top_clock_slew.tcl``). The tree stage itself still builds
+the far leaves; the mend comes in the ECO, whose route takes every net again
+in any case.
 
 The share follows from the shortest parts. The partition's part is short,
 since its port registers sit at the pin edge. At placement, with ideal clocks
@@ -791,5 +753,7 @@ and before timing repair, the longest output path of the partition took
 of an ``SDFHx1`` scan flop with its wire, 96 ps for the inverter behind its
 only output (``QN``), and 56 ps for the port buffer. The top's part is longer,
 since a bit can cross up to half a partition edge and the spine to reach the
-crossbar by the die centre. These figures rest on placement estimates and
-must be checked again on the routed partition and by flat timing of the top.
+crossbar by the die centre. These figures are placement estimates. The
+routed partition meets setup with its budgets in sign-off (+17.48 ps at SS,
+run signoff-part-15), and flat timing checks the joined paths across the
+spine and the four copies (doc/measurements.rst).

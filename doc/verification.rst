@@ -156,15 +156,32 @@ Register probe
 --------------
 
 Three mutants of the top's sign-off draw survive the top-level bench (run
-signoff-top-4), because none changes a port in any run: the condition of
-``min_search``'s result load inverted for ``res_void_q`` (survivor 6), bit 1
-of the reset value of the line writer's ``row_frame_q`` (survivor 33), and
-``sums_void_q`` of one lane inverted (survivor 104, control draw). Sign-off's
-bench rules keep a bench from reaching inside ``dut``, so the answer is a
-test of the project's own, ``tests/probe/run.sh``, which runs in CI and does
-not count in sign-off's mutant check.
+signoff-top-16), because none changes a port in any of its eleven runs.
+Sign-off's bench rules keep a bench from reaching inside ``dut``, so the
+answer is a test of the project's own, ``tests/probe/run.sh``, which runs in
+CI and does not count in sign-off's mutant check.
 
-It runs the top-level bench's ``lines`` run unchanged and checks, on every
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Probe
+   * - 5
+     - the condition of ``min_search``'s result load inverted for
+       ``res_void_q`` in ``u_part_sw``
+     - a scratch copy of the RTL with the change failed the probe (not in
+       CI)
+   * - 34
+     - the compare of read port 0 against local bank 1 stuck at 1 in
+       ``strip_banks``'s ``read_hit``, in ``u_part_se`` only
+     - ``run.sh --bad-hit`` (in CI)
+   * - 104 (control draw)
+     - the output of ``sums_void_q`` inverted in lane 1 of ``u_part_ne``,
+       and the register's hold path fed from that output
+     - ``run.sh --bad-void`` (in CI)
+
+The probe runs the top-level bench's ``lines`` run unchanged and checks, on every
 falling edge, by hierarchical reference:
 
 - ``min_search`` in each copy: the result registers load only on an edge with
@@ -179,46 +196,40 @@ falling edge, by hierarchical reference:
 - the line writer's registers with a reset value hold it from reset until the
   first step.
 
-Each check fails if it saw no event. ``run.sh --bad`` builds a scratch copy
-of the RTL with survivor 33 applied and must see the bench fail; CI runs both.
-A scratch copy with survivor 6 also failed it (not in CI).
+Each check fails if it saw no event. Each bad case builds a scratch copy of
+the RTL with one change and must see the bench fail on it. ``run.sh --bad``
+inverts bit 1 of the reset value of the line writer's ``row_frame_q``, which
+since commit ``17c0f7b`` drives no logic, so it tests the reset-value check
+alone.
 
-Survivor 104's exact change was read from sign-off's mutated netlist of run
-signoff-top-6: the output of ``sums_void_q`` in lane 1 of ``u_part_ne`` is
-inverted, and the register's hold path is fed from that inverted output, so
-between two loads the stored flag toggles on every edge. It is right an odd
-number of edges after a load. Only ``min_search`` reads it, once a window,
-and since both lanes of a copy step together and end every window in the same
-cycle, the search takes lane 1's flag 49 edges after the load, when it is
-right. A scratch copy of the RTL with exactly this change passed all eight
-runs of the top-level bench, and a random stress bench (outside the
-repository; 24 frames with pauses, short lines, abandoned frames, core resets
-of 4 to 43 cycles, lens back-pressure and 2,255 history reads) gave the same
-value on every output port in every cycle as the RTL, for two seeds. No test
-at the ports is known that catches it. The probe does: ``run.sh --bad-void``
-builds that scratch copy and must see the bench fail on lane 1's snapshot
-changing between loads; CI runs it too. A copy with the register's input
+Survivor 104 toggles the stored flag on every edge between two loads, so the
+flag is right an odd number of edges after a load. Only ``min_search`` reads
+it, once a window, and since both lanes of a copy step together and end every
+window in the same cycle, the search takes lane 1's flag 49 edges after the
+load, when it is right. A random stress bench (outside the repository; 24
+frames with pauses, short lines, abandoned frames, core resets of 4 to 43
+cycles, lens back-pressure and 2,255 history reads) gave the same value on
+every output port in every cycle as the RTL, for two seeds. No test at the
+ports is known that catches it. ``run.sh --bad-void`` must see the bench fail
+on lane 1's snapshot changing between loads. A copy with the register's input
 inverted instead, so that the flag is wrong at every read, fails the
 top-level bench's ``resets``, ``history`` and ``abandon`` runs.
 
-Survivor 34 of run signoff-top-16 sticks a bank compare of ``strip_banks`` at
-1 in the logic of ``u_part_se``'s ``read_hit``. In sign-off's mutated netlist
-it is the compare of read port 0 against local bank 1, in that copy only.
-Every valid read on port 0 of ``u_part_se`` then also counts as a read of
-bank 1. Bank 1's read enable rises and its address
-register loads, and a write to bank 1 in that cycle waits in the write queue.
-No port sees it. The crossbar routes only local banks 0 and 2 to port 0, so
-port 0 never selects bank 1's data. Port 1 samples bank 1's read register
-only on the edge after its own read of bank 1 loads it, and when both ports
-ask for bank 1 in one cycle, port 1's address is taken. Each read port gets
-one request a step, and steps are at least four cycles apart, so a held write
-goes in a later cycle and the queue does not overflow. A scratch copy of the
-RTL with this change passed all eleven runs of the top-level bench, with
-assertions on, and gave the same value on every output port at every falling
-``core_clk`` edge as the RTL. ``run.sh --bad-hit`` builds that copy and must
+With survivor 34 every valid read on port 0 of ``u_part_se`` also counts as a
+read of bank 1. Bank 1's read enable rises and its address register loads,
+and a write to bank 1 in that cycle waits in the write queue. No port sees
+it. The crossbar routes only local banks 0 and 2 to port 0, so port 0 never
+selects bank 1's data. Port 1 samples bank 1's read register only on the edge
+after its own read of bank 1 loads it, and when both ports ask for bank 1 in
+one cycle, port 1's address is taken. Each read port gets one request a step,
+and steps are at least four cycles apart, so a held write goes in a later
+cycle and the queue does not overflow. In all eleven runs of the top-level
+bench, with assertions on, a scratch copy of the RTL with this change gave
+the same value on every output port at every falling ``core_clk`` edge as
+the RTL. ``run.sh --bad-hit`` must
 see the bench fail on bank 1's read enable and on held writes in
 ``u_part_se``. On the ``lines`` run it finds 11,592 false read enables and
-1,070 false holds there, and no error in the other copies. CI runs it too.
+1,070 false holds there, and no error in the other copies.
 
 The same stress bench once tripped ``sad_lane``'s own assertion "response
 with no reserved slot" in lane 1 of ``u_part_nw`` after a ``core_rst_n``
@@ -235,67 +246,43 @@ power-up reset as the reference, then cuts a frame in mid-traffic, pulses
 cases: a glitch between two edges and a pulse over one edge and over two
 edges, each at four timings within the lanes' four-cycle step, and a 20-edge
 pulse with the next frame start accepted in the first cycle after the reset.
-On the RTL of commit ``311c122`` it fails three cases:
-
-- glitch: 2 of 4 timings give a wrong frame, every history result differs,
-  and the lanes' assertion "response with no reserved slot" fires;
-- one edge: 1 of 4 timings, the same way;
-- first beat: point 0's result is wrong (0x266806ec against 0x273506ec);
-  the lens target is right, since point 0 lies outside the default zone.
-
-The cause is the partitions' reset, which follows the spine's by three
-registers (``part_rst_n_q`` in ``pdaf_top``, ``rst_port_q`` and ``rst_n_q``
-in ``pdaf_part``). With a pulse over one edge or none, a lane's last read
-request before its reset reaches the crossbar after the spine has left
-reset, and its response arrives at a lane that no longer awaits it; the lane
-queue then stays one word off until the next reset. After any reset, a beat
-accepted in the spine's first free cycle is written while its partition is
-still in reset and is lost. The interface allows both (doc/interface.rst,
-Where requests meet). The top-level bench's ``resets`` run misses the second
-because every frame in its script uses the same scene, so the word left in
-the bank equals the lost one.
-
-The RTL change of commit ``99d94cd`` holds the spine in reset until the
-partitions leave it. With it all four cases pass, as do the top-level
-bench's eight runs, the four-state run, the latency table and the register
-probe, and the test runs in CI.
+The cases check that the spine is held in reset until the partitions leave it
+(the specification's Clocks, resets and modes). A pulse over one edge or none
+would otherwise leave a lane's queue one word off until the next reset, and a
+beat accepted in the spine's first free cycle after a reset would be lost.
+The top-level bench's ``resets`` run cannot see a lost beat, because every
+frame in its script uses the same scene, so the word left in the bank equals
+the lost one. The test runs in CI.
 
 Power-up states
 ---------------
 
 Sign-off's gate simulation plays the top-level bench from power-up states
-of all ones and of random seeds; its RTL bench does not. In run
-make-signoff-2 the partition's gate simulation failed every test from seed
-2 with "bvalid with no write open" in the first monitored cycle, on the RTL
-of commit ``99d94cd``. A core reset holds ``axil_clk`` still, so the
-register file's flip-flops keep their power-up values until the first
-``axil_clk`` edge after the reset, where a master samples them. Before
-commit ``99d94cd`` that edge came three cycles before the bench's monitors
-started, so the fault did not show there.
-
-Commit ``89e64ba`` holds ``awready``, ``wready``, ``bvalid``, ``arready`` and
-``rvalid`` low while the register file is in reset. ``tests/powerup/run.sh``
-(``make powerup``, in CI) runs the bench's eight tests in Verilator from
-four power-up states each (all ones and seeds 1 to 3): all 32 runs pass on
-the fixed RTL. Its bad case (``--bad``, in CI) removes the hold from a copy
-of the register file and passes only if the workload test from seed 2
-fails; on that copy all eight tests from seed 2 fail, as in the gate
-simulation.
+of all ones and of random seeds; its RTL bench does not. A core reset holds
+``axil_clk`` still, so the register file's flip-flops keep their power-up
+values until the first ``axil_clk`` edge after the reset, where a master
+samples them. The AXI4-Lite handshake outputs (``awready``, ``wready``,
+``bvalid``, ``arready`` and ``rvalid``) are therefore held low while the
+register file is in reset. ``tests/powerup/run.sh`` (``make powerup``, in
+CI) runs eight of the bench's eleven tests (all but ``settings_short``,
+``settings_short_1500`` and ``abandon_burst``) in Verilator from four
+power-up states each (all ones and seeds 1 to 3), and all 32 runs must pass.
+Its bad case (``--bad``, in CI) removes the hold from a copy of the register
+file and passes only if the workload test from seed 2 fails.
 
 The hold is an AND of each handshake register with the inverse of the
 register file's reset, which leaves ``core_clk`` registers on any
 ``core_clk`` edge. The top's functional constraints leave out the setup
 check from those two registers (``u_axil_reset/pipe_q[1]``,
-``u_axil_regs/reset_owed_q``) to the five outputs, which the timer gave one
-``core_clk`` period less the 900 ps output budget (-296 ps after the clock
-tree in run make-signoff-3). ``tests/powerup/axil_reset_check.sv``, bound
-into ``pdaf_top`` in every run of ``make powerup``, asserts the two claims
-behind that exception from the first reset on: whenever the reset falls,
-the five handshake registers are 0, so no output moves; and an output that
-changes on a ``core_clk`` edge that is no ``axil_clk`` edge falls to 0 under
-the reset, within four edges of a low ``axil_rst_n`` at the port. Both held
-in all 32 runs, the off-edge fall seen once in each run of the ``resets``
-test. Two bad cases, in CI, show each check failing: ``--bad-owed`` (the
-owed reset left out: the release check fires in 16 runs) and ``--bad-edge``
-(``bvalid`` following the phase register: the off-edge check fires in all
-32). The checks read RTL signals and do not run on netlists.
+``u_axil_regs/reset_owed_q``) to the five outputs, which the timer gives one
+``core_clk`` period less the 900 ps output budget.
+``tests/powerup/axil_reset_check.sv``, bound into ``pdaf_top`` in every run
+of ``make powerup``, asserts the two claims behind that exception from the
+first reset on: whenever the reset falls, the five handshake registers are
+0, so no output moves; and an output that changes on a ``core_clk`` edge
+that is no ``axil_clk`` edge falls to 0 under the reset, within four edges of
+a low ``axil_rst_n`` at the port. The ``resets`` test gives such an off-edge
+fall in every run. Two bad cases, in CI, must see each check fail:
+``--bad-owed`` (the owed reset left out, for the release check) and
+``--bad-edge`` (``bvalid`` following the phase register, for the off-edge
+check). The checks read RTL signals and do not run on netlists.
