@@ -385,8 +385,8 @@ Floorplan
 The partition content is 6,340 um2 of SRAM (four 16.72 x 84.0 um strip banks
 and two 16.72 x 21.6 um history banks) and 7,889 um2 of cells after
 synthesis, counted with every flip-flop at the area of its scan twin. The
-clock tree, the port-register balancing and the repairs add about 1,250 um2,
-half of it hold cells. The outline is fixed at 172.632 um square
+clock tree, the port-register balancing and the repairs add about 1,250 um2
+(9,135 um2 of cells in run signoff-part-15). The outline is fixed at 172.632 um square
 (``PART_OUTLINE``), which gives a 170.370 um square core inside the 1.08 um
 margin for the power ring. Cells and SRAMs fill 49% of the core after
 synthesis and 53.3% on the routed database (run make-signoff-11). Its side
