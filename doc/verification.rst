@@ -264,9 +264,8 @@ values until the first ``axil_clk`` edge after the reset, where a master
 samples them. The AXI4-Lite handshake outputs (``awready``, ``wready``,
 ``bvalid``, ``arready`` and ``rvalid``) are therefore held low while the
 register file is in reset. ``tests/powerup/run.sh`` (``make powerup``, in
-CI) runs eight of the bench's eleven tests (all but ``settings_short``,
-``settings_short_1500`` and ``abandon_burst``) in Verilator from four
-power-up states each (all ones and seeds 1 to 3), and all 32 runs must pass.
+CI) runs the bench's eleven tests in Verilator from four power-up states
+each (all ones and seeds 1 to 3), and all 44 runs must pass.
 Its bad case (``--bad``, in CI) removes the hold from a copy of the register
 file and passes only if the workload test from seed 2 fails.
 

@@ -66,7 +66,7 @@ if ! verilator --binary --timing -Wno-fatal -j 2 --build-jobs 2 --x-initial uniq
   exit 1
 fi
 
-tests=(workload resets history gaps lines lens_hold settings abandon)
+tests=(workload resets history gaps lines lens_hold settings abandon settings_short settings_short_1500 abandon_burst)
 states=("ones|+verilator+rand+reset+1" "seed1|+verilator+rand+reset+2 +verilator+seed+1"
         "seed2|+verilator+rand+reset+2 +verilator+seed+2" "seed3|+verilator+rand+reset+2 +verilator+seed+3")
 failed=0

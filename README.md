@@ -171,7 +171,7 @@ figures to runs/signoff.csv.
 | `make flat-timing`, `make utilization`, `make slvt-share`, `make ir-split` | the project's own measurements (doc/measurements.rst) |
 | `make latency` | lane-to-bank latency table and row times (build/latency/latency_table.txt) |
 | `make reset-pulse` | core reset pulses in mid-traffic, judged at the ports |
-| `make powerup` | the top bench's eight tests from four power-up states, with the checks behind the handshake exception |
+| `make powerup` | the top bench's eleven tests from four power-up states, with the checks behind the handshake exception |
 | `make scan-in-proof` | the proof behind the scan input exception, on the routed netlists |
 | `make vectors` | expected values in tests/cases from the reference model |
 
