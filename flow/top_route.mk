@@ -62,6 +62,11 @@ TOP_VIEW_HOLD_DERATE := 0.90
 TOP_SLEW_LIMIT_PS := 320
 TOP_SLEW_SWAP_MARGIN := 5
 
+# Hold at FF in the final stage's threshold swaps (flow/scripts/top_final_hold_ff.tcl):
+# endpoints under the target, at most this many, worst first
+TOP_HOLD_SWAP_TARGET_PS := 3
+TOP_HOLD_SWAP_PATHS := 50
+
 # Clock leaves in the ECO (flow/scripts/clock_leaves.tcl): a register more
 # than 45 um from its leaf buffer gets a copy of the buffer beside its group,
 # a group's registers standing within 20 um of each other. On make-signoff-7's
@@ -146,7 +151,8 @@ top-final: top-eco
 	         && $(call top_final_script,top_final_swaps,6_final_swaps,SLEW_LIMIT_PS=$(TOP_SLEW_LIMIT_PS) \
 	              SLEW_SWAP_MARGIN=$(TOP_SLEW_SWAP_MARGIN)) \
 	         && $(call top_final_script,top_final_hold_ff,6_final_hold_ff,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	              SLEW_LIMIT_PS=$(TOP_SLEW_LIMIT_PS) SLEW_SWAP_MARGIN=$(TOP_SLEW_SWAP_MARGIN)) \
+	              SLEW_LIMIT_PS=$(TOP_SLEW_LIMIT_PS) SLEW_SWAP_MARGIN=$(TOP_SLEW_SWAP_MARGIN) \
+	              HOLD_SWAP_TARGET_PS=$(TOP_HOLD_SWAP_TARGET_PS) HOLD_SWAP_PATHS=$(TOP_HOLD_SWAP_PATHS)) \
 	         && $(call top_final_script,top_final_check_ss,6_final_check_ss) \
 	         && $(call top_final_script,top_final,6_final) \
 	         && $(TOP_FINAL_ORFS) do-gds $(TOP_GDS_ARGS) GDS_ALLOW_EMPTY='fakeram.*|pdaf_part' \

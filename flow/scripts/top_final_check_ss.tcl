@@ -1,10 +1,11 @@
-# Top final stage, third session: the slew swaps at FF judged at SS
+# Top final stage, third session: the slew and hold swaps at FF judged at SS
 #
 # The second session (top_final_hold_ff.tcl) gives the drivers of nets above
 # the slew target at FF a faster twin, which can lower setup and hold at SS
-# on other paths through the same cell. Here the slow views alone are
-# loaded, the kept list of swaps is made, and then each slew swap at FF in
-# its list's order. A swap stays only if neither the worst setup nor the
+# on other paths through the same cell, and the cells of hold paths under
+# its target at FF a slower twin, which lowers setup at SS. Here the slow
+# views alone are loaded, the kept list of swaps is made, and then each slew
+# swap and each hold swap at FF in its list's order. A swap stays only if neither the worst setup nor the
 # worst hold slack at SS falls below the lower of its value before and zero,
 # the first session's own rule. The swaps that stay are added to the kept
 # list for the final session (top_final.tcl).
@@ -51,15 +52,16 @@ foreach {name master} $kept {
   }
 }
 set slew_swaps [read_swaps [build_path final_slew_ff.txt]]
+set hold_swaps [read_swaps [build_path final_hold_ff.txt]]
 set setup_start [sta::worst_slack_cmd max]
 set hold_start [sta::worst_slack_cmd min]
-puts [format "At SS with %d kept swaps: worst setup %.1f ps, worst hold %.1f ps; %d slew swaps at FF to judge" \
+puts [format "At SS with %d kept swaps: worst setup %.1f ps, worst hold %.1f ps; %d slew and %d hold swaps at FF to judge" \
   [expr {[llength $kept] / 2}] [expr {$setup_start * 1e12}] [expr {$hold_start * 1e12}] \
-  [expr {[llength $slew_swaps] / 2}]]
+  [expr {[llength $slew_swaps] / 2}] [expr {[llength $hold_swaps] / 2}]]
 
 set added 0
 set undone 0
-foreach {name master} $slew_swaps {
+foreach {name master} [concat $slew_swaps $hold_swaps] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "$name is not in the database"
@@ -85,7 +87,7 @@ foreach {name master} $slew_swaps {
     $verdict [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] \
     [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}]]
 }
-puts [format "At SS after %d slew swaps kept and %d undone: worst setup %.1f ps, worst hold %.1f ps, %d slew misses" \
+puts [format "At SS after %d swaps at FF kept and %d undone: worst setup %.1f ps, worst hold %.1f ps, %d slew misses" \
   $added $undone [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
   [sta::max_slew_violation_count]]
 

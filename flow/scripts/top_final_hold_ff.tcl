@@ -1,5 +1,5 @@
 # Top final stage, second session: hold at FF of the threshold swaps that
-# the first session (top_final_swaps.tcl) listed, then slew at FF
+# the first session (top_final_swaps.tcl) listed, then slew and hold at FF
 #
 # That session loads the slow corner alone. Its setup and slew swaps give a
 # cell a faster twin, which lowers hold at FF, and nothing else after the
@@ -183,4 +183,103 @@ foreach {name master} $slew_swaps {
 }
 close $out
 file rename -force [build_path final_slew_ff.txt.partial] [build_path final_slew_ff.txt]
+
+# Hold at FF by slower twins. The ECO repairs hold before its route, which
+# then moves every wire: run make-signoff-13 left one scan hop at -0.7 ps
+# at FF after it, a hold cell's output into an SI pin. Each endpoint under
+# the target, worst first, has the cells of its worst path given their next
+# slower twin (SL to L, L to R), launching flop first, until it meets the
+# target. A swap stays only if that endpoint's slack rises, the worst hold
+# slack does not fall, and the cell's output net stays under the slew
+# target. Setup and hold at SS are judged in the next session.
+proc slower_twin {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+    return [expr {$vt eq "SL" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_R"}]
+  }
+  return ""
+}
+# The worst hold slack at a pin, in ps
+proc pin_hold_slack {pin} {
+  set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no hold path to [get_full_name $pin]"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set hold_target $::env(HOLD_SWAP_TARGET_PS)
+set hold_swaps {}
+set hold_start [sta::worst_slack_cmd min]
+# Any later timing query makes the paths found stale: keep their endpoints' names
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count $::env(HOLD_SWAP_PATHS) \
+    -endpoint_path_count 1 -slack_max $hold_target] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+puts [format "At FF: %d endpoints under the hold target of %.1f ps; worst hold %.1f ps" \
+  [llength $endpoints] $hold_target [expr {$hold_start * 1e12}]]
+foreach end_name $endpoints {
+  set endpoint [get_pins -quiet $end_name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports $end_name]
+  }
+  set path [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
+  set slack [get_property $path slack]
+  set start_slack $slack
+  # The path's cells in order, each once, by the pins that it drives
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
+    }
+  }
+  foreach cell $cells {
+    while {$slack < $hold_target} {
+      set master [get_property $cell ref_name]
+      set twin [slower_twin $master]
+      if {$twin eq ""} {
+        break
+      }
+      set hold_before [sta::worst_slack_cmd min]
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      set slack_after [pin_hold_slack $endpoint]
+      set hold_after [sta::worst_slack_cmd min]
+      set out_slew 0
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          set out_slew [expr {max($out_slew, [net_slew $net])}]
+        }
+      }
+      if {$slack_after > $slack && $hold_after >= $hold_before && $out_slew <= $slew_target} {
+        puts [format "Hold at FF: %s %s to %s, %s %.1f to %.1f ps" [get_full_name $cell] $master $twin \
+          $end_name $slack $slack_after]
+        set slack $slack_after
+        # List the database's name, which the later sessions look up
+        lappend hold_swaps [[sta::sta_to_db_inst $cell] getName] $twin
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        puts [format "Hold at FF: %s %s to %s undone, %s %.1f to %.1f ps, worst hold %.1f to %.1f ps, slew %.1f ps" \
+          [get_full_name $cell] $master $twin $end_name $slack $slack_after \
+          [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}] $out_slew]
+        break
+      }
+    }
+  }
+  puts [format "Hold at FF: %s %.1f to %.1f ps" $end_name $start_slack $slack]
+}
+puts [format "After %d hold swaps, at FF: worst hold slack %.1f ps" \
+  [expr {[llength $hold_swaps] / 2}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# A cell swapped twice is listed twice; the later sessions take the last
+set out [open [build_path final_hold_ff.txt.partial] w]
+foreach {name master} $hold_swaps {
+  puts $out "$name $master"
+}
+close $out
+file rename -force [build_path final_hold_ff.txt.partial] [build_path final_hold_ff.txt]
 report_stage_time "final hold and slew check at FF" $start
