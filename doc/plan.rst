@@ -725,11 +725,13 @@ stage therefore judges the ECO's routed database again and makes threshold
 swaps only, each cell to its own twin, which keep every wire. A session at
 SS swaps for setup, hold and slew (``flow/scripts/top_final_swaps.tcl``). A
 session at FF keeps each of those swaps only if the worst hold at FF stays
-at the margin or at its first value, whichever is lower, and swaps for slew
-at FF (``flow/scripts/top_final_hold_ff.tcl``). A last session at SS keeps
-a slew swap at FF only if neither the worst setup nor the worst hold at SS
-falls below zero or its first value, whichever is lower
-(``flow/scripts/top_final_check_ss.tcl``).
+at the margin or at its first value, whichever is lower, swaps for slew at
+FF, and gives the cells of each hold path under 3 ps at FF their next
+slower twin, launching flop first, while the path's slack rises and the
+worst hold does not fall (``flow/scripts/top_final_hold_ff.tcl``). A last
+session at SS keeps each slew and hold swap at FF only if neither the worst
+setup nor the worst hold at SS falls below zero or its first value,
+whichever is lower (``flow/scripts/top_final_check_ss.tcl``).
 
 The top's tree builder estimates clock wires on M5 (``set_wire_parasitics``),
 while the router lays the leaf wires on M2 to M4, with about twice the

@@ -155,8 +155,8 @@ The sum of a line is the 32-bit sum of its 2,048 samples, left and right.
 Register probe
 --------------
 
-Three mutants of the top's sign-off draw survive the top-level bench (run
-signoff-top-16), because none changes a port in any of its eleven runs.
+Three mutants of the top's sign-off draw survive the top-level bench (runs
+signoff-top-16 and signoff-top-18), because none changes a port in any of its eleven runs.
 Sign-off's bench rules keep a bench from reaching inside ``dut``, so the
 answer is a test of the project's own, ``tests/probe/run.sh``, which runs in
 CI and does not count in sign-off's mutant check.

@@ -891,5 +891,65 @@ figure.
      - 0
      - 0 on 65 of 324 windows
      - SIGNOFF PASS, 26 passed; port skew 35.4 ps; VDD drop 0.257%; 43.361 mW
+   * - make-signoff-13
+     - 5d045a5
+     - both
+     - make signoff RECORD=1 in make-signoff-12's clone: partition up to date, its sign-off, the top from its tree stage; the top's sign-off stopped after its slack check failed (runs/make-signoff-13.rst)
+     - top +0.2 at the final stage
+     - \-
+     - top -0.7 (FF) at the final stage, one scan hop
+     - 0
+     - \-
+     - the top's ECO route of every net left the hop 10.7 ps under the ECO's own figure
+   * - signoff-part-16
+     - 5d045a5, database of make-signoff-12
+     - partition
+     - sign-off with --record, step of make-signoff-13
+     - +17.48
+     - \-
+     - +6.19 (FF), +22.8 (SS)
+     - 0
+     - 0 on 65 of 324 windows
+     - SIGNOFF PASS, 26 passed; figures equal to signoff-part-15's
+   * - signoff-top-17
+     - 5d045a5, database of make-signoff-13
+     - top
+     - sign-off, step of make-signoff-13, stopped after 7.5 minutes
+     - \-
+     - \-
+     - -0.726 (FF), one scan hop
+     - \-
+     - \-
+     - slack fails on u_read_xbar/out_data_q[7][2] to u_line_writer/wr_addr_q[3][3]/SI in both modes; nothing recorded
+   * - make-signoff-14
+     - 9dd4f82
+     - top
+     - the top's final stage again with hold swaps at FF, its views, checks and sign-off, flat timing and the IR split, in the same clone (runs/make-signoff-14.rst)
+     - +0.2 at the final stage
+     - \-
+     - +3.3 (FF) at the final stage
+     - 0
+     - \-
+     - three threshold swaps to slower twins; every step passes
+   * - signoff-top-18
+     - 9dd4f82, database of make-signoff-14
+     - top
+     - sign-off with --record, step of make-signoff-14
+     - +0.23
+     - \-
+     - +3.26 (FF), +20.5 (SS)
+     - 0
+     - 0 on 296 of 1,476 windows
+     - SIGNOFF PASS, 28 passed, levels among them (the partition's report is signoff-part-16); 188.9 mW; clock slew 31.6 ps at TT; data slew 0.2896 ns at SS, 0.2621 ns at FF
+   * - flat-timing-12
+     - 9dd4f82, layouts of signoff-top-18 and signoff-part-16
+     - both
+     - flat timing and IR split, steps of make-signoff-14
+     - +0.2
+     - \-
+     - +3.3 (FF)
+     - \-
+     - \-
+     - flat timing met in both modes (+82.3 setup in shift); farthest-bank paths +348.9 setup, +10.3 hold at their worst stage; IR split passes (1.796% VDD, 1.818% VSS in all)
 
 Records of the runs that changed the design are in this folder.
