@@ -62,6 +62,10 @@ TOP_VIEW_HOLD_DERATE := 0.90
 TOP_SLEW_LIMIT_PS := 320
 TOP_SLEW_SWAP_MARGIN := 5
 
+# Setup at SS in the final stage's threshold swaps (flow/scripts/top_final_swaps.tcl):
+# endpoints under the target, in ps
+TOP_SETUP_SWAP_TARGET_PS := 5
+
 # Hold at FF in the final stage's threshold swaps (flow/scripts/top_final_hold_ff.tcl):
 # endpoints under the target, at most this many, worst first
 TOP_HOLD_SWAP_TARGET_PS := 3
@@ -149,7 +153,7 @@ top-final: top-eco
 	  --out $(TOP_FINAL) \
 	  -- sh -c "$(call top_relink,top_final_script,5_3_eco,5_3_eco_linked) \
 	         && $(call top_final_script,top_final_swaps,6_final_swaps,SLEW_LIMIT_PS=$(TOP_SLEW_LIMIT_PS) \
-	              SLEW_SWAP_MARGIN=$(TOP_SLEW_SWAP_MARGIN)) \
+	              SLEW_SWAP_MARGIN=$(TOP_SLEW_SWAP_MARGIN) SETUP_SWAP_TARGET_PS=$(TOP_SETUP_SWAP_TARGET_PS)) \
 	         && $(call top_final_script,top_final_hold_ff,6_final_hold_ff,HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	              SLEW_LIMIT_PS=$(TOP_SLEW_LIMIT_PS) SLEW_SWAP_MARGIN=$(TOP_SLEW_SWAP_MARGIN) \
 	              HOLD_SWAP_TARGET_PS=$(TOP_HOLD_SWAP_TARGET_PS) HOLD_SWAP_PATHS=$(TOP_HOLD_SWAP_PATHS)) \

@@ -60,7 +60,12 @@ puts [format "Routed after the ECO, at SS: worst setup slack %.1f ps" [expr {$wo
 # (HB2xp67), which the twin check below stopped. A swap stays only if the
 # endpoint's slack rises, the total negative slack does not fall and the
 # worst hold slack at SS does not fall below the lower of its value before
-# and zero. Hold at FF is judged in the next session.
+# and zero. Endpoints under SETUP_SWAP_TARGET_PS are taken, so that the
+# routed database keeps a margin over sign-off's figure: run make-signoff-14
+# signed off at +0.23 ps, after one swap had stopped at zero. A swap that
+# leaves the endpoint under the target stays too, if it raises its slack
+# and the worst setup slack does not fall below its value before. Hold at
+# FF is judged in the next session.
 proc faster_twin {master} {
   if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
     return [expr {$vt eq "R" ? "${base}_ASAP7_75t_L" : "${base}_ASAP7_75t_SL"}]
@@ -83,12 +88,13 @@ proc path_cells_by_delay {path} {
   }
   return [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]
 }
+set setup_target $::env(SETUP_SWAP_TARGET_PS)
 set setup_swaps 0
-for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd max] < 0} {incr pass} {
+for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd max] * 1e12 < $setup_target} {incr pass} {
   set changed 0
   # A swap invalidates the paths found before it (reading one afterwards
   # crashed the session): note the endpoints, and find each one's path anew
-  set ends [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set ends [lmap path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1] {
     get_property $path endpoint
   }]
   foreach end_pin $ends {
@@ -98,7 +104,7 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd max] < 0} {incr pass} {
     }
     foreach cell [path_cells_by_delay $path] {
       set slack [get_property $end_pin slack_max]
-      if {$slack >= 0} {
+      if {$slack >= $setup_target} {
         break
       }
       set master [get_property $cell ref_name]
@@ -107,12 +113,15 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack_cmd max] < 0} {incr pass} {
         continue
       }
       set tns_before [sta::total_negative_slack_cmd max]
+      set worst_before [sta::worst_slack_cmd max]
       set hold_before [sta::worst_slack_cmd min]
       replace_cell $cell [lindex [get_lib_cells */$twin] 0]
       set slack_after [get_property $end_pin slack_max]
       set tns_after [sta::total_negative_slack_cmd max]
+      set worst_after [sta::worst_slack_cmd max]
       set hold_after [sta::worst_slack_cmd min]
-      if {$slack_after > $slack && $tns_after >= $tns_before && $hold_after >= min($hold_before, 0)} {
+      if {$slack_after > $slack && $tns_after >= $tns_before && $worst_after >= $worst_before
+          && $hold_after >= min($hold_before, 0)} {
         puts [format "Setup at SS: %s %s to %s, %s %.1f to %.1f ps" [get_full_name $cell] $master $twin \
           [get_full_name $end_pin] $slack $slack_after]
         incr setup_swaps
