@@ -5,6 +5,9 @@ Each dry run ran ``.ci/run`` in a clean clone of one commit, with an empty
 HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, on this
 project's build machine. The newest comes first.
 
+A dry run of commit ``1842c9f``, started on 2026-12-25, passed all 26
+steps in 26 minutes.
+
 A dry run of commit ``bdb3e92`` passed all 26 steps in 27 minutes on
 2026-12-25, the power-up test's eleven tests and the register probe's bad
 case for survivor 34 among them.

@@ -951,5 +951,35 @@ figure.
      - \-
      - \-
      - flat timing met in both modes (+82.3 setup in shift); farthest-bank paths +348.9 setup, +10.3 hold at their worst stage; IR split passes (1.796% VDD, 1.818% VSS in all)
+   * - make-signoff-15
+     - bda726d
+     - top
+     - the top's final stage again with setup swaps aimed at +5 ps, its views, checks and sign-off, flat timing and the IR split, in the same clone (runs/make-signoff-15.rst)
+     - +7.0 at the final stage
+     - \-
+     - +3.3 (FF) at the final stage
+     - 0
+     - \-
+     - eight setup swaps to faster twins, three hold swaps to slower twins; every step passes
+   * - signoff-top-19
+     - bda726d, database of make-signoff-15
+     - top
+     - sign-off with --record, step of make-signoff-15
+     - +6.99
+     - \-
+     - +3.26 (FF), +20.5 (SS)
+     - 0
+     - 0 on 296 of 1,476 windows
+     - SIGNOFF PASS, 28 passed, levels among them (the partition's report is signoff-part-16); other figures as in signoff-top-18
+   * - flat-timing-13
+     - bda726d, layouts of signoff-top-19 and signoff-part-16
+     - both
+     - flat timing and IR split, steps of make-signoff-15
+     - +7.0
+     - \-
+     - +3.3 (FF)
+     - \-
+     - \-
+     - flat timing met in both modes (+82.3 setup in shift); farthest-bank paths +348.9 setup, +10.3 hold at their worst stage; IR split passes (1.796% VDD, 1.818% VSS in all)
 
 Records of the runs that changed the design are in this folder.

@@ -25,7 +25,7 @@ pdaf_top,max_delays_ns,1
 pdaf_top,multicycles,3
 pdaf_top,period_ns,1
 pdaf_top,power_mw,188.867
-pdaf_top,setup_slack_ns,0.000233
+pdaf_top,setup_slack_ns,0.006987
 pdaf_top,synth_cells,40907
 pdaf_top,timed_endpoints,43466
 pdaf_top,wire_length_um,470678

@@ -13,15 +13,15 @@ crossbar spine (`pdaf_top`), with 24 SRAMs.
 
 ![Routed partition (run make-signoff-12): strip banks on the north edge, history banks at the south, pins on the east edge's south half](doc/images/pdaf_part_routed.png)
 
-![Routed top (run make-signoff-14): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
+![Routed top (run make-signoff-14; run make-signoff-15 changed threshold flavours only): the spine between the four copies, the notch at the south](doc/images/pdaf_top_routed.png)
 
-**Status: both levels are signed off at commit `9dd4f82` (SIGNOFF PASS).**
+**Status: both levels are signed off at commit `bda726d` (SIGNOFF PASS).**
 The partition passes in run signoff-part-16 and the top, whose `levels`
-check reads the partition's report, in run signoff-top-18; flat timing
+check reads the partition's report, in run signoff-top-19; flat timing
 across the hierarchy and the IR split pass too (runs make-signoff-13 and
-make-signoff-14, in one clone: the partition's database is that of run
-make-signoff-12, built from the same partition inputs). The top's setup
-margin is thin (+0.2 ps at SS), and the cell counts stay above the
+make-signoff-15, in one clone: the partition's database is that of run
+make-signoff-12, built from the same partition inputs). The top's hold
+margin is thin (+3.3 ps at FF), and the cell counts stay above the
 specification's ceilings at both levels (pending rows; see "What is closed
 and what is open").
 
@@ -37,10 +37,10 @@ low.
 - Partition (run signoff-part-16): SIGNOFF PASS, 26 checks pass; setup
   +17.48 ps at SS, hold +6.19 ps at FF, shift setup +830.5 ps, port
   registers within 35.4 ps of the mean at SS, VDD drop 0.257%, 43.4 mW.
-- Top (run signoff-top-18): SIGNOFF PASS, 28 checks pass; setup +0.23 ps at
+- Top (run signoff-top-19): SIGNOFF PASS, 28 checks pass; setup +6.99 ps at
   SS, hold +3.26 ps at FF and +20.5 ps at SS, shift setup +1,648 ps, clock
   slew 31.6 ps at TT, IR drop 1.583%, 188.9 mW.
-- Flat timing across the hierarchy (run flat-timing-12): setup +0.2 ps at
+- Flat timing across the hierarchy (run flat-timing-13): setup +7.0 ps at
   SS and hold +3.3 ps at FF, +82.3 ps and +3.3 ps in shift; the
   farthest-bank paths +348.9 ps setup and +10.3 ps hold at their worst
   stage. IR split: VDD 1.796%, VSS 1.818% in all.
@@ -49,8 +49,8 @@ Sign-off is the installed `signoff` command, which the project needs and
 does not contain. Only its SIGNOFF PASS counts as signed off.
 
 The figures in the table below come from runs make-signoff-13 and
-make-signoff-14 (sign-off runs signoff-part-16 and signoff-top-18, flat
-timing run flat-timing-12, and the steps' logs), unless a row names
+make-signoff-15 (sign-off runs signoff-part-16 and signoff-top-19, flat
+timing run flat-timing-13, and the steps' logs), unless a row names
 another run; the latency figures come from `make latency`, unchanged since
 commit `311c122`.
 
@@ -58,29 +58,29 @@ commit `311c122`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +17.48 ps in func, +830.5 ps in shift; top alone: +0.23 ps in func, +1,648 ps in shift; flat across the hierarchy: +0.2 ps, +82.3 ps in shift, the farthest-bank paths +348.9 ps at their worst stage | `signoff-part-16`, `signoff-top-18`, `flat-timing-12` |
-| Hold, FF corner, with extracted parasitics | no negative slack | partition: +6.19 ps in both modes; top alone: +3.26 ps at FF, +20.5 ps at SS; flat at FF: +3.3 ps, the farthest-bank paths +10.3 ps | `signoff-part-16`, `signoff-top-18`, `flat-timing-12` |
-| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 35.4 ps at SS (sign-off's limit 50 ps); top: within 17.8 ps at SS, 14.5 ps at TT, 12.9 ps at FF | `signoff-part-16`, `signoff-top-18` |
-| Clock slew | 60 ps | partition: 48.2 ps at TT; top 31.6 ps at TT | `signoff-part-16`, `signoff-top-18` |
-| Data slew | 0.32 ns | partition: 0.2795 ns at SS, 0.2785 ns at FF; top 0.2896 ns at SS, 0.2621 ns at FF | `signoff-part-16`, `signoff-top-18` |
-| Routing violations, DRC, LVS | none | partition: 0, 0 on 65 of 324 windows, clean; top: 0, 0 on 296 of 1,476 windows, clean (metal traced to the pins; ASAP7 has no LVS deck) | `signoff-part-16`, `signoff-top-18` |
+| Clock, SS corner, with extracted parasitics | 1.0 GHz, no negative slack | partition: setup +17.48 ps in func, +830.5 ps in shift; top alone: +6.99 ps in func, +1,648 ps in shift; flat across the hierarchy: +7.0 ps, +82.3 ps in shift, the farthest-bank paths +348.9 ps at their worst stage | `signoff-part-16`, `signoff-top-19`, `flat-timing-13` |
+| Hold, FF corner, with extracted parasitics | no negative slack | partition: +6.19 ps in both modes; top alone: +3.26 ps at FF, +20.5 ps at SS; flat at FF: +3.3 ps, the farthest-bank paths +10.3 ps | `signoff-part-16`, `signoff-top-19`, `flat-timing-13` |
+| Port registers at the mean clock arrival | 5% or 30 ps | partition: within 35.4 ps at SS (sign-off's limit 50 ps); top: within 17.8 ps at SS, 14.5 ps at TT, 12.9 ps at FF | `signoff-part-16`, `signoff-top-19` |
+| Clock slew | 60 ps | partition: 48.2 ps at TT; top 31.6 ps at TT | `signoff-part-16`, `signoff-top-19` |
+| Data slew | 0.32 ns | partition: 0.2795 ns at SS, 0.2785 ns at FF; top 0.2896 ns at SS, 0.2621 ns at FF | `signoff-part-16`, `signoff-top-19` |
+| Routing violations, DRC, LVS | none | partition: 0, 0 on 65 of 324 windows, clean; top: 0, 0 on 296 of 1,476 windows, clean (metal traced to the pins; ASAP7 has no LVS deck) | `signoff-part-16`, `signoff-top-19` |
 | Read latency, lane to bank | 15 cycles or fewer, one count for all 64 | 12 cycles in all 64 entries, writer idle and running | `make latency` |
 | Row completion after its last line pair | 2,048 cycles | 1,517 cycles (about 100 cycles more after an abandoned frame, an open miss) | `make latency` |
 | Frame loop, last beat to lens target | 4,096 cycles | 1,775 cycles (`bench_frame_cycles`) | bench `workload` |
 | Stream stalls at full rate | 0 | 0 (`bench_stream_stall_cycles`) | bench `workload` |
-| Partition outline and utilization | 54% | 172.632 um square (fixed), 53.3% routed | `make utilization` in `make-signoff-14` |
-| Die and notch | plan | 405.258 x 351.384 um, notch 30.000 x 60.210 um | `make utilization` in `make-signoff-14` |
-| North-south channel | 10 um at most | 6.120 um | `make utilization` in `make-signoff-14` |
-| SLVT share of cells | 35% at each level | partition 10.8%, spine 12.4%, both routed | `make slvt-share` in `make-signoff-14` |
+| Partition outline and utilization | 54% | 172.632 um square (fixed), 53.3% routed | `make utilization` in `make-signoff-15` |
+| Die and notch | plan | 405.258 x 351.384 um, notch 30.000 x 60.210 um | `make utilization` in `make-signoff-15` |
+| North-south channel | 10 um at most | 6.120 um | `make utilization` in `make-signoff-15` |
+| SLVT share of cells | 35% at each level | partition 10.8%, spine 12.4%, both routed | `make slvt-share` in `make-signoff-15` |
 | Cells, partition | 48,000 ceiling | 52,069 at synthesis (miss) | `signoff-part-16` |
-| Cells, spine | 32,000 ceiling | 40,907 at synthesis (miss) | `signoff-top-18` |
+| Cells, spine | 32,000 ceiling | 40,907 at synthesis (miss) | `signoff-top-19` |
 | Crossbar tracks at the die's centre line | about 70% of M5 and M7 | M5 53.7%, M7 36.5%, no overflow (earlier placement) | `top-route-2` |
-| Static IR drop | 0.5% partition, 2.5% top, 3% in all | partition VSS 0.235%, VDD 0.257%; top VSS 1.583%, VDD 1.539%; in all 1.818% and 1.796% | `signoff-part-16`, `signoff-top-18`, `make ir-split` in `make-signoff-14` |
-| Power on the workload | \- | partition 43.4 mW; top 188.9 mW | `signoff-part-16`, `signoff-top-18` |
+| Static IR drop | 0.5% partition, 2.5% top, 3% in all | partition VSS 0.235%, VDD 0.257%; top VSS 1.583%, VDD 1.539%; in all 1.818% and 1.796% | `signoff-part-16`, `signoff-top-19`, `make ir-split` in `make-signoff-15` |
+| Power on the workload | \- | partition 43.4 mW; top 188.9 mW | `signoff-part-16`, `signoff-top-19` |
 | SRAM power on the workload | 4 mW a strip bank, 1 mW a history bank | strip banks 4.006 mW each; history banks 0.997 and 1.004 mW | `make bank-power` in `make-signoff-13` |
-| Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (survivors 5, 34 and 104) | `signoff-part-16`, `signoff-top-18` |
-| Coverage | 90% lines and branches | top 97.7% lines, 96.8% branches; partition 99.1% and 99.0% | `signoff-top-18`, `signoff-part-16`, in CI |
-| Scan chains flushed | every chain, both levels | partition 4 of 4, top 20 of 20, on the final databases | `make scan-flush` in `make-signoff-14` |
+| Mutants caught | 85% of 30, 70% of 20 control | partition 30 of 30 and 20 of 20; top 28 of 30 and 19 of 20 (survivors 5, 34 and 104) | `signoff-part-16`, `signoff-top-19` |
+| Coverage | 90% lines and branches | top 97.7% lines, 96.8% branches; partition 99.1% and 99.0% | `signoff-top-19`, `signoff-part-16`, in CI |
+| Scan chains flushed | every chain, both levels | partition 4 of 4, top 20 of 20, on the final databases | `make scan-flush` in `make-signoff-15` |
 
 ## Building and testing
 
@@ -182,14 +182,15 @@ Closed:
 - The top's layout to GDS with the four copies, and its hand-off LEF and
   timing models (`make top-views`).
 - SIGNOFF PASS at both levels, with flat timing and the IR split, at
-  commit `9dd4f82` (runs make-signoff-13 and make-signoff-14).
+  commit `bda726d` (runs make-signoff-13 and make-signoff-15).
 
 Open:
 
-- Thin margins: the top's setup is +0.23 ps at SS (`u_kalman/product_q[4]`
-  to `regs_q[211]`) and its hold +3.26 ps at FF (the scan hop
-  `u_kalman/regs_q[93]` to `regs_q[65]`), the same in flat timing
-  (run make-signoff-14). A rebuild that moves them can miss.
+- Thin margins: the top's hold is +3.26 ps at FF (the scan hop
+  `u_kalman/regs_q[93]` to `regs_q[65]`) and its setup +6.99 ps at SS
+  (`u_kalman/product_q[4]` to `regs_q[211]`), the same in flat timing
+  (run make-signoff-15); the final stage aims at 3 ps of hold at FF and
+  5 ps of setup at SS. A rebuild that moves them can miss.
 - The top's tree stage builds leaves that reach far, since the tree builder
   estimates clock wires on M5 while the router lays leaves on M2 to M4; the
   ECO splits such leaves (flow/scripts/clock_leaves.tcl) and the final stage
@@ -197,11 +198,12 @@ Open:
 - The top's ECO repairs hold at FF without seeing SS, and routes every net
   again once it adds a cell (about 70 minutes at twelve threads); the final
   stage's threshold swaps mend the setup and FF hold misses that this
-  leaves, with no wire changed (run make-signoff-14: hold at FF -0.7 to
-  +3.3 ps by three swaps to slower twins). Routing only the changed cells'
+  leaves, with no wire changed (run make-signoff-15: setup at SS -0.5 to
+  +7.0 ps by eight swaps to faster twins, hold at FF -0.7 to +3.3 ps by
+  three swaps to slower twins). Routing only the changed cells'
   nets was tried and stopped (run eco-test).
 - The signed-off databases were built in one clone whose stages were up to
-  date by their content, over runs make-signoff-12 to make-signoff-14; the
+  date by their content, over runs make-signoff-12 to make-signoff-15; the
   last build from a clean checkout was run make-signoff-11. Since the flow
   does not repeat bit for bit (below), a clean rebuild may move the thin
   margins above.
@@ -239,7 +241,8 @@ Open:
   fails its `record` check until `make signoff RECORD=1` has written them
   and they are committed.
 
-CI: a dry run of `.ci/run` in a clean clone of commit `bdb3e92` (empty
-HOME; only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all 26
-steps in 27 minutes on 2026-12-25. Earlier dry runs are listed in
-runs/ci-dry-runs.rst.
+CI: a dry run of `.ci/run` in a clean clone of commit `1842c9f` (empty
+HOME; only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set), started on
+2026-12-25, passed all 26 steps in 26 minutes; the later commits change
+the top's final stage, which CI does not run, records and documents.
+Earlier dry runs are listed in runs/ci-dry-runs.rst.
