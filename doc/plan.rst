@@ -723,7 +723,8 @@ session has changed a cell and the worst hold lies under the 10 ps margin,
 because that route moves hold. It does not guard setup at SS. The final
 stage therefore judges the ECO's routed database again and makes threshold
 swaps only, each cell to its own twin, which keep every wire. A session at
-SS swaps for setup, hold and slew (``flow/scripts/top_final_swaps.tcl``). A
+SS swaps for setup on every endpoint under 5 ps, for hold and for slew
+(``flow/scripts/top_final_swaps.tcl``). A
 session at FF keeps each of those swaps only if the worst hold at FF stays
 at the margin or at its first value, whichever is lower, swaps for slew at
 FF, and gives the cells of each hold path under 3 ps at FF their next
