@@ -5,6 +5,9 @@ Each dry run ran ``.ci/run`` in a clean clone of one commit, with an empty
 HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, on this
 project's build machine. The newest comes first.
 
+A dry run of commit ``b72f936`` passed all 26 steps in 26 minutes on
+2026-12-26; it holds the top's final stage of run make-signoff-15.
+
 A dry run of commit ``1842c9f``, started on 2026-12-25, passed all 26
 steps in 26 minutes.
 

@@ -168,8 +168,8 @@ Closed:
 - The specification and the interface, with `s_axis_tready`'s holds after
   a short line, `CTRL`'s reset value and every outcome where requests meet.
 - The reference model and the RTL at both levels, frozen at `311c122` and
-  changed four times since, each for a failing test (doc/plan.rst, RTL
-  changes after the freeze).
+  changed four times since, each for a failing test or a sign-off report
+  (doc/plan.rst, RTL changes after the freeze).
 - The top-level bench (eleven runs, also played from four power-up states
   each and on both levels' netlists in sign-off's gate simulation), the
   partition's history handshake bench, the register probe, the core reset
@@ -241,8 +241,7 @@ Open:
   fails its `record` check until `make signoff RECORD=1` has written them
   and they are committed.
 
-CI: a dry run of `.ci/run` in a clean clone of commit `1842c9f` (empty
-HOME; only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set), started on
-2026-12-25, passed all 26 steps in 26 minutes; the later commits change
-the top's final stage, which CI does not run, records and documents.
-Earlier dry runs are listed in runs/ci-dry-runs.rst.
+CI: a dry run of `.ci/run` in a clean clone of commit `b72f936` (empty
+HOME; only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all 26
+steps in 26 minutes on 2026-12-26; the later commits change documents
+only. Earlier dry runs are listed in runs/ci-dry-runs.rst.
