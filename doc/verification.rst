@@ -254,6 +254,32 @@ The top-level bench's ``resets`` run cannot see a lost beat, because every
 frame in its script uses the same scene, so the word left in the bank equals
 the lost one. The test runs in CI.
 
+``LENS_LAST`` and ``ZONE_LAST`` are cleared by a core reset (the
+specification's Kalman filter). In each case with a gap before the next
+frame, the test reads both registers right after the pulse and both must be
+0; the reference frame must leave a nonzero ``ZONE_LAST`` and lens target,
+or the test fails, so that a kept value would show. The top-level bench's
+``resets`` run reads both just before and just after the core reset in its
+cut frame: the reference model gives 0x800000B2 and 0x00010B00 before, 0 and
+0 after.
+
+These reads catch a mutant that inverts the condition of the ``LENS_LAST``
+and ``ZONE_LAST`` loads in ``kalman`` (``if (finish)`` to
+``if (!(finish))``), which passed every test in CI before they were added.
+The two registers then load in every cycle but the filter's last. The
+filter's measurement flag and zone defocus registers have no reset, so in
+the cycle after a core reset ``ZONE_LAST`` takes the last measured frame's
+word again. On a scratch copy with that change, the bench's ``resets`` run
+fails on the read after the reset (0x800000B2 seen, 0 expected; ``signoff
+run --only lock,design,bench``, run on 2026-12-26), and the core reset pulse
+test fails in its glitch, one-edge and two-edge cases, at all four timings
+of each. ``run.sh --bad-kept`` (in CI) builds that copy, plays the one-edge
+case and passes only if the reads after the reset see the kept value.
+The mutant's other effect, ``LENS_LAST`` and ``ZONE_LAST`` following the
+filter's working registers while it runs, falls where the reference model
+leaves both reads undecided (from a frame's last beat for at least the
+4,096-cycle frame loop), so no read is checked there.
+
 Power-up states
 ---------------
 

@@ -14,6 +14,7 @@ STEPS = {
     "latency": "bash tests/latency/run.sh",
     "fourstate": "bash tests/fourstate/run.sh",
     "reset-pulse": "bash tests/reset_pulse/run.sh",
+    "reset-pulse-bad-kept": "bash tests/reset_pulse/run.sh --bad-kept",
     "powerup": "bash tests/powerup/run.sh",
     "powerup-bad": "bash tests/powerup/run.sh --bad",
     "powerup-bad-owed": "bash tests/powerup/run.sh --bad-owed",

@@ -599,9 +599,15 @@ def bench_resets():
         script.read_block(BENCH_HIST, 8)
     script.write(pdaf.REG_HIST_SLOT, 2)
 
-    # core reset alone in mid-frame: the register file keeps its contents
+    # core reset alone in mid-frame: the register file keeps its contents,
+    # and LENS_LAST and ZONE_LAST return to 0 from the values of the
+    # measured frame before the reset
     script.wait(cut, 40 * 256 + 100)
+    script.read(pdaf.REG_ZONE_LAST)
+    script.read(pdaf.REG_LENS_LAST)
     script.core_reset(pre=BENCH_HIST + 4 * 37, post=pdaf.REG_ID, write=(pdaf.REG_KF_Q2, 0x00000300))
+    script.read(pdaf.REG_ZONE_LAST)
+    script.read(pdaf.REG_LENS_LAST)
     script.read(pdaf.REG_KF_GAIN)
     script.read(pdaf.REG_ZONE_MASK + 4 * 5)
     script.read(pdaf.REG_KF_Q2)

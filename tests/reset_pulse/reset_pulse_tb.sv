@@ -7,9 +7,11 @@
 // edges (0: a glitch between two edges). +gap= cycles later (0: the next
 // frame start is offered while the reset is on, so that it is accepted in
 // the first cycle after it) the reference frame is played again, and every
-// figure must equal the reference. The interface allows a reset of any
-// length and accepts a beat in the first cycle after it (doc/interface.rst,
-// Where requests meet).
+// figure must equal the reference. With a gap, LENS_LAST and ZONE_LAST are
+// read at its start and must be 0, their core reset value (Lappet-PDAF
+// interface, Registers). The interface allows a reset of any length and
+// accepts a beat in the first cycle after it (Lappet-PDAF interface, Where
+// requests meet).
 `timescale 1ns/1ps
 
 module reset_pulse_tb;
@@ -203,6 +205,7 @@ module reset_pulse_tb;
     int cut_beat;
       int nonzero;
     int bad_runs;
+    int kept_runs;
     int gap;
     if (!$value$plusargs("hold=%d", hold)) hold = 1;
     if (!$value$plusargs("gap=%d", gap)) gap = 130;
@@ -228,9 +231,12 @@ module reset_pulse_tb;
              cycle, ref_target, ref_zone, nonzero, POINTS);
     if (nonzero < POINTS / 2)
       fail("reference history mostly empty, so the comparison would check nothing");
+    if (ref_zone == 0 || ref_target == 0)
+      fail("reference ZONE_LAST or lens target is 0, so the reads after each reset could not see a kept value");
 
     // short core reset in mid-frame, then the same frame again
     bad_runs = 0;
+    kept_runs = 0;
     for (int offset = first_offset; offset <= last_offset; offset++) begin
       int mismatches;
       int first_bad;
@@ -240,6 +246,24 @@ module reset_pulse_tb;
       $display("cycle %0d: core_rst_n low over %0d edges, %0d cycles after beat %0d", cycle, hold,
                offset, cut_beat);
       core_pulse(hold);
+      if (gap != 0) begin
+        // LENS_LAST and ZONE_LAST are cleared by the core reset (reset value 0)
+        longint released;
+        logic [31:0] lens_after;
+        logic [31:0] zone_after;
+        released = cycle;
+        axil_read(12'h010, lens_after);
+        axil_read(12'h014, zone_after);
+        if (lens_after !== 32'd0 || zone_after !== 32'd0) begin
+          kept_runs++;
+          fail($sformatf("offset %0d: after the core reset LENS_LAST 0x%08h and ZONE_LAST 0x%08h, expected 0",
+                         offset, lens_after, zone_after));
+        end
+        if (cycle - released >= gap)
+          fail($sformatf("the LENS_LAST and ZONE_LAST reads took %0d cycles, longer than the gap of %0d",
+                         cycle - released, gap));
+        while (cycle - released < gap) drive();
+      end
       if (gap == 0) begin
         // offer the frame start while the reset is on, so it goes in the first cycle after
         while (s_axis_tready) @(negedge core_clk);
@@ -271,8 +295,8 @@ module reset_pulse_tb;
       end
     end
 
-    $display("%0d of %0d reset timings gave a wrong frame after the reset", bad_runs,
-             last_offset - first_offset + 1);
+    $display("%0d of %0d reset timings gave a wrong frame after the reset, %0d kept LENS_LAST or ZONE_LAST",
+             bad_runs, last_offset - first_offset + 1, kept_runs);
     if (errors == 0)
       $display("BENCH PASS");
     else

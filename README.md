@@ -90,7 +90,8 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the latency, four-state, core reset pulse and power-up
-state benches (the last with three bad cases), the
+state benches (the reset pulse bench with one bad case, the power-up bench
+with three), the
 register probe bench (tests/probe, with its three bad cases), the partition
 flow through
 global placement and scan stitching with the floorplan check and the scan
@@ -233,6 +234,13 @@ Open:
   not see a lost first beat after a reset; the core reset pulse test does.
   A mutant that it catches (a lane carry not cleared at reset) depends on
   the reset landing in one window.
+- No test reads `LENS_LAST` or `ZONE_LAST` while the filter runs, where
+  the reference model leaves both undecided; a fault that shows only there
+  would pass (doc/verification.rst, Core reset pulses).
+- The reads of `LENS_LAST` and `ZONE_LAST` around the core reset in the
+  bench's `resets` run were added after the signed-off runs: CI plays them
+  on the RTL, but sign-off's gate simulation has not played them on the
+  netlists.
 - The history handshake bench counts for sign-off's mutant and coverage
   checks but not at a release, where the top bench alone binds.
 - DRC is judged on sign-off's draw of windows (296 of 1,476 at the top, 65
