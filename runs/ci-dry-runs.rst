@@ -5,6 +5,12 @@ Each dry run ran ``.ci/run`` in a clean clone of one commit, with an empty
 HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set, on this
 project's build machine. The newest comes first.
 
+A dry run of commit ``c157ac6`` passed all 27 steps in 25 minutes on
+2026-12-26, on a replaced machine with an empty build cache; it adds the
+reads of ``LENS_LAST`` and ``ZONE_LAST`` after a core reset and the step
+``reset-pulse-bad-kept``. The top's mutant check kept the same three
+survivors (5, 34 and 104).
+
 A dry run of commit ``b72f936`` passed all 26 steps in 26 minutes on
 2026-12-26; it holds the top's final stage of run make-signoff-15.
 

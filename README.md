@@ -23,7 +23,8 @@ make-signoff-15, in one clone: the partition's database is that of run
 make-signoff-12, built from the same partition inputs). The top's hold
 margin is thin (+3.3 ps at FF), and the cell counts stay above the
 specification's ceilings at both levels (pending rows; see "What is closed
-and what is open").
+and what is open"). The commits after `bda726d` change tests and documents,
+not the RTL, the constraints or the flow; sign-off has not been run on them.
 
 The RTL was frozen at commit `311c122` and changed four times since, each
 for a failing test or a sign-off report (doc/plan.rst, RTL changes after the
@@ -249,7 +250,7 @@ Open:
   fails its `record` check until `make signoff RECORD=1` has written them
   and they are committed.
 
-CI: a dry run of `.ci/run` in a clean clone of commit `b72f936` (empty
-HOME; only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all 26
-steps in 26 minutes on 2026-12-26; the later commits change documents
+CI: a dry run of `.ci/run` in a clean clone of commit `c157ac6` (empty
+HOME; only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set) passed all 27
+steps in 25 minutes on 2026-12-26; the later commits change documents
 only. Earlier dry runs are listed in runs/ci-dry-runs.rst.
